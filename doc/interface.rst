@@ -1,0 +1,398 @@
+Boehmite-RAU interface
+======================
+
+Boehmite-RAU executes ordered atomic operations from the network on a 16 KB
+window of 64-bit words. Requests enter on the west port of the top level
+``rau`` and responses leave on its east port. Inside, the sequencer ``u_seq``
+restores sequence order for each of 256 source streams, and four execute
+lanes ``u_lane0`` to ``u_lane3`` hold the window, word-interleaved. This
+document gives what you see at the ports of every level, enough to verify the
+block from. Bit fields are little-endian, bit 0 is the least significant.
+
+All levels run on one clock ``clk``. The reset ``rst_n`` is active low and
+synchronous. Every transfer takes place on a rising edge of ``clk``.
+
+Top level ``rau``
+-----------------
+
+Ports
+~~~~~
+
+================  =====  ======  ==========================================
+Port              Dir    Width   Function
+================  =====  ======  ==========================================
+``clk``           in     1       clock, 850 MHz in ``func``, 100 MHz in ``shift``
+``rst_n``         in     1       synchronous reset, active low
+``req_valid``     in     1       west request beat is valid
+``req_ready``     out    1       the block takes the beat on this edge
+``req_data``      in     256     request beat
+``rsp_valid``     out    1       east response beat is valid
+``rsp_ready``     in     1       the host takes the beat on this edge
+``rsp_data``      out    128     response beat
+``scan_en``       in     1       scan shift enable, 0 in functional mode
+``scan_in``       in     8       scan chain inputs
+``scan_out``      out    8       scan chain outputs
+================  =====  ======  ==========================================
+
+A beat moves on an edge where both valid and ready are 1. ``req_ready`` is
+the registered ready ANDed with ``rst_n``, so no beat is taken on an edge
+where ``rst_n`` is low. ``rsp_valid`` and ``rsp_data`` stay stable while
+``rsp_ready`` is 0. ``req_ready`` does not depend on ``req_valid``.
+
+Request beat
+~~~~~~~~~~~~
+
+===========  =======  ===================================================
+Bits         Field    Meaning
+===========  =======  ===================================================
+63:0         a        first operand
+127:64       b        second operand (compare-and-swap only)
+138:128      offset   word offset into the window (2,048 words)
+142:139      opcode   operation, or configuration code when ``config`` is 1
+158:143      seq      sequence number within the source stream
+166:159      source   source stream
+167          config   1 for a configuration packet
+255:168      --       reserved, ignored
+===========  =======  ===================================================
+
+The word at ``offset`` is held by lane ``offset[1:0]``, in bank
+``offset[2]`` of that lane, at bank address ``offset[10:3]``.
+
+Opcodes
+~~~~~~~
+
+======  ==========  ==========================================  ==========
+Code    Name        New word value                              Returns
+======  ==========  ==========================================  ==========
+0       FETCH_ADD   old + a, modulo 2^64                        old
+1       SWAP        a                                           old
+2       CAS         b if old equals a, else old                 old
+3       AND         old & a                                     old
+4       OR          old | a                                     old
+5       XOR         old ^ a                                     old
+6       SMIN        signed minimum of old and a                 old
+7       SMAX        signed maximum of old and a                 old
+8       UMIN        unsigned minimum of old and a               old
+9       UMAX        unsigned maximum of old and a               old
+10      FADD        IEEE 754 binary64 sum old + a               old
+11-15   --          unchanged, answered with UNKNOWN_OPCODE     0
+======  ==========  ==========================================  ==========
+
+FADD rounds to nearest, ties to even, and keeps subnormal inputs and results.
+Every NaN result is the quiet NaN 0x7FF8000000000000, including the sum of
+infinities of opposite sign. The sum of two zeros of opposite sign is +0.
+No exception flags are reported.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A beat with ``config`` set carries a configuration code in ``opcode``. Its
+``seq`` is not checked against any stream.
+
+======  ==================  ====================================================
+Code    Name                Action
+======  ==================  ====================================================
+0       WINDOW_CONTROL      window enable := ``a[0]``
+1       HISTORY_CONTROL     history enable := ``a[0]``
+2       SEQUENCE_RESET      expected number of ``source`` := ``a[15:0]``
+3-15    --                  no change, answered with UNKNOWN_OPCODE
+======  ==================  ====================================================
+
+After it takes a configuration packet, the block takes no further beat until
+the change has been applied. It first lets every released operation finish,
+so that the change never applies to part of the traffic in flight. Requests
+that wait in the reorder store stay there. A sequence reset answers each
+request of its source that waits in the reorder store with DISCARDED, and
+marks every history slot of the source as holding no result. Each
+configuration packet gets one response with status CONFIG_ACK (or
+UNKNOWN_OPCODE), its own ``source`` and ``seq``, and value 0. The
+acknowledgement may leave the east port before or after the DISCARDED
+responses of the same sequence reset.
+
+Response beat
+~~~~~~~~~~~~~
+
+===========  =======  ===================================================
+Bits         Field    Meaning
+===========  =======  ===================================================
+63:0         value    old word, replayed result, or 0 (see status)
+79:64        seq      the request's sequence number
+87:80        source   the request's source stream
+91:88        status   outcome
+127:92       --       reserved, driven 0
+===========  =======  ===================================================
+
+Status codes
+~~~~~~~~~~~~
+
+======  ======================  ===============================================  ===========
+Code    Name                    Meaning                                          value
+======  ======================  ===============================================  ===========
+0       OK                      executed                                         old word
+1       RETRY                   not taken now, send again later                  0
+2       REPLAY                  a repeat of an executed request                  its result
+3       STALE                   too far behind the stream                        0
+4       DISCARDED               dropped from the reorder store by a reset        0
+5       WINDOW_OFF              released while the window is disabled            0
+6       UNKNOWN_OPCODE          released with an unassigned opcode               0
+7       CONFIG_ACK              configuration applied                            0
+8       REPLAY_NOT_EXECUTED     a repeat of a request released unexecuted        0
+9       NO_RESULT               a repeat whose result is not kept                0
+10-15   --                      never sent
+======  ======================  ===============================================  ===========
+
+Sequencing
+~~~~~~~~~~
+
+Each source has an expected sequence number, 0 after reset. An atomic request
+is classified by its distance ``d = (seq - expected) mod 2^16``:
+
+==================  ===========================================================
+d                   Outcome
+==================  ===========================================================
+0                   released, with the run of waiting requests that follows
+1 to 4              waits in the reorder store; RETRY if its slot already waits
+5 to 32767          RETRY
+65532 to 65535      replay of one of the last four released (see below)
+32768 to 65531      STALE
+==================  ===========================================================
+
+Releasing a request moves the expected number past it and past every request
+that waits for the numbers directly after it, in one step. Those requests are
+released in sequence order, right behind it. A waiting request never
+overtakes a gap: it stays until the gap is filled or its source is reset.
+Every released request gets exactly one response. It is executed with status
+OK, or answered with WINDOW_OFF when the window is disabled at its release,
+or with UNKNOWN_OPCODE for opcodes 11 to 15.
+
+A replay is answered from the history slot of ``(source, seq[1:0])``:
+
+========================================  =======================================
+Slot state                                Answer
+========================================  =======================================
+result recorded, request was executed     REPLAY with the recorded result
+result recorded, request not executed     REPLAY_NOT_EXECUTED
+result awaited                            RETRY
+no result kept                            NO_RESULT
+========================================  =======================================
+
+A slot awaits a result from the release of its request, if history is enabled
+at that release. Otherwise, and after reset or a sequence reset of its source,
+it keeps no result. The result is recorded when the response leaves the east
+port, a few cycles later (see `Ordering`_). A replay that arrives while the
+response is still on its way therefore gets RETRY or REPLAY. Both are correct.
+A replay never reports the original status, only whether the request was
+executed.
+
+Reset
+~~~~~
+
+Reset acts on the whole block. While ``rst_n`` is low, ``req_ready`` and
+``rsp_valid`` are 0 and nothing in flight survives. After ``rst_n`` rises:
+
+- every source expects 0 and nothing waits in the reorder store,
+- every history slot keeps no result,
+- the window and history are disabled,
+- ``req_ready`` rises after the sequencer has cleared its state memory, at
+  most 160 cycles after the first edge with ``rst_n`` high,
+- the window words and recorded results are unknown until written.
+
+A reset in mid-traffic drops every request that has not left the east port,
+and no response of a request accepted before the reset appears after it.
+
+Ordering
+~~~~~~~~
+
+=====================================================  ===============================================
+Requests that meet on                                  Outcome
+=====================================================  ===============================================
+one source                                             released in sequence order
+one word, any sources                                  performed in release order
+different words                                        order of effect is free
+the east port                                          response order is free
+a slot of the reorder store                            the second copy gets RETRY, the first stays
+a history slot, replay and its own result              RETRY or REPLAY (free)
+a configuration packet and traffic in flight           the change applies after every released
+                                                       operation has finished
+=====================================================  ===============================================
+
+Release order is the order in which the sequencer classifies arrivals, which
+is the order of acceptance on the west port, with each run right behind the
+request that releases it.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block takes one request and returns one response per cycle when the words
+in use spread over the lanes. One word takes an integer operation every cycle
+and an FADD every 5 cycles. An uncontended integer request is answered at
+most 14 cycles after the edge that accepts it, and an FADD at most 18. Each
+lane interleaves operations on independent words around a word that waits for
+its FADD result.
+
+Configuration and status registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  =====  =====  ======================================
+Register                    Width  Reset  Written by
+==========================  =====  =====  ======================================
+window enable               1      0      WINDOW_CONTROL
+history enable              1      0      HISTORY_CONTROL
+expected number, each src   16     0      release, SEQUENCE_RESET
+==========================  =====  =====  ======================================
+
+Internal links
+--------------
+
+Every partition port is registered inside its partition, so no path crosses a
+boundary without a register at each end. Credits are single-cycle pulses, one
+for each entry freed, and each sender starts with the full count after reset.
+
+Sequencer ``rau_seq``
+~~~~~~~~~~~~~~~~~~~~~
+
+=========================  =====  ======  ===================================================
+Port                       Dir    Width   Function
+=========================  =====  ======  ===================================================
+``clk``, ``rst_n``         in     1       clock and reset
+``scan_en``                in     1       scan shift enable
+``scan_in``, ``scan_out``  in/out 8       scan chains
+``arr_valid``              in     1       arrival beat valid
+``arr_data``               in     168     arrival beat, bits 167:0 of the request layout
+``arr_credit``             out    1       one arrival classified (8 credits)
+``arr_window_enable``      in     1       window enable register
+``arr_history_enable``     in     1       history enable register
+``arr_lane_done``          in     4       a response of lane L left the east port
+``rel_count``              out    3       requests released or answered this cycle, 0 to 5
+``op_valid``               out    4       operation valid, bit L for lane L
+``op_data``                out    704     operation beats, lane L at bits 176L+175:176L
+``op_credit``              in     4       lane L freed an input queue entry (8 credits each)
+``hist_valid``             in     1       history write valid
+``hist_not_executed``      in     1       the request was released but not executed
+``hist_data``              in     80      history write beat
+=========================  =====  ======  ===================================================
+
+An arrival with ``config`` set is a sequence reset that the top has already
+drained. Its ``source`` and ``a[15:0]`` give the stream and its new expected
+number, and it gets no response from the sequencer apart from the DISCARDED
+answers. The sequencer returns an arrival's credit in the same cycle in which
+``rel_count`` counts its outcome (0 for a request that waits), and never
+earlier. When every credit has returned, every arrival sent has been
+classified and counted.
+
+``arr_lane_done`` bounds the operations on their way through each lane. The
+sequencer sends an operation to lane L only while fewer than 16 operations
+sent to lane L have not yet left the east port.
+
+Operation beat ``op_data`` (one lane):
+
+===========  =======  ==========================================================
+Bits         Field    Meaning
+===========  =======  ==========================================================
+63:0         a        first operand, or the answer's value for a pass-through
+127:64       b        second operand
+136:128      word     word address in the lane, ``offset[10:2]``
+140:137      code     opcode, or status for a pass-through
+141          pass     1: answered by the sequencer, returned without execution
+157:142      seq      sequence number
+165:158      source   source stream
+166          record   1: a released request, whose response writes the history
+175:167      --       reserved, driven 0
+===========  =======  ==========================================================
+
+Operations on the window go to lane ``offset[1:0]`` with their raw opcode,
+and the lane decides whether the opcode is known. Pass-through answers go to
+the lane with the fewest operations on their way.
+
+History write ``hist_data``:
+
+===========  =======  =========================================
+Bits         Field    Meaning
+===========  =======  =========================================
+63:0         value    the response's value
+71:64        source   source stream
+79:72        seq      ``seq[7:0]`` of the request
+===========  =======  =========================================
+
+A history write is applied only while its ``seq[7:0]`` is one of the four
+last released numbers of its source, tested against the low byte of that
+source's expected number. The test is exact because fewer than 252 requests
+of one source can be released between a request's release and the
+application of its history write (``doc/plan.rst`` derives the bound).
+
+Execute lane ``rau_lane``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  =====  ======  ==========================================
+Port                       Dir    Width   Function
+=========================  =====  ======  ==========================================
+``clk``, ``rst_n``         in     1       clock and reset
+``scan_en``                in     1       scan shift enable
+``scan_in``, ``scan_out``  in/out 8       scan chains
+``op_valid``               in     1       operation beat valid
+``op_data``                in     176     operation beat
+``op_credit``              out    1       an input queue entry was freed
+``res_valid``              out    1       result beat valid
+``res_data``               out    96      result beat
+``res_credit``             in     1       the top freed a result queue entry (6 credits)
+=========================  =====  ======  ==========================================
+
+Parameters: ``INFLIGHT_DEPTH`` (in-flight table entries, 16, accepted 12 to
+24) and ``LANE_QUEUE_DEPTH`` (input queue entries, 8).
+
+Result beat ``res_data``:
+
+===========  =======  ==========================================================
+Bits         Field    Meaning
+===========  =======  ==========================================================
+63:0         value    response value
+79:64        seq      sequence number
+87:80        source   source stream
+91:88        status   response status
+92           record   copied from the operation
+95:93        --       reserved, driven 0
+===========  =======  ==========================================================
+
+Top-level links
+~~~~~~~~~~~~~~~
+
+=====================  ========================  ===============================
+Link                   Stations in the top       Flow control
+=====================  ========================  ===============================
+arrival                none                      8 credits
+operation bus          1 per lane                8 credits per lane
+result                 none                      6 credits per lane
+history write          2                         none
+``rel_count``          none                      none
+``arr_lane_done``      none                      none
+=====================  ========================  ===============================
+
+The top writes history for a response with ``record`` set, while history is
+enabled, when the response leaves the east port. ``hist_not_executed`` is 1
+for statuses WINDOW_OFF and UNKNOWN_OPCODE.
+
+Memories
+--------
+
+Each SRAM macro stands behind a project wrapper. Reads are synchronous: data
+appears after the edge that takes the address and holds until the next read.
+A read of the address being written returns the old data. Contents are
+unknown after power-up and are kept through reset.
+
+===============================  ======================  =====  ==========
+Use                              Macro                   Count  Level
+===============================  ======================  =====  ==========
+per-source state                 ``fakeregfile_128x64``  1      sequencer
+reorder store, operands          ``fakeram_256x128``     4      sequencer
+reorder store, control fields    ``fakeram7_256x32``     4      sequencer
+response history                 ``fakeram_256x64``      4      sequencer
+window banks                     ``fakeram_256x64``      2      each lane
+===============================  ======================  =====  ==========
+
+Test mode
+---------
+
+Each level has 8 scan chains. The top joins its own segment of chain i with
+chain i of the sequencer and of each lane. In shift mode ``scan_en`` is 1 and
+the clock runs at 100 MHz. Every clock gate passes the clock while
+``scan_en`` is 1.
