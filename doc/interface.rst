@@ -259,7 +259,7 @@ Port                       Dir    Width   Function
 ``scan_in``, ``scan_out``  in/out 8       scan chains
 ``arr_valid``              in     1       arrival beat valid
 ``arr_data``               in     168     arrival beat, bits 167:0 of the request layout
-``arr_credit``             out    1       one arrival classified (8 credits)
+``arr_credit``             out    1       one arrival classified (8 credits, see below)
 ``arr_window_enable``      in     1       window enable register
 ``arr_history_enable``     in     1       history enable register
 ``arr_lane_done``          in     4       a response of lane L left the east port
@@ -271,6 +271,10 @@ Port                       Dir    Width   Function
 ``hist_not_executed``      in     1       the request was released but not executed
 ``hist_data``              in     80      history write beat
 =========================  =====  ======  ===================================================
+
+Unlike the other links, the arrival link starts with no credit. The sequencer
+hands out its 8 arrival credits once it has cleared its state memory after
+reset, so ``req_ready`` stays low until then.
 
 An arrival with ``config`` set is a sequence reset that the top has already
 drained. Its ``source`` and ``a[15:0]`` give the stream and its new expected
