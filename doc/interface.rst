@@ -187,8 +187,10 @@ executed.
 Reset
 ~~~~~
 
-Reset acts on the whole block. While ``rst_n`` is low, ``req_ready`` and
-``rsp_valid`` are 0 and nothing in flight survives. After ``rst_n`` rises:
+Reset acts on the whole block. While ``rst_n`` is low, ``req_ready`` is 0.
+``rsp_valid`` is 0 after the first edge at which ``rst_n`` is low, so a
+response shown before that edge may still be taken on it. Nothing in flight
+survives. After ``rst_n`` rises:
 
 - every source expects 0 and nothing waits in the reorder store,
 - every history slot keeps no result,
