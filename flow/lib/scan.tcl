@@ -1,0 +1,191 @@
+# Scan insertion
+
+# Replace every DFFHQN flop by the SDFH scan flop of the same size and Vt.
+# The instance keeps its name, so registers still match the RTL. SE goes to
+# scan_en, and SI stays open until the chains are stitched.
+proc scan_replace_flops {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable [[$block findBTerm scan_en] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+      continue
+    }
+    set scan_master [$db findMaster SDFH${size}_ASAP7_75t_$vt]
+    if {$scan_master eq "NULL"} {
+      error "scan: no SDFH${size}_ASAP7_75t_$vt for [$inst getName]"
+    }
+
+    # Record the flop's place and nets
+    set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+
+    # Put the scan flop in its place
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan findITerm $pin] connect $net
+      }
+    }
+    [$scan findITerm SE] connect $enable
+    $scan setOrient $orient
+    $scan setLocation {*}$location
+    $scan setPlacementStatus $status
+    incr count
+  }
+  utl::info FLW 101 "scan: replaced $count flops by scan flops"
+  return $count
+}
+
+# Centre of an instance pin or a port, in database units
+proc scan_pin_centre {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split a list into parts of equal length, the first ones one longer
+proc scan_split {items parts} {
+  set total [llength $items]
+  set result {}
+  set start 0
+  for {set i 0} {$i < $parts} {incr i} {
+    set length [expr {$total / $parts + ($i < $total % $parts ? 1 : 0)}]
+    lappend result [lrange $items $start [expr {$start + $length - 1}]]
+    incr start $length
+  }
+  return $result
+}
+
+# Order the flops of one band in a serpentine of equal rows, from the side
+# nearest start_x. The number of rows is made odd when the chain must end on
+# the other side of the core, and even when it returns to the start side.
+proc scan_serpentine {flops left right start_x end_x} {
+  set count [llength $flops]
+  set ys [lmap flop $flops {lindex $flop 2}]
+  set height [expr {max([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys], 1)}]
+  set rows [expr {max(1, round(sqrt(double($count) * $height / max($right - $left, 1))))}]
+  set middle [expr {($left + $right) / 2.0}]
+  set crosses [expr {($start_x < $middle) != ($end_x < $middle)}]
+  if {($rows % 2 == 1) != $crosses} {
+    incr rows
+  }
+  set rows [expr {min($rows, $count)}]
+  set forward [expr {$start_x < $middle}]
+  set ordered {}
+  foreach row [scan_split [lsort -integer -index 2 $flops] $rows] {
+    set row [lsort -integer -index 1 $row]
+    if {!$forward} {
+      set row [lreverse $row]
+    }
+    lappend ordered {*}$row
+    set forward [expr {!$forward}]
+  }
+  return $ordered
+}
+
+# Stitch the scan flops into chains by placement.
+# The flops are cut into as many bands of equal count as there are chains,
+# from south to north, and each band is ordered as a serpentine. Chain i
+# runs from port scan_in[i] to its end: port scan_out[i] in a partition, or
+# the sequencer's scan_in[i] at the top, behind which the RTL already joins
+# the partitions' chains. SDFH has only QN, so every stage inverts.
+proc scan_stitch {report} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set sequencer [$block findInst u_seq]
+
+  # Collect the scan flops
+  set flops {}
+  foreach inst [lsort -command scan_by_name [$block getInsts]] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      lappend flops [list $inst $x $y]
+    }
+  }
+
+  # Find the head net and the tail of each chain
+  set chains {}
+  for {set i 0} {[set port [$block findBTerm "scan_in\[$i\]"]] ne "NULL"} {incr i} {
+    if {$sequencer ne "NULL"} {
+      set tail [$sequencer findITerm "scan_in\[$i\]"]
+      set head [$tail getNet]
+    } else {
+      set tail [$block findBTerm "scan_out\[$i\]"]
+      set head [$port getNet]
+    }
+    lassign [scan_pin_centre $port] head_x head_y
+    lassign [scan_pin_centre $tail] tail_x tail_y
+    lappend chains [list $i $head $tail $head_x $tail_x [expr {($head_y + $tail_y) / 2}]]
+  }
+  set chain_count [llength $chains]
+  if {$chain_count == 0 || [llength $flops] < $chain_count} {
+    error "scan: [llength $flops] flops for $chain_count chains"
+  }
+
+  # Give the bands to the chains from south to north
+  set bands [scan_split [lsort -integer -index 2 $flops] $chain_count]
+  set file [open $report w]
+  foreach chain [lsort -integer -index 5 $chains] band $bands {
+    lassign $chain index head tail head_x tail_x
+    set ordered [scan_serpentine $band [$core xMin] [$core xMax] $head_x $tail_x]
+
+    # Join the flops
+    set net $head
+    set position 0
+    foreach flop $ordered {
+      set inst [lindex $flop 0]
+      [$inst findITerm SI] connect $net
+      set output [$inst findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_chain_${index}_$position"]
+        $output connect $net
+      }
+      puts $file "$index $position [$inst getName]"
+      incr position
+    }
+
+    # Close the chain at its end
+    if {$sequencer ne "NULL"} {
+      $tail disconnect
+      $tail connect $net
+    } else {
+      scan_drive_port $tail $net
+    }
+    utl::info FLW 102 "scan: chain $index has $position flops"
+  }
+  close $file
+}
+
+proc scan_by_name {first second} {
+  return [string compare [$first getName] [$second getName]]
+}
+
+# Move an output port onto a net, and remove the tie cell that held it
+proc scan_drive_port {port net} {
+  set old [$port getNet]
+  $port connect $net
+  if {$old eq "NULL" || $old eq $net} {
+    return
+  }
+  set terms [$old getITerms]
+  if {[llength [$old getBTerms]] > 0} {
+    return
+  }
+  set driver [expr {[llength $terms] == 1 ? [[lindex $terms 0] getInst] : "NULL"}]
+  if {$driver ne "NULL" && [string match TIE* [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+  } elseif {[llength $terms] > 0} {
+    error "scan: [$port getName] was driven by more than a tie cell"
+  }
+  odb::dbNet_destroy $old
+}
