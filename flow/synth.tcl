@@ -47,6 +47,20 @@ foreach module $blackboxes {
 read_slang {*}$slang_args {*}$::env(SYNTH_FILES)
 hierarchy -check -top $level
 
+# Drop the partitions' parameters
+# Each block is hardened with its defaults, and a hard macro in a gate
+# netlist takes no parameters.
+foreach module $blackboxes {
+  set text [tee -q -s result.string dump t:$module]
+  set names {}
+  foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $text] {
+    lappend names $name
+  }
+  foreach name [lsort -unique $names] {
+    setparam -unset $name t:$module
+  }
+}
+
 # Coarse synthesis
 set prefix_adder $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -flatten -top $level -run :fine -extra-map $prefix_adder

@@ -65,23 +65,53 @@ proc scan_split {items parts} {
   return $result
 }
 
-# Order the flops of one band in a serpentine of equal rows, from the side
-# nearest start_x. The number of rows is made odd when the chain must end on
-# the other side of the core, and even when it returns to the start side.
-proc scan_serpentine {flops left right start_x end_x} {
-  set count [llength $flops]
+# Cut the flops into parts of equal count and compact shape, halving each
+# set across its longer side
+proc scan_regions {flops parts} {
+  if {$parts == 1} {
+    return [list $flops]
+  }
+  set xs [lmap flop $flops {lindex $flop 1}]
   set ys [lmap flop $flops {lindex $flop 2}]
-  set height [expr {max([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys], 1)}]
-  set rows [expr {max(1, round(sqrt(double($count) * $height / max($right - $left, 1))))}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $flops]
+  set first [expr {$parts / 2}]
+  set cut [expr {round(double([llength $flops]) * $first / $parts)}]
+  return [concat \
+    [scan_regions [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [scan_regions [lrange $sorted $cut end] [expr {$parts - $first}]]]
+}
+
+# Bounding box of a region: left bottom right top
+proc scan_box {flops} {
+  set xs [lmap flop $flops {lindex $flop 1}]
+  set ys [lmap flop $flops {lindex $flop 2}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Order the flops of one region in a serpentine of rows of equal count. It
+# starts in the corner nearest the head, and the number of rows is made odd
+# when the tail lies on the other side, even when it lies on the head's side.
+proc scan_serpentine {flops head tail} {
+  lassign [scan_box $flops] left bottom right top
+  lassign $head head_x head_y
+  set count [llength $flops]
+  set rows [expr {max(1, round(sqrt(double($count) * max($top - $bottom, 1) / max($right - $left, 1))))}]
   set middle [expr {($left + $right) / 2.0}]
-  set crosses [expr {($start_x < $middle) != ($end_x < $middle)}]
+  set crosses [expr {($head_x < $middle) != ([lindex $tail 0] < $middle)}]
   if {($rows % 2 == 1) != $crosses} {
     incr rows
   }
   set rows [expr {min($rows, $count)}]
-  set forward [expr {$start_x < $middle}]
+  set rising [lsort -integer -index 2 $flops]
+  if {$head_y > ($bottom + $top) / 2.0} {
+    set rising [lreverse $rising]
+  }
+  set forward [expr {$head_x < $middle}]
   set ordered {}
-  foreach row [scan_split [lsort -integer -index 2 $flops] $rows] {
+  foreach row [scan_split $rising $rows] {
     set row [lsort -integer -index 1 $row]
     if {!$forward} {
       set row [lreverse $row]
@@ -93,14 +123,12 @@ proc scan_serpentine {flops left right start_x end_x} {
 }
 
 # Stitch the scan flops into chains by placement.
-# The flops are cut into as many bands of equal count as there are chains,
-# from south to north, and each band is ordered as a serpentine. Chain i
-# runs from port scan_in[i] to its end: port scan_out[i] in a partition, or
-# the sequencer's scan_in[i] at the top, behind which the RTL already joins
-# the partitions' chains. SDFH has only QN, so every stage inverts.
+# Chain i runs from port scan_in[i] to its tail: port scan_out[i] in a
+# partition, or the sequencer's scan_in[i] at the top, behind which the RTL
+# already joins the partitions' chains. Each chain takes the region of flops
+# nearest its head and tail. SDFH has only QN, so every stage inverts.
 proc scan_stitch {report} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
   set sequencer [$block findInst u_seq]
 
   # Collect the scan flops
@@ -122,21 +150,37 @@ proc scan_stitch {report} {
       set tail [$block findBTerm "scan_out\[$i\]"]
       set head [$port getNet]
     }
-    lassign [scan_pin_centre $port] head_x head_y
-    lassign [scan_pin_centre $tail] tail_x tail_y
-    lappend chains [list $i $head $tail $head_x $tail_x [expr {($head_y + $tail_y) / 2}]]
+    lappend chains [list $i $head $tail [scan_pin_centre $port] [scan_pin_centre $tail]]
   }
   set chain_count [llength $chains]
   if {$chain_count == 0 || [llength $flops] < $chain_count} {
     error "scan: [llength $flops] flops for $chain_count chains"
   }
 
-  # Give the bands to the chains from south to north
-  set bands [scan_split [lsort -integer -index 2 $flops] $chain_count]
+  set regions [scan_regions $flops $chain_count]
   set file [open $report w]
-  foreach chain [lsort -integer -index 5 $chains] band $bands {
-    lassign $chain index head tail head_x tail_x
-    set ordered [scan_serpentine $band [$core xMin] [$core xMax] $head_x $tail_x]
+  foreach chain $chains {
+    lassign $chain index head tail head_point tail_point
+
+    # Take the nearest region left
+    set best -1
+    set index_region 0
+    foreach region $regions {
+      lassign [scan_box $region] left bottom right top
+      set x [expr {($left + $right) / 2}]
+      set y [expr {($bottom + $top) / 2}]
+      set distance 0
+      foreach point [list $head_point $tail_point] {
+        incr distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      }
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index_region
+        set best_distance $distance
+      }
+      incr index_region
+    }
+    set ordered [scan_serpentine [lindex $regions $best] $head_point $tail_point]
+    set regions [lreplace $regions $best $best]
 
     # Join the flops
     set net $head
@@ -154,7 +198,7 @@ proc scan_stitch {report} {
       incr position
     }
 
-    # Close the chain at its end
+    # Close the chain at its tail
     if {$sequencer ne "NULL"} {
       $tail disconnect
       $tail connect $net
