@@ -214,22 +214,25 @@ proc scan_by_name {first second} {
   return [string compare [$first getName] [$second getName]]
 }
 
-# Move an output port onto a net, and remove the tie cell that held it
+# Move an output port onto a net, and remove the tie cell that held it,
+# with any port buffer in between
 proc scan_drive_port {port net} {
   set old [$port getNet]
   $port connect $net
-  if {$old eq "NULL" || $old eq $net} {
-    return
-  }
-  set terms [$old getITerms]
-  if {[llength [$old getBTerms]] > 0} {
-    return
-  }
-  set driver [expr {[llength $terms] == 1 ? [[lindex $terms 0] getInst] : "NULL"}]
-  if {$driver ne "NULL" && [string match TIE* [[$driver getMaster] getName]]} {
+  while {$old ne "NULL" && $old ne $net && [llength [$old getBTerms]] == 0} {
+    set terms [$old getITerms]
+    if {[llength $terms] == 0} {
+      odb::dbNet_destroy $old
+      return
+    }
+    set driver [[lindex $terms 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {[llength $terms] > 1 || ![regexp {^(TIE|BUF)} $master]} {
+      error "scan: [$port getName] was held by more than a tie cell"
+    }
+    set input [expr {[string match BUF* $master] ? [[$driver findITerm A] getNet] : "NULL"}]
     odb::dbInst_destroy $driver
-  } elseif {[llength $terms] > 0} {
-    error "scan: [$port getName] was driven by more than a tie cell"
+    odb::dbNet_destroy $old
+    set old $input
   }
-  odb::dbNet_destroy $old
 }
