@@ -78,8 +78,27 @@ module rau_fp64_add #(
     .carry_out (x_larger)
   );
 
-  assign x_ahead = x_scale - y_scale;
-  assign y_ahead = y_scale - x_scale;
+
+  rau_lane_adder #(
+    .WIDTH (11)
+  ) u_x_ahead (
+    .a         (x_scale),
+    .b         (~y_scale),
+    .carry_in  (1'b1),
+    .sum       (x_ahead),
+    .carry_out ()
+  );
+
+  rau_lane_adder #(
+    .WIDTH (11)
+  ) u_y_ahead (
+    .a         (y_scale),
+    .b         (~x_scale),
+    .carry_in  (1'b1),
+    .sum       (y_ahead),
+    .carry_out ()
+  );
+
   assign distance = x_larger ? x_ahead : y_ahead;
 
   reg [63:0]         big1;
