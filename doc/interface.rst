@@ -99,8 +99,9 @@ Code    Name                Action
 ======  ==================  ====================================================
 
 After it takes a configuration packet, the block takes no further beat until
-the change has been applied. It first lets every released operation finish,
-so that the change never applies to part of the traffic in flight. Requests
+the change has been applied. It first lets every released operation finish
+and applies the history writes of their responses, so that the change never
+applies to part of the traffic in flight. Requests
 that wait in the reorder store stay there. A sequence reset answers each
 request of its source that waits in the reorder store with DISCARDED, and
 marks every history slot of the source as holding no result. Each
