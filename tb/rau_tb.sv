@@ -1,0 +1,1966 @@
+// Boehmite-RAU top-level testbench
+
+`timescale 1ns/1ps
+
+module rau_tb;
+
+  // Opcodes
+  localparam [3:0] OP_FETCH_ADD = 4'd0;
+  localparam [3:0] OP_SWAP = 4'd1;
+  localparam [3:0] OP_CAS = 4'd2;
+  localparam [3:0] OP_AND = 4'd3;
+  localparam [3:0] OP_OR = 4'd4;
+  localparam [3:0] OP_XOR = 4'd5;
+  localparam [3:0] OP_SMIN = 4'd6;
+  localparam [3:0] OP_SMAX = 4'd7;
+  localparam [3:0] OP_UMIN = 4'd8;
+  localparam [3:0] OP_UMAX = 4'd9;
+  localparam [3:0] OP_FADD = 4'd10;
+
+  // Configuration codes
+  localparam [3:0] CFG_WINDOW = 4'd0;
+  localparam [3:0] CFG_HISTORY = 4'd1;
+  localparam [3:0] CFG_SEQUENCE = 4'd2;
+
+  // Status codes
+  localparam [3:0] ST_OK = 4'd0;
+  localparam [3:0] ST_RETRY = 4'd1;
+  localparam [3:0] ST_REPLAY = 4'd2;
+  localparam [3:0] ST_STALE = 4'd3;
+  localparam [3:0] ST_DISCARDED = 4'd4;
+  localparam [3:0] ST_WINDOW_OFF = 4'd5;
+  localparam [3:0] ST_UNKNOWN = 4'd6;
+  localparam [3:0] ST_ACK = 4'd7;
+  localparam [3:0] ST_NOT_EXECUTED = 4'd8;
+  localparam [3:0] ST_NO_RESULT = 4'd9;
+
+  // Status sets
+  localparam [15:0] ONLY_OK = 16'h0001;
+  localparam [15:0] ONLY_RETRY = 16'h0002;
+  localparam [15:0] ONLY_REPLAY = 16'h0004;
+  localparam [15:0] ONLY_STALE = 16'h0008;
+  localparam [15:0] ONLY_WINDOW_OFF = 16'h0020;
+  localparam [15:0] ONLY_UNKNOWN = 16'h0040;
+  localparam [15:0] ONLY_ACK = 16'h0080;
+  localparam [15:0] ONLY_NOT_EXECUTED = 16'h0100;
+  localparam [15:0] ONLY_NO_RESULT = 16'h0200;
+
+  // Entry kinds
+  localparam [2:0] KIND_RELEASED = 3'd0;
+  localparam [2:0] KIND_ANSWER = 3'd1;
+  localparam [2:0] KIND_REPLAY = 3'd2;
+  localparam [2:0] KIND_CONFIG = 3'd3;
+  localparam [2:0] KIND_DISCARDED = 3'd4;
+
+  // History slot states
+  localparam [1:0] SLOT_NONE = 2'd0;
+  localparam [1:0] SLOT_AWAIT = 2'd1;
+  localparam [1:0] SLOT_RECORDED = 2'd2;
+
+  // Limits from the specification
+  localparam integer READY_LIMIT = 160;
+  localparam integer INT_LATENCY_LIMIT = 14;
+  localparam integer FP_LATENCY_LIMIT = 18;
+  localparam integer FADD_INTERVAL = 5;
+  localparam real RATE_LIMIT_PCT = 99.5;
+  localparam [63:0] CANONICAL_NAN = 64'h7FF8000000000000;
+
+  // Bench sizes
+  localparam integer ENTRIES = 4096;
+  localparam integer VECTOR_WORDS = 1024;
+
+  // A replay taken this soon after its result left may still find the slot awaiting,
+  // because the history write is still on its way back to the sequencer.
+  localparam integer RACE_CYCLES = 32;
+
+  // Ports
+  reg clk;
+  reg rst_n;
+  reg req_valid;
+  reg [255:0] req_data;
+  reg rsp_ready;
+  reg scan_en;
+  reg [7:0] scan_in;
+  wire req_ready;
+  wire rsp_valid;
+  wire [127:0] rsp_data;
+  wire [7:0] scan_out;
+
+  rau dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (req_valid),
+    .req_ready (req_ready),
+    .req_data  (req_data),
+    .rsp_valid (rsp_valid),
+    .rsp_ready (rsp_ready),
+    .rsp_data  (rsp_data),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // Run control
+  string test_name;
+  real period_ns;
+  integer seed;
+  reg running;
+  integer cycle;
+  integer cycle_limit;
+  reg [63:0] traffic_state;
+  reg [63:0] ready_state;
+
+  // Monitor state
+  reg reset_acted;
+  reg previous_rst_n;
+  reg hold_pending;
+  reg [127:0] hold_data;
+  integer edges_high;
+  reg ready_seen;
+  integer ready_cycles;
+  integer ready_edge;
+  reg mid_rst_n;
+  reg mid_req_ready;
+  reg mid_valid;
+  reg last_accepted;
+  integer last_accept_uid;
+  integer last_accept_cycle;
+  integer accepted_total;
+  integer departed_total;
+
+  // Driver state
+  integer sent_uid;
+  integer sent_cycle;
+  integer ready_mode;
+  integer ready_low_pct;
+  reg ready_hold_low;
+  reg ready_toggle;
+  reg reset_fired;
+  reg expect_first_ready;
+  reg [15:0] next_seq [0:255];
+
+  // Scoreboard entries, one for every owed response
+  reg entry_live [0:ENTRIES-1];
+  integer entry_uid [0:ENTRIES-1];
+  reg [2:0] entry_kind [0:ENTRIES-1];
+  reg [7:0] entry_source [0:ENTRIES-1];
+  reg [15:0] entry_seq [0:ENTRIES-1];
+  reg [15:0] entry_allowed [0:ENTRIES-1];
+  reg [63:0] entry_value [0:ENTRIES-1];
+  reg entry_known [0:ENTRIES-1];
+  integer entry_original [0:ENTRIES-1];
+  reg entry_executed [0:ENTRIES-1];
+  reg entry_history [0:ENTRIES-1];
+  integer entry_drain [0:ENTRIES-1];
+  integer entry_accept [0:ENTRIES-1];
+  reg entry_departed [0:ENTRIES-1];
+  integer entry_depart [0:ENTRIES-1];
+  reg [3:0] entry_status_out [0:ENTRIES-1];
+  reg [63:0] entry_value_out [0:ENTRIES-1];
+  integer next_uid;
+  integer pending [$];
+
+  // Reference state of the block
+  reg window_enable;
+  reg history_enable;
+  reg [15:0] expected [0:255];
+  reg store_valid [0:1023];
+  reg [15:0] store_seq [0:1023];
+  reg [3:0] store_opcode [0:1023];
+  reg [10:0] store_offset [0:1023];
+  reg [63:0] store_a [0:1023];
+  reg [63:0] store_b [0:1023];
+  integer store_uid [0:1023];
+  reg [1:0] slot_state [0:1023];
+  integer slot_owner [0:1023];
+  reg slot_executed [0:1023];
+  reg [63:0] slot_value [0:1023];
+  integer slot_depart [0:1023];
+  reg [63:0] word_value [0:2047];
+  reg word_known [0:2047];
+  integer drain_epoch;
+  integer drain_open;
+  integer store_next_uid;
+
+  // FADD vectors
+  reg [63:0] vectors [0:VECTOR_WORDS-1];
+
+  // Figures
+  real throughput_pct;
+  integer int_latency;
+  integer fp_latency;
+
+  //--------------------------------------------------------------------------
+  // Helpers
+
+  function automatic [63:0] random64();
+    traffic_state = traffic_state ^ (traffic_state << 13);
+    traffic_state = traffic_state ^ (traffic_state >> 7);
+    traffic_state = traffic_state ^ (traffic_state << 17);
+    return traffic_state * 64'h2545F4914F6CDD1D;
+  endfunction
+
+  function automatic integer random_below(input integer limit);
+    reg [63:0] value;
+    value = random64();
+    return integer'(value[62:32] % limit);
+  endfunction
+
+  function automatic [63:0] ready_random();
+    ready_state = ready_state ^ (ready_state << 13);
+    ready_state = ready_state ^ (ready_state >> 7);
+    ready_state = ready_state ^ (ready_state << 17);
+    return ready_state * 64'h2545F4914F6CDD1D;
+  endfunction
+
+  function automatic [63:0] random_double();
+    reg [63:0] bits;
+    bits = random64();
+    bits[62:52] = 11'd1003 + 11'(random_below(41));
+    return bits;
+  endfunction
+
+  function automatic [10:0] word_of(input integer lane, input integer index);
+    return {index[8:0], lane[1:0]};
+  endfunction
+
+  function automatic [63:0] fadd64(input [63:0] old, input [63:0] a);
+    real sum;
+    reg [63:0] bits;
+    sum = $bitstoreal(old) + $bitstoreal(a);
+    bits = $realtobits(sum);
+    if (bits[62:52] == 11'h7FF && bits[51:0] != 52'd0) begin
+      bits = CANONICAL_NAN;
+    end
+    return bits;
+  endfunction
+
+  function automatic [63:0] execute(input [3:0] opcode, input [63:0] old, input [63:0] a,
+                                    input [63:0] b);
+    case (opcode)
+      OP_FETCH_ADD: return old + a;
+      OP_SWAP: return a;
+      OP_CAS: return (old == a) ? b : old;
+      OP_AND: return old & a;
+      OP_OR: return old | a;
+      OP_XOR: return old ^ a;
+      OP_SMIN: return ($signed(old) <= $signed(a)) ? old : a;
+      OP_SMAX: return ($signed(old) >= $signed(a)) ? old : a;
+      OP_UMIN: return (old <= a) ? old : a;
+      OP_UMAX: return (old >= a) ? old : a;
+      OP_FADD: return fadd64(old, a);
+      default: return old;
+    endcase
+  endfunction
+
+  function automatic string status_name(input [3:0] status);
+    case (status)
+      ST_OK: return "OK";
+      ST_RETRY: return "RETRY";
+      ST_REPLAY: return "REPLAY";
+      ST_STALE: return "STALE";
+      ST_DISCARDED: return "DISCARDED";
+      ST_WINDOW_OFF: return "WINDOW_OFF";
+      ST_UNKNOWN: return "UNKNOWN_OPCODE";
+      ST_ACK: return "CONFIG_ACK";
+      ST_NOT_EXECUTED: return "REPLAY_NOT_EXECUTED";
+      ST_NO_RESULT: return "NO_RESULT";
+      default: return $sformatf("code%0d", status);
+    endcase
+  endfunction
+
+  function automatic string status_set(input [15:0] allowed);
+    string text;
+    text = "";
+    for (integer status = 0; status < 16; status = status + 1) begin
+      if (allowed[status]) begin
+        text = {text, (text == "") ? "" : "|", status_name(4'(status))};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic string kind_name(input [2:0] kind);
+    case (kind)
+      KIND_RELEASED: return "released";
+      KIND_ANSWER: return "answer";
+      KIND_REPLAY: return "replay";
+      KIND_CONFIG: return "config";
+      default: return "discarded";
+    endcase
+  endfunction
+
+  task automatic fail(input string message);
+    $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic note(input string message);
+    $display("[%0d] %s", cycle, message);
+  endtask
+
+  task automatic phase(input string name);
+    $display("[%0d] %s: %s", cycle, test_name, name);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Scoreboard
+
+  task automatic scoreboard_reset();
+    window_enable = 1'b0;
+    history_enable = 1'b0;
+    for (integer i = 0; i < 256; i = i + 1) begin
+      expected[i] = 16'd0;
+    end
+    for (integer i = 0; i < 1024; i = i + 1) begin
+      store_valid[i] = 1'b0;
+      slot_state[i] = SLOT_NONE;
+      slot_owner[i] = -1;
+    end
+    for (integer i = 0; i < 2048; i = i + 1) begin
+      word_known[i] = 1'b0;
+    end
+    for (integer i = 0; i < ENTRIES; i = i + 1) begin
+      entry_live[i] = 1'b0;
+    end
+    pending.delete();
+    drain_open = 0;
+    drain_epoch = drain_epoch + 1;
+  endtask
+
+  task automatic allocate(input [7:0] source, input [15:0] seq, input [2:0] kind,
+                          output integer uid);
+    integer k;
+    uid = next_uid;
+    next_uid = next_uid + 1;
+    k = uid % ENTRIES;
+    if (entry_live[k]) begin
+      fail("bench scoreboard is full");
+    end
+    entry_live[k] = 1'b1;
+    entry_uid[k] = uid;
+    entry_kind[k] = kind;
+    entry_source[k] = source;
+    entry_seq[k] = seq;
+    entry_allowed[k] = 16'd0;
+    entry_value[k] = 64'd0;
+    entry_known[k] = 1'b1;
+    entry_original[k] = -1;
+    entry_executed[k] = 1'b0;
+    entry_history[k] = 1'b0;
+    entry_drain[k] = 0;
+    entry_accept[k] = cycle;
+    entry_departed[k] = 1'b0;
+    entry_depart[k] = 0;
+    entry_status_out[k] = 4'd0;
+    entry_value_out[k] = 64'd0;
+    pending.push_back(uid);
+  endtask
+
+  task automatic answer(input [7:0] source, input [15:0] seq, input [3:0] status,
+                        input [2:0] kind, output integer uid);
+    allocate(source, seq, kind, uid);
+    entry_allowed[uid % ENTRIES][status] = 1'b1;
+  endtask
+
+  task automatic release_request(input [7:0] source, input [15:0] seq, input [3:0] opcode,
+                                 input [10:0] offset, input [63:0] a, input [63:0] b,
+                                 output integer uid);
+    integer k;
+    integer slot;
+    allocate(source, seq, KIND_RELEASED, uid);
+    k = uid % ENTRIES;
+    if (!window_enable) begin
+      entry_allowed[k][ST_WINDOW_OFF] = 1'b1;
+      // Both statuses describe this request; the specification ranks neither.
+      if (opcode > OP_FADD) begin
+        entry_allowed[k][ST_UNKNOWN] = 1'b1;
+      end
+    end else if (opcode > OP_FADD) begin
+      entry_allowed[k][ST_UNKNOWN] = 1'b1;
+    end else begin
+      entry_allowed[k][ST_OK] = 1'b1;
+      entry_executed[k] = 1'b1;
+      entry_value[k] = word_value[offset];
+      entry_known[k] = word_known[offset];
+      if (opcode == OP_SWAP) begin
+        word_value[offset] = a;
+        word_known[offset] = 1'b1;
+      end else begin
+        word_value[offset] = execute(opcode, word_value[offset], a, b);
+      end
+    end
+    slot = {source, seq[1:0]};
+    entry_history[k] = history_enable;
+    if (history_enable) begin
+      slot_state[slot] = SLOT_AWAIT;
+      slot_owner[slot] = uid;
+    end else begin
+      slot_state[slot] = SLOT_NONE;
+      slot_owner[slot] = -1;
+    end
+  endtask
+
+  task automatic replay_request(input [7:0] source, input [15:0] seq, output integer uid);
+    integer k;
+    integer slot;
+    integer owner;
+    allocate(source, seq, KIND_REPLAY, uid);
+    k = uid % ENTRIES;
+    slot = {source, seq[1:0]};
+    case (slot_state[slot])
+      SLOT_AWAIT: begin
+        owner = slot_owner[slot] % ENTRIES;
+        if (entry_uid[owner] != slot_owner[slot] || entry_seq[owner] != seq) begin
+          fail("bench history slot lost its owner");
+        end
+        entry_allowed[k][ST_RETRY] = 1'b1;
+        entry_allowed[k][entry_executed[owner] ? ST_REPLAY : ST_NOT_EXECUTED] = 1'b1;
+        entry_original[k] = slot_owner[slot];
+      end
+      SLOT_RECORDED: begin
+        entry_allowed[k][slot_executed[slot] ? ST_REPLAY : ST_NOT_EXECUTED] = 1'b1;
+        entry_value[k] = slot_executed[slot] ? slot_value[slot] : 64'd0;
+        if (cycle < slot_depart[slot] + RACE_CYCLES) begin
+          entry_allowed[k][ST_RETRY] = 1'b1;
+        end
+      end
+      default: begin
+        entry_allowed[k][ST_NO_RESULT] = 1'b1;
+      end
+    endcase
+  endtask
+
+  task automatic configure(input [7:0] source, input [15:0] seq, input [3:0] code,
+                           input [63:0] a, output integer uid);
+    integer k;
+    integer slot;
+    integer discarded;
+    allocate(source, seq, KIND_CONFIG, uid);
+    k = uid % ENTRIES;
+    if (code > CFG_SEQUENCE) begin
+      entry_allowed[k][ST_UNKNOWN] = 1'b1;
+      return;
+    end
+    entry_allowed[k][ST_ACK] = 1'b1;
+
+    // Open a drain over every released request still owed
+    drain_epoch = drain_epoch + 1;
+    drain_open = 0;
+    foreach (pending[i]) begin
+      if (entry_kind[pending[i] % ENTRIES] == KIND_RELEASED) begin
+        entry_drain[pending[i] % ENTRIES] = drain_epoch;
+        drain_open = drain_open + 1;
+      end
+    end
+    entry_drain[k] = drain_epoch;
+
+    // Apply the change
+    case (code)
+      CFG_WINDOW: window_enable = a[0];
+      CFG_HISTORY: history_enable = a[0];
+      default: begin
+        for (integer low = 0; low < 4; low = low + 1) begin
+          slot = {source, 2'(low)};
+          if (store_valid[slot]) begin
+            answer(source, store_seq[slot], ST_DISCARDED, KIND_DISCARDED, discarded);
+            entry_drain[discarded % ENTRIES] = drain_epoch;
+            store_valid[slot] = 1'b0;
+          end
+          slot_state[slot] = SLOT_NONE;
+          slot_owner[slot] = -1;
+        end
+        expected[source] = a[15:0];
+      end
+    endcase
+  endtask
+
+  task automatic accept_beat(input [255:0] beat, output integer uid);
+    reg [63:0] a;
+    reg [63:0] b;
+    reg [10:0] offset;
+    reg [3:0] opcode;
+    reg [15:0] seq;
+    reg [7:0] source;
+    reg [15:0] distance;
+    reg [15:0] following;
+    integer slot;
+    integer released;
+    a = beat[63:0];
+    b = beat[127:64];
+    offset = beat[138:128];
+    opcode = beat[142:139];
+    seq = beat[158:143];
+    source = beat[166:159];
+    uid = -1;
+    if (beat[167]) begin
+      configure(source, seq, opcode, a, uid);
+      return;
+    end
+    distance = seq - expected[source];
+    slot = {source, seq[1:0]};
+    if (distance == 16'd0) begin
+      release_request(source, seq, opcode, offset, a, b, uid);
+      following = seq + 16'd1;
+      while (store_valid[{source, following[1:0]}]) begin
+        slot = {source, following[1:0]};
+        if (store_seq[slot] != following) begin
+          fail("bench reorder store out of step");
+        end
+        store_valid[slot] = 1'b0;
+        release_request(source, following, store_opcode[slot], store_offset[slot], store_a[slot],
+                        store_b[slot], released);
+        following = following + 16'd1;
+      end
+      expected[source] = following;
+    end else if (distance <= 16'd4) begin
+      if (store_valid[slot]) begin
+        answer(source, seq, ST_RETRY, KIND_ANSWER, uid);
+      end else begin
+        store_valid[slot] = 1'b1;
+        store_seq[slot] = seq;
+        store_opcode[slot] = opcode;
+        store_offset[slot] = offset;
+        store_a[slot] = a;
+        store_b[slot] = b;
+      end
+    end else if (distance <= 16'd32767) begin
+      answer(source, seq, ST_RETRY, KIND_ANSWER, uid);
+    end else if (distance >= 16'd65532) begin
+      replay_request(source, seq, uid);
+    end else begin
+      answer(source, seq, ST_STALE, KIND_ANSWER, uid);
+    end
+  endtask
+
+  function automatic bit admits(input integer k, input [3:0] status, input [63:0] value);
+    integer original;
+    if (!entry_allowed[k][status]) begin
+      return 1'b0;
+    end
+    case (status)
+      ST_OK: return !entry_known[k] || value == entry_value[k];
+      ST_REPLAY, ST_NOT_EXECUTED: begin
+        if (entry_original[k] < 0) begin
+          return value == entry_value[k];
+        end
+
+        // The result is recorded only when the original leaves the east port
+        original = entry_original[k] % ENTRIES;
+        if (entry_uid[original] != entry_original[k] || !entry_departed[original]) begin
+          return 1'b0;
+        end
+        if (entry_depart[original] >= cycle) begin
+          return 1'b0;
+        end
+        return value == (entry_executed[original] ? entry_value_out[original] : 64'd0);
+      end
+      default: return value == 64'd0;
+    endcase
+  endfunction
+
+  task automatic show_owed(input [7:0] source, input [15:0] seq);
+    integer k;
+    integer shown;
+    shown = 0;
+    foreach (pending[i]) begin
+      k = pending[i] % ENTRIES;
+      if (entry_source[k] == source && entry_seq[k] == seq) begin
+        shown = shown + 1;
+        $display("  owed: %s src=%0d seq=%0d accepted at %0d, %s, value %s",
+                 kind_name(entry_kind[k]), source, seq, entry_accept[k],
+                 status_set(entry_allowed[k]),
+                 entry_original[k] >= 0 ? "of the original" :
+                   (entry_known[k] ? $sformatf("%016h", entry_value[k]) : "unknown"));
+      end
+    end
+    if (shown == 0) begin
+      $display("  nothing is owed to src=%0d seq=%0d", source, seq);
+    end
+  endtask
+
+  task automatic depart_beat(input [127:0] beat);
+    reg [63:0] value;
+    reg [15:0] seq;
+    reg [7:0] source;
+    reg [3:0] status;
+    integer best;
+    integer best_count;
+    integer count;
+    integer uid;
+    integer k;
+    integer slot;
+    reg [15:0] behind;
+    value = beat[63:0];
+    seq = beat[79:64];
+    source = beat[87:80];
+    status = beat[91:88];
+
+    // Match the most constrained owed response of this source and seq
+    best = -1;
+    best_count = 99;
+    foreach (pending[i]) begin
+      k = pending[i] % ENTRIES;
+      if (entry_source[k] == source && entry_seq[k] == seq && admits(k, status, value)) begin
+        count = $countones(entry_allowed[k]);
+        if (count < best_count) begin
+          best = i;
+          best_count = count;
+        end
+      end
+    end
+    if (best < 0) begin
+      $display("ERROR %s cycle %0d: response src=%0d seq=%0d %s value %016h matches nothing owed",
+               test_name, cycle, source, seq, status_name(status), value);
+      show_owed(source, seq);
+      fail("unexpected response");
+    end
+    uid = pending[best];
+    pending.delete(best);
+    k = uid % ENTRIES;
+
+    // Configuration answers leave only after the drain
+    if ((entry_kind[k] == KIND_CONFIG || entry_kind[k] == KIND_DISCARDED) &&
+        entry_drain[k] == drain_epoch && drain_open > 0) begin
+      fail($sformatf("%s src=%0d seq=%0d left while %0d released requests were still owed",
+                     status_name(status), source, seq, drain_open));
+    end
+    if (entry_kind[k] == KIND_RELEASED && entry_drain[k] == drain_epoch && drain_open > 0) begin
+      drain_open = drain_open - 1;
+    end
+
+    entry_live[k] = 1'b0;
+    entry_departed[k] = 1'b1;
+    entry_depart[k] = cycle;
+    entry_status_out[k] = status;
+    entry_value_out[k] = value;
+
+    // History write, applied only while seq is one of the last four released
+    if (entry_kind[k] == KIND_RELEASED && entry_history[k]) begin
+      slot = {source, seq[1:0]};
+      behind = expected[source] - seq;
+      if (behind >= 16'd1 && behind <= 16'd4 && slot_state[slot] == SLOT_AWAIT &&
+          slot_owner[slot] == uid) begin
+        slot_state[slot] = SLOT_RECORDED;
+        slot_executed[slot] = entry_executed[k];
+        slot_value[slot] = value;
+        slot_depart[slot] = cycle;
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Monitor
+
+  always @(posedge clk) begin
+    reg sampled_rst_n;
+    reg sampled_req_valid;
+    reg sampled_req_ready;
+    reg [255:0] sampled_req_data;
+    reg sampled_rsp_valid;
+    reg sampled_rsp_ready;
+    reg [127:0] sampled_rsp_data;
+    integer uid;
+    sampled_rst_n = rst_n;
+    sampled_req_valid = req_valid;
+    sampled_req_ready = req_ready;
+    sampled_req_data = req_data;
+    sampled_rsp_valid = rsp_valid;
+    sampled_rsp_ready = rsp_ready;
+    sampled_rsp_data = rsp_data;
+    cycle = cycle + 1;
+    last_accepted = 1'b0;
+    if (cycle > cycle_limit) begin
+      show_pending();
+      fail($sformatf("watchdog: run not finished, req_valid %0d req_ready %0d rsp_valid %0d rsp_ready %0d",
+                     req_valid, req_ready, rsp_valid, rsp_ready));
+    end
+
+    if (!sampled_rst_n) begin
+      // Reset acts on this edge
+      if (sampled_req_ready) begin
+        fail("req_ready is high while rst_n is low");
+      end
+      if (reset_acted && !previous_rst_n && sampled_rsp_valid) begin
+        fail("rsp_valid is high during reset");
+      end
+      // A response shown before the first low edge may still be taken on it
+      if (sampled_rsp_valid && sampled_rsp_ready) begin
+        if (reset_acted && previous_rst_n) begin
+          depart_beat(sampled_rsp_data);
+          departed_total = departed_total + 1;
+        end else begin
+          fail("bench drove rsp_ready during reset");
+        end
+      end
+      scoreboard_reset();
+      reset_acted = 1'b1;
+      edges_high = 0;
+      ready_seen = 1'b0;
+    end else if (reset_acted) begin
+      // Output rules
+      if (hold_pending && (!sampled_rsp_valid || sampled_rsp_data != hold_data)) begin
+        fail($sformatf("response %032h changed while rsp_ready was 0 (now valid=%0d data %032h)",
+                       hold_data, sampled_rsp_valid, sampled_rsp_data));
+      end
+      if (sampled_rsp_data[127:92] != 36'd0) begin
+        fail($sformatf("rsp_data[127:92] is not zero: %032h", sampled_rsp_data));
+      end
+
+      // Clearing walk after reset
+      edges_high = edges_high + 1;
+      if (!ready_seen) begin
+        if (sampled_req_ready) begin
+          ready_seen = 1'b1;
+          ready_cycles = edges_high - 2;
+          ready_edge = cycle;
+        end else if (edges_high > READY_LIMIT + 2) begin
+          fail($sformatf("req_ready still low %0d cycles after reset", READY_LIMIT));
+        end
+      end
+
+      // Nothing is taken while released requests drain for a configuration change
+      if (sampled_req_valid && sampled_req_ready && drain_open > 0) begin
+        fail($sformatf("beat taken while %0d released requests before a configuration change were still owed",
+                       drain_open));
+      end
+
+      if (sampled_rsp_valid && sampled_rsp_ready) begin
+        depart_beat(sampled_rsp_data);
+        departed_total = departed_total + 1;
+      end
+      if (sampled_req_valid && sampled_req_ready) begin
+        accept_beat(sampled_req_data, uid);
+        last_accepted = 1'b1;
+        last_accept_uid = uid;
+        last_accept_cycle = cycle;
+        accepted_total = accepted_total + 1;
+      end
+    end
+    hold_pending = sampled_rst_n && reset_acted && sampled_rsp_valid && !sampled_rsp_ready;
+    hold_data = sampled_rsp_data;
+    previous_rst_n = sampled_rst_n;
+  end
+
+  // req_ready is a register ANDed with rst_n, so no other input may move it
+  always @(posedge clk) begin
+    #(period_ns / 4.0);
+    mid_rst_n = rst_n;
+    mid_req_ready = req_ready;
+    mid_valid = reset_acted;
+  end
+
+  always @(negedge clk) begin
+    #(period_ns / 4.0);
+    if (mid_valid && reset_acted && rst_n == mid_rst_n && req_ready != mid_req_ready) begin
+      fail("req_ready changed between clock edges with rst_n steady");
+    end
+    if (!rst_n && req_ready) begin
+      fail("req_ready is high while rst_n is low");
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // East back-pressure and idle scan inputs
+
+  always @(negedge clk) begin
+    reg [63:0] draw;
+    draw = ready_random();
+    scan_in = draw[47:40];
+    if (ready_hold_low || !rst_n) begin
+      rsp_ready = 1'b0;
+    end else begin
+      case (ready_mode)
+        1: rsp_ready = integer'(draw[31:0] % 100) >= ready_low_pct;
+        2: rsp_ready = 1'b0;
+        3: begin
+          ready_toggle = !ready_toggle;
+          rsp_ready = ready_toggle;
+        end
+        default: rsp_ready = 1'b1;
+      endcase
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Driver
+
+  function automatic [255:0] request_beat(input [7:0] source, input [15:0] seq,
+                                          input [3:0] opcode, input [10:0] offset,
+                                          input [63:0] a, input [63:0] b);
+    reg [63:0] high;
+    reg [63:0] low;
+    high = random64();
+    low = random64();
+    return {high[23:0], low, 1'b0, source, seq, opcode, offset, b, a};
+  endfunction
+
+  function automatic [255:0] config_beat(input [7:0] source, input [15:0] seq,
+                                         input [3:0] code, input [63:0] a);
+    reg [255:0] beat;
+    beat = request_beat(source, seq, code, 11'(random64()), a, random64());
+    beat[167] = 1'b1;
+    return beat;
+  endfunction
+
+  // Offer one beat from this falling edge until it is taken
+  task automatic send(input [255:0] beat);
+    req_valid = 1'b1;
+    req_data = beat;
+    forever begin
+      @(negedge clk);
+      if (last_accepted) begin
+        break;
+      end
+    end
+    sent_uid = last_accept_uid;
+    sent_cycle = last_accept_cycle;
+    req_valid = 1'b0;
+    req_data = {random64(), random64(), random64(), random64()};
+    if (expect_first_ready) begin
+      expect_first_ready = 1'b0;
+      require_first_ready("first beat after reset");
+    end
+  endtask
+
+  task automatic idle(input integer cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic op_at(input [7:0] source, input [15:0] seq, input [3:0] opcode,
+                       input [10:0] offset, input [63:0] a, input [63:0] b);
+    send(request_beat(source, seq, opcode, offset, a, b));
+  endtask
+
+  task automatic op(input [7:0] source, input [3:0] opcode, input [10:0] offset,
+                    input [63:0] a, input [63:0] b);
+    op_at(source, next_seq[source], opcode, offset, a, b);
+    next_seq[source] = next_seq[source] + 16'd1;
+  endtask
+
+  task automatic replay_of(input [7:0] source, input [15:0] seq);
+    op_at(source, seq, 4'(random_below(16)), 11'(random64()), random64(), random64());
+  endtask
+
+  task automatic config_packet(input [3:0] code, input [63:0] a);
+    send(config_beat(8'(random64()), 16'(random64()), code, a));
+  endtask
+
+  task automatic sequence_reset(input [7:0] source, input [15:0] value);
+    reg [63:0] a;
+    a = random64();
+    a[15:0] = value;
+    send(config_beat(source, 16'(random64()), CFG_SEQUENCE, a));
+    next_seq[source] = value;
+  endtask
+
+  task automatic enable_all();
+    reg [63:0] a;
+    a = random64();
+    a[0] = 1'b1;
+    config_packet(CFG_WINDOW, a);
+    a = random64();
+    a[0] = 1'b1;
+    config_packet(CFG_HISTORY, a);
+  endtask
+
+  task automatic set_window(input bit enable);
+    reg [63:0] a;
+    a = random64();
+    a[0] = enable;
+    config_packet(CFG_WINDOW, a);
+  endtask
+
+  task automatic set_history(input bit enable);
+    reg [63:0] a;
+    a = random64();
+    a[0] = enable;
+    config_packet(CFG_HISTORY, a);
+  endtask
+
+  task automatic show_pending();
+    integer k;
+    foreach (pending[i]) begin
+      if (i < 8) begin
+        k = pending[i] % ENTRIES;
+        $display("  still owed: %s src=%0d seq=%0d accepted at %0d, %s", kind_name(entry_kind[k]),
+                 entry_source[k], entry_seq[k], entry_accept[k], status_set(entry_allowed[k]));
+      end
+    end
+  endtask
+
+  // Wait until every owed response has left, then a margin
+  task automatic wait_quiet(input integer margin);
+    integer waited;
+    waited = 0;
+    while (pending.size() != 0) begin
+      @(negedge clk);
+      waited = waited + 1;
+      if (waited > 3000) begin
+        show_pending();
+        fail($sformatf("%0d responses never came", pending.size()));
+      end
+    end
+    idle(margin);
+  endtask
+
+  task automatic init_words(input integer first, input integer count, input integer stride);
+    for (integer i = 0; i < count; i = i + 1) begin
+      op(8'd255, OP_SWAP, 11'(first + i * stride), random_double(), random64());
+    end
+  endtask
+
+  task automatic require_outcome(input integer uid, input [15:0] allowed, input string what);
+    if (uid < 0) begin
+      fail($sformatf("bench scenario: %s was not answered on arrival", what));
+    end
+    if (entry_allowed[uid % ENTRIES] != allowed) begin
+      fail($sformatf("bench scenario: %s owes %s, not %s", what,
+                     status_set(entry_allowed[uid % ENTRIES]), status_set(allowed)));
+    end
+  endtask
+
+  function automatic integer latency_of(input integer uid);
+    return entry_depart[uid % ENTRIES] - entry_accept[uid % ENTRIES];
+  endfunction
+
+  function automatic real rate_pct(input integer beats, input integer cycles);
+    return 100.0 * real'(beats) / real'(cycles);
+  endfunction
+
+  task automatic require_rate(input string name, input real pct);
+    $display("FIGURE %s %0.2f", name, pct);
+    if (pct < RATE_LIMIT_PCT) begin
+      fail($sformatf("%s %0.2f is below %0.1f", name, pct, RATE_LIMIT_PCT));
+    end
+  endtask
+
+  // Random request on one of the given words
+  task automatic random_op(input [7:0] source, input integer first, input integer count,
+                           input integer stride);
+    reg [10:0] offset;
+    reg [3:0] opcode;
+    reg [63:0] a;
+    integer draw;
+    offset = 11'(first + random_below(count) * stride);
+    draw = random_below(100);
+    if (draw < 2) begin
+      opcode = 4'(11 + random_below(5));
+    end else if (draw < 16) begin
+      opcode = OP_FADD;
+    end else begin
+      opcode = 4'(random_below(10));
+    end
+    a = (opcode == OP_FADD) ? random_double() : random64();
+    if (opcode == OP_CAS && word_known[offset] && random_below(2) == 0) begin
+      a = word_value[offset];
+    end
+    op(source, opcode, offset, a, random_double());
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Runs
+
+  // Sustained in-order traffic over every lane
+  task automatic run_workload();
+    integer start_cycle;
+    integer beats;
+    integer draw;
+    reg [7:0] source;
+    enable_all();
+    init_words(5, 128, 37);
+    ready_mode = 1;
+    ready_low_pct = 2;
+    start_cycle = 0;
+    for (beats = 0; beats < 2600; beats = beats + 1) begin
+      if (beats == 300) begin
+        ready_mode = 0;
+      end
+      if (beats == 2401) begin
+        ready_mode = 1;
+      end
+      source = 8'(random_below(64));
+      draw = random_below(100);
+      if (draw < 3) begin
+        replay_of(source, next_seq[source] - 16'd1 - 16'(random_below(4)));
+      end else if (draw < 4) begin
+        replay_of(source, next_seq[source] + 16'd5 + 16'(random_below(1000)));
+      end else if (draw < 5) begin
+        replay_of(source, next_seq[source] - 16'd5 - 16'(random_below(1000)));
+      end else begin
+        random_op(source, 5, 128, 37);
+      end
+      if (beats == 400) begin
+        start_cycle = sent_cycle;
+      end
+      if (beats == 2400) begin
+        throughput_pct = rate_pct(2000, sent_cycle - start_cycle);
+      end
+    end
+    wait_quiet(10);
+    require_rate("throughput_pct", throughput_pct);
+  endtask
+
+  // Uncontended latency on every lane and bank
+  task automatic measure(input [7:0] source, input [3:0] opcode, input [10:0] offset,
+                         input [63:0] a);
+    integer latency;
+    wait_quiet(6);
+    op(source, opcode, offset, a, random64());
+    wait_quiet(0);
+    latency = latency_of(sent_uid);
+    if (opcode == OP_FADD) begin
+      fp_latency = (latency > fp_latency) ? latency : fp_latency;
+    end else begin
+      int_latency = (latency > int_latency) ? latency : int_latency;
+    end
+  endtask
+
+  task automatic run_latency();
+    reg [10:0] offset;
+    enable_all();
+    init_words(0, 16, 1);
+    int_latency = 0;
+    fp_latency = 0;
+    for (integer lane = 0; lane < 4; lane = lane + 1) begin
+      for (integer bank = 0; bank < 2; bank = bank + 1) begin
+        offset = word_of(lane, bank);
+        measure(8'(lane), OP_FETCH_ADD, offset, random64());
+        measure(8'(lane), OP_CAS, offset, word_value[offset]);
+        measure(8'(lane), OP_SMAX, offset, random64());
+        measure(8'(lane), OP_FADD, word_of(lane, 2 + bank), random_double());
+        measure(8'(lane), OP_FADD, word_of(lane, 2 + bank), random_double());
+      end
+    end
+    for (integer opcode = 0; opcode < 10; opcode = opcode + 1) begin
+      measure(8'd9, 4'(opcode), word_of(opcode % 4, 1), random64());
+    end
+    wait_quiet(4);
+    $display("FIGURE int_latency_cycles %0d", int_latency);
+    $display("FIGURE fp_latency_cycles %0d", fp_latency);
+    if (int_latency > INT_LATENCY_LIMIT) begin
+      fail($sformatf("integer latency %0d exceeds %0d", int_latency, INT_LATENCY_LIMIT));
+    end
+    if (fp_latency > FP_LATENCY_LIMIT) begin
+      fail($sformatf("FADD latency %0d exceeds %0d", fp_latency, FP_LATENCY_LIMIT));
+    end
+  endtask
+
+  // One word at its full rate
+  task automatic run_same_word();
+    integer start_cycle;
+    integer first_uid;
+    integer tenth_uid;
+    integer last_uid;
+    integer latency;
+    integer worst;
+    real interval;
+    reg [10:0] offset;
+    enable_all();
+    init_words(0, 64, 1);
+    wait_quiet(4);
+
+    phase("integer updates every cycle on one word");
+    offset = word_of(1, 3);
+    for (integer i = 0; i < 400; i = i + 1) begin
+      op(8'(i % 4), 4'(random_below(10)), offset, random64(), random64());
+      if (i == 50) begin
+        start_cycle = sent_cycle;
+      end
+    end
+    require_rate("same_word_int_rate_pct", rate_pct(349, sent_cycle - start_cycle));
+    wait_quiet(4);
+
+    phase("back-to-back FADDs on one word leave once every 5 cycles");
+    offset = word_of(2, 5);
+    for (integer i = 0; i < 40; i = i + 1) begin
+      op(8'(4 + i % 3), OP_FADD, offset, random_double(), 64'd0);
+      if (i == 9) begin
+        tenth_uid = sent_uid;
+      end
+    end
+    last_uid = sent_uid;
+    wait_quiet(4);
+    interval = real'(entry_depart[last_uid % ENTRIES] - entry_depart[tenth_uid % ENTRIES]) / 30.0;
+    $display("FIGURE same_word_fadd_interval_cycles %0.2f", interval);
+    if (interval > real'(FADD_INTERVAL)) begin
+      fail($sformatf("same-word FADD interval %0.2f exceeds %0d", interval, FADD_INTERVAL));
+    end
+
+    phase("FADDs paced at that rate see no queueing");
+    worst = 0;
+    first_uid = -1;
+    for (integer i = 0; i < 24; i = i + 1) begin
+      op(8'd7, OP_FADD, offset, random_double(), 64'd0);
+      if (first_uid < 0) begin
+        first_uid = sent_uid;
+      end
+      idle(FADD_INTERVAL - 1);
+    end
+    wait_quiet(4);
+    for (integer uid = first_uid; uid < next_uid; uid = uid + 1) begin
+      if (entry_kind[uid % ENTRIES] == KIND_RELEASED && entry_source[uid % ENTRIES] == 8'd7) begin
+        latency = latency_of(uid);
+        worst = (latency > worst) ? latency : worst;
+      end
+    end
+    $display("FIGURE same_word_fadd_paced_latency_cycles %0d", worst);
+    if (worst > FP_LATENCY_LIMIT) begin
+      fail($sformatf("FADDs paced at one per %0d cycles on one word took %0d cycles",
+                     FADD_INTERVAL, worst));
+    end
+
+    phase("interleaved FADD streams on eight words of one lane");
+    for (integer i = 0; i < 400; i = i + 1) begin
+      op(8'(8 + i % 5), OP_FADD, word_of(3, 8 + i % 8), random_double(), 64'd0);
+      if (i == 50) begin
+        start_cycle = sent_cycle;
+      end
+    end
+    require_rate("lane_fadd_interleave_rate_pct", rate_pct(349, sent_cycle - start_cycle));
+    wait_quiet(4);
+  endtask
+
+  // Reordered, duplicated, far-ahead, stale and replayed arrivals
+  task automatic run_reorder();
+    integer start_cycle;
+    integer order [0:4];
+    integer swap_index;
+    integer temporary;
+    reg [7:0] source;
+    reg [15:0] base;
+    reg [10:0] offset;
+    enable_all();
+    init_words(0, 32, 1);
+    wait_quiet(4);
+
+    phase("source 7 expects 100; 101 waits, 100 releases it, 105 lands in 101's bank");
+    sequence_reset(8'd7, 16'd100);
+    wait_quiet(2);
+    offset = word_of(1, 2);
+    op_at(8'd7, 16'd101, OP_FETCH_ADD, offset, 64'd1, 64'd0);
+    op_at(8'd7, 16'd100, OP_FETCH_ADD, offset, 64'd1, 64'd0);
+    for (integer seq = 102; seq <= 105; seq = seq + 1) begin
+      op_at(8'd7, 16'(seq), OP_FETCH_ADD, offset, 64'd1, 64'd0);
+    end
+    wait_quiet(4);
+
+    phase("a run of five waits and is released by its head");
+    for (integer seq = 4; seq >= 0; seq = seq - 1) begin
+      op_at(8'd8, 16'(seq), OP_XOR, word_of(2, 2), 64'(seq + 1), 64'd0);
+    end
+
+    phase("a waiting request never overtakes a gap");
+    op_at(8'd9, 16'd2, OP_FETCH_ADD, word_of(3, 2), 64'd2, 64'd0);
+    op_at(8'd9, 16'd3, OP_FETCH_ADD, word_of(3, 2), 64'd3, 64'd0);
+    op_at(8'd9, 16'd0, OP_FETCH_ADD, word_of(3, 2), 64'd0, 64'd0);
+    wait_quiet(4);
+    op_at(8'd9, 16'd1, OP_FETCH_ADD, word_of(3, 2), 64'd1, 64'd0);
+
+    phase("duplicates of waiting requests get RETRY and leave the first copy");
+    sequence_reset(8'd1, 16'd10);
+    op_at(8'd1, 16'd12, OP_FETCH_ADD, word_of(0, 2), 64'd12, 64'd0);
+    op_at(8'd1, 16'd12, OP_FETCH_ADD, word_of(0, 2), 64'd99, 64'd0);
+    require_outcome(sent_uid, ONLY_RETRY, "duplicate of a waiting request");
+    op_at(8'd1, 16'd11, OP_FETCH_ADD, word_of(0, 2), 64'd11, 64'd0);
+    op_at(8'd1, 16'd12, OP_SWAP, word_of(0, 2), 64'd77, 64'd0);
+    op_at(8'd1, 16'd11, OP_SWAP, word_of(0, 2), 64'd77, 64'd0);
+    op_at(8'd1, 16'd10, OP_FETCH_ADD, word_of(0, 2), 64'd10, 64'd0);
+    op_at(8'd1, 16'd12, OP_SWAP, word_of(0, 2), 64'd77, 64'd0);
+    wait_quiet(RACE_CYCLES);
+    op_at(8'd1, 16'd12, OP_SWAP, word_of(0, 2), 64'd77, 64'd0);
+    require_outcome(sent_uid, ONLY_REPLAY, "replay of a released duplicate");
+
+    phase("far ahead, stale and replays of a fresh stream");
+    op_at(8'd20, 16'd5, OP_SWAP, word_of(1, 3), 64'd1, 64'd0);
+    op_at(8'd20, 16'd32767, OP_SWAP, word_of(1, 3), 64'd1, 64'd0);
+    op_at(8'd20, 16'd32768, OP_SWAP, word_of(1, 3), 64'd1, 64'd0);
+    require_outcome(sent_uid, ONLY_STALE, "request 32768 behind");
+    op_at(8'd20, 16'd65531, OP_SWAP, word_of(1, 3), 64'd1, 64'd0);
+    for (integer seq = 65532; seq <= 65535; seq = seq + 1) begin
+      op_at(8'd20, 16'(seq), OP_SWAP, word_of(1, 3), 64'd1, 64'd0);
+      require_outcome(sent_uid, ONLY_NO_RESULT, "replay before any release");
+    end
+    for (integer seq = 0; seq < 4; seq = seq + 1) begin
+      op_at(8'd20, 16'(seq), OP_FETCH_ADD, word_of(seq, 3), 64'(seq), 64'd0);
+    end
+    op_at(8'd20, 16'd9, OP_SWAP, word_of(1, 3), 64'd1, 64'd0);
+    wait_quiet(RACE_CYCLES);
+    for (integer seq = 0; seq < 4; seq = seq + 1) begin
+      replay_of(8'd20, 16'(seq));
+      require_outcome(sent_uid, ONLY_REPLAY, "replay of a recorded result");
+    end
+    op_at(8'd20, 16'd4, OP_FETCH_ADD, word_of(0, 3), 64'd4, 64'd0);
+    replay_of(8'd20, 16'd0);
+    require_outcome(sent_uid, ONLY_STALE, "request five behind");
+    wait_quiet(4);
+
+    phase("pairwise swapped traffic keeps the full rate");
+    for (integer i = 0; i < 800; i = i + 1) begin
+      source = 8'(32 + (i / 2) % 32);
+      base = next_seq[source];
+      if (i % 2 == 0) begin
+        op_at(source, base + 16'd1, OP_FETCH_ADD, 11'(random_below(2048)), random64(), 64'd0);
+      end else begin
+        op_at(source, base, OP_FETCH_ADD, 11'(random_below(2048)), random64(), 64'd0);
+        next_seq[source] = base + 16'd2;
+      end
+      if (i == 100) begin
+        start_cycle = sent_cycle;
+      end
+      if (i == 700) begin
+        require_rate("reorder_rate_pct", rate_pct(600, sent_cycle - start_cycle));
+      end
+    end
+    wait_quiet(4);
+
+    phase("blocks of five in random order, with duplicates and replays");
+    ready_mode = 1;
+    ready_low_pct = 10;
+    for (integer block = 0; block < 120; block = block + 1) begin
+      source = 8'(64 + block % 12);
+      base = next_seq[source];
+      foreach (order[i]) begin
+        order[i] = i;
+      end
+      for (integer i = 4; i > 0; i = i - 1) begin
+        swap_index = random_below(i + 1);
+        temporary = order[i];
+        order[i] = order[swap_index];
+        order[swap_index] = temporary;
+      end
+      for (integer i = 0; i < 5; i = i + 1) begin
+        op_at(source, base + 16'(order[i]), 4'(random_below(11)), word_of(i % 4, 4 + random_below(4)),
+              random64(), random64());
+        if (random_below(100) < 8) begin
+          op_at(source, base + 16'(order[random_below(i + 1)]), OP_SWAP, word_of(1, 1), 64'd5, 64'd0);
+        end
+        if (random_below(100) < 5) begin
+          replay_of(source, base - 16'd1 - 16'(random_below(4)));
+        end
+      end
+      next_seq[source] = base + 16'd5;
+    end
+    ready_mode = 0;
+    wait_quiet(4);
+  endtask
+
+  // History writes, replays and their slots
+  task automatic fadd_queue(input [10:0] offset, input integer count, input [7:0] first_source);
+    for (integer i = 0; i < count; i = i + 1) begin
+      op(first_source + 8'(i % 4), OP_FADD, offset, random_double(), 64'd0);
+    end
+  endtask
+
+  task automatic run_history();
+    integer uid20;
+    integer uid24;
+    integer uid40;
+    reg [10:0] slow_word;
+    enable_all();
+    init_words(0, 32, 1);
+    wait_quiet(4);
+    slow_word = word_of(0, 1);
+
+    phase("20 waits behind other sums; 24 shares its history bank and leaves first");
+    sequence_reset(8'd3, 16'd20);
+    fadd_queue(slow_word, 10, 8'd100);
+    op(8'd3, OP_FADD, slow_word, random_double(), 64'd0);
+    uid20 = sent_uid;
+    op(8'd3, OP_FETCH_ADD, word_of(1, 2), 64'd21, 64'd0);
+    op(8'd3, OP_FETCH_ADD, word_of(2, 2), 64'd22, 64'd0);
+    op(8'd3, OP_FETCH_ADD, word_of(3, 2), 64'd23, 64'd0);
+    op(8'd3, OP_FETCH_ADD, word_of(1, 3), 64'd24, 64'd0);
+    uid24 = sent_uid;
+    wait_quiet(RACE_CYCLES);
+    if (entry_depart[uid24 % ENTRIES] >= entry_depart[uid20 % ENTRIES]) begin
+      note("note: seq 24 did not leave ahead of seq 20 in the history case");
+    end
+    replay_of(8'd3, 16'd24);
+    require_outcome(sent_uid, ONLY_REPLAY, "replay of 24 after 20 left late");
+    for (integer seq = 21; seq <= 23; seq = seq + 1) begin
+      replay_of(8'd3, 16'(seq));
+      require_outcome(sent_uid, ONLY_REPLAY, "replay of 21 to 23");
+    end
+    replay_of(8'd3, 16'd20);
+    require_outcome(sent_uid, ONLY_STALE, "replay of 20, five behind");
+
+    phase("40 waits behind other sums and is replayed while on its way and after");
+    sequence_reset(8'd4, 16'd40);
+    fadd_queue(slow_word, 10, 8'd104);
+    op(8'd4, OP_FADD, slow_word, random_double(), 64'd0);
+    uid40 = sent_uid;
+    replay_of(8'd4, 16'd40);
+    op(8'd4, OP_FETCH_ADD, word_of(1, 4), 64'd41, 64'd0);
+    op(8'd4, OP_FETCH_ADD, word_of(2, 4), 64'd42, 64'd0);
+    replay_of(8'd4, 16'd40);
+    op(8'd4, OP_FETCH_ADD, word_of(3, 4), 64'd43, 64'd0);
+    wait_quiet(RACE_CYCLES);
+    for (integer seq = 40; seq <= 43; seq = seq + 1) begin
+      replay_of(8'd4, 16'(seq));
+      require_outcome(sent_uid, ONLY_REPLAY, "replay of 40 to 43");
+    end
+
+    phase("requests released unexecuted replay as REPLAY_NOT_EXECUTED");
+    set_window(1'b0);
+    op(8'd5, OP_FETCH_ADD, word_of(1, 5), 64'd1, 64'd0);
+    op(8'd5, 4'd12, word_of(2, 5), 64'd1, 64'd0);
+    set_window(1'b1);
+    op(8'd5, 4'd14, word_of(3, 5), 64'd1, 64'd0);
+    op(8'd5, OP_FETCH_ADD, word_of(1, 5), 64'd1, 64'd0);
+    wait_quiet(RACE_CYCLES);
+    for (integer seq = 0; seq < 3; seq = seq + 1) begin
+      replay_of(8'd5, 16'(seq));
+      require_outcome(sent_uid, ONLY_NOT_EXECUTED, "replay of an unexecuted request");
+    end
+    replay_of(8'd5, 16'd3);
+    require_outcome(sent_uid, ONLY_REPLAY, "replay of an executed request");
+
+    phase("history disabled at release keeps no result");
+    set_history(1'b0);
+    op(8'd6, OP_FETCH_ADD, word_of(2, 6), 64'd1, 64'd0);
+    op(8'd6, OP_SWAP, word_of(2, 6), 64'd2, 64'd0);
+    set_history(1'b1);
+    op(8'd6, OP_FETCH_ADD, word_of(2, 6), 64'd3, 64'd0);
+    wait_quiet(RACE_CYCLES);
+    replay_of(8'd6, 16'd0);
+    require_outcome(sent_uid, ONLY_NO_RESULT, "replay of a request released without history");
+    replay_of(8'd6, 16'd1);
+    replay_of(8'd6, 16'd2);
+    require_outcome(sent_uid, ONLY_REPLAY, "replay after history was enabled again");
+
+    phase("a sequence reset leaves no result behind the new number");
+    sequence_reset(8'd6, 16'd1000);
+    replay_of(8'd6, 16'd999);
+    require_outcome(sent_uid, ONLY_NO_RESULT, "replay of N-1 after a sequence reset");
+    replay_of(8'd6, 16'd997);
+    op(8'd6, OP_FETCH_ADD, word_of(3, 6), 64'd4, 64'd0);
+    wait_quiet(RACE_CYCLES);
+    replay_of(8'd6, 16'd1000);
+    require_outcome(sent_uid, ONLY_REPLAY, "replay after the sequence reset");
+    replay_of(8'd6, 16'd999);
+    require_outcome(sent_uid, ONLY_NO_RESULT, "replay of N-1 after a release");
+    sequence_reset(8'd3, 16'd25);
+    replay_of(8'd3, 16'd24);
+    require_outcome(sent_uid, ONLY_NO_RESULT, "replay of a recorded result after a sequence reset");
+
+    phase("sequence numbers wrap through zero");
+    sequence_reset(8'd10, 16'd65533);
+    for (integer i = 0; i < 5; i = i + 1) begin
+      op(8'd10, OP_FETCH_ADD, word_of(i % 4, 7), 64'(i), 64'd0);
+    end
+    wait_quiet(RACE_CYCLES);
+    for (integer seq = 65534; seq <= 65537; seq = seq + 1) begin
+      replay_of(8'd10, 16'(seq));
+      require_outcome(sent_uid, ONLY_REPLAY, "replay across the wrap");
+    end
+    wait_quiet(4);
+  endtask
+
+  // Traffic of one source overtakes its own slow request
+  task automatic run_overtake();
+    reg [10:0] slow_word;
+    integer uid0;
+    integer overtaken;
+    enable_all();
+    init_words(0, 48, 1);
+    wait_quiet(4);
+    slow_word = word_of(0, 1);
+
+    phase("256 requests of source 50 pass its seq 0, stuck behind 80 sums");
+    fadd_queue(slow_word, 80, 8'd110);
+    op(8'd50, OP_FETCH_ADD, slow_word, 64'd1, 64'd0);
+    uid0 = sent_uid;
+    for (integer seq = 1; seq <= 256; seq = seq + 1) begin
+      op(8'd50, OP_FETCH_ADD, word_of(1 + seq % 3, 2 + seq % 8), 64'(seq), 64'd0);
+    end
+    wait_quiet(RACE_CYCLES);
+    overtaken = 0;
+    for (integer uid = uid0 + 1; uid < next_uid; uid = uid + 1) begin
+      if (entry_source[uid % ENTRIES] == 8'd50 &&
+          entry_accept[uid % ENTRIES] < entry_depart[uid0 % ENTRIES]) begin
+        overtaken = overtaken + 1;
+      end
+    end
+    note($sformatf("source 50 released %0d requests while its seq 0 was on its way", overtaken));
+    if (entry_depart[uid0 % ENTRIES] < entry_depart[(uid0 + 256) % ENTRIES]) begin
+      note("note: seq 0 left before seq 256, so its history write did not come last");
+    end
+    for (integer seq = 253; seq <= 256; seq = seq + 1) begin
+      replay_of(8'd50, 16'(seq));
+      require_outcome(sent_uid, ONLY_REPLAY, "replay of the last four");
+    end
+    replay_of(8'd50, 16'd252);
+    require_outcome(sent_uid, ONLY_STALE, "replay five behind");
+
+    phase("a history change waits for the fetch-add taken just before it");
+    op(8'd51, OP_FETCH_ADD, word_of(2, 9), 64'd5, 64'd0);
+    set_history(1'b0);
+    op(8'd51, OP_FETCH_ADD, word_of(2, 9), 64'd6, 64'd0);
+    wait_quiet(RACE_CYCLES);
+    replay_of(8'd51, 16'd0);
+    require_outcome(sent_uid, ONLY_REPLAY, "replay of the request before the history change");
+    replay_of(8'd51, 16'd1);
+    require_outcome(sent_uid, ONLY_NO_RESULT, "replay of the request after the history change");
+    set_history(1'b1);
+
+    phase("the same with the fetch-add held behind sums");
+    fadd_queue(slow_word, 12, 8'd110);
+    op(8'd52, OP_FETCH_ADD, slow_word, 64'd7, 64'd0);
+    set_history(1'b0);
+    op(8'd52, OP_FETCH_ADD, word_of(3, 9), 64'd8, 64'd0);
+    set_history(1'b1);
+    wait_quiet(RACE_CYCLES);
+    replay_of(8'd52, 16'd0);
+    require_outcome(sent_uid, ONLY_REPLAY, "replay of a slow request before the history change");
+    replay_of(8'd52, 16'd1);
+    require_outcome(sent_uid, ONLY_NO_RESULT, "replay of the request released without history");
+    wait_quiet(4);
+  endtask
+
+  // Reset alone in mid-traffic, then an access on the first ready edge
+  task automatic reset_during(input integer beats, input integer low_cycles);
+    reset_fired = 1'b0;
+    fork
+      begin
+        for (integer i = 0; i < beats; i = i + 1) begin
+          if (reset_fired) begin
+            break;
+          end
+          random_op(8'(random_below(24)), 0, 64, 1);
+        end
+      end
+      begin
+        // Act a little after the falling edge, once the traffic branch has driven its beat
+        idle(beats / 2 + random_below(8));
+        #(period_ns / 8.0);
+        reset_fired = 1'b1;
+        rst_n = 1'b0;
+        ready_hold_low = 1'b1;
+        req_valid = 1'b1;
+        req_data = request_beat(8'd10, 16'd0, OP_FETCH_ADD, word_of(0, 0), 64'd1, 64'd0);
+        idle(low_cycles);
+        #(period_ns / 8.0);
+        rst_n = 1'b1;
+        ready_hold_low = 1'b0;
+        forever begin
+          @(negedge clk);
+          if (last_accepted) begin
+            break;
+          end
+        end
+        sent_uid = last_accept_uid;
+        sent_cycle = last_accept_cycle;
+        req_valid = 1'b0;
+      end
+    join
+    for (integer i = 0; i < 256; i = i + 1) begin
+      next_seq[i] = 16'd0;
+    end
+    next_seq[10] = 16'd1;
+    require_first_ready("first request after reset");
+    require_outcome(sent_uid, ONLY_WINDOW_OFF, "first request after reset");
+  endtask
+
+  task automatic require_first_ready(input string what);
+    if (sent_cycle != ready_edge) begin
+      fail($sformatf("bench scenario: %s taken at %0d, req_ready rose at %0d", what, sent_cycle,
+                     ready_edge));
+    end
+  endtask
+
+  task automatic run_reset();
+    enable_all();
+    init_words(0, 64, 1);
+    wait_quiet(4);
+
+    phase("traffic with waiting requests, queued sums and held responses");
+    op_at(8'd9, 16'd1, OP_FETCH_ADD, word_of(1, 1), 64'd1, 64'd0);
+    for (integer i = 0; i < 5; i = i + 1) begin
+      op(8'd10, OP_FETCH_ADD, word_of(2, 1), 64'd1, 64'd0);
+    end
+    fadd_queue(word_of(0, 3), 20, 8'd100);
+    ready_mode = 1;
+    ready_low_pct = 30;
+    reset_during(60, 3);
+    note($sformatf("reset in mid-traffic, req_ready %0d cycles after it", ready_cycles));
+    ready_mode = 0;
+
+    phase("streams restart at 0 and the reorder store is empty");
+    enable_all();
+    init_words(0, 64, 1);
+    op(8'd9, OP_FETCH_ADD, word_of(1, 1), 64'd1, 64'd0);
+    op(8'd10, OP_FETCH_ADD, word_of(1, 1), 64'd1, 64'd0);
+    replay_of(8'd11, 16'd65535);
+    require_outcome(sent_uid, ONLY_NO_RESULT, "replay after reset");
+    wait_quiet(4);
+    op(8'd9, OP_FETCH_ADD, word_of(1, 1), 64'd1, 64'd0);
+    wait_quiet(4);
+
+    phase("a one-cycle reset while the east port is held");
+    ready_mode = 2;
+    for (integer i = 0; i < 30; i = i + 1) begin
+      random_op(8'(random_below(8)), 0, 64, 1);
+    end
+    idle(20);
+    rst_n = 1'b0;
+    ready_hold_low = 1'b1;
+    rsp_ready = 1'b0;
+    idle(1);
+    rst_n = 1'b1;
+    ready_hold_low = 1'b0;
+    ready_mode = 0;
+    for (integer i = 0; i < 256; i = i + 1) begin
+      next_seq[i] = 16'd0;
+    end
+    expect_first_ready = 1'b1;
+    enable_all();
+    init_words(0, 64, 1);
+    for (integer i = 0; i < 200; i = i + 1) begin
+      random_op(8'(random_below(8)), 0, 64, 1);
+    end
+    wait_quiet(4);
+
+    phase("a reset while traffic is offered back to back");
+    ready_mode = 1;
+    ready_low_pct = 5;
+    reset_during(100, 6);
+    ready_mode = 0;
+    wait_quiet(4);
+  endtask
+
+  // Configuration packets among waiting and flying requests
+  task automatic run_config();
+    reg [10:0] slow_word;
+    reg [63:0] a;
+    reg [7:0] source;
+    enable_all();
+    init_words(0, 64, 1);
+    wait_quiet(4);
+    slow_word = word_of(0, 1);
+
+    phase("waiting requests of sources 11, 12 and 13");
+    op_at(8'd11, 16'd2, OP_FETCH_ADD, word_of(1, 2), 64'd2, 64'd0);
+    op_at(8'd12, 16'd1, OP_FETCH_ADD, word_of(2, 2), 64'd1, 64'd0);
+    op_at(8'd12, 16'd3, OP_FETCH_ADD, word_of(2, 2), 64'd3, 64'd0);
+    for (integer seq = 1; seq <= 3; seq = seq + 1) begin
+      op_at(8'd13, 16'(seq), OP_FETCH_ADD, word_of(3, 2), 64'(seq), 64'd0);
+    end
+
+    phase("window off behind flying sums, then release source 11 into it");
+    fadd_queue(slow_word, 8, 8'd100);
+    for (integer i = 0; i < 6; i = i + 1) begin
+      random_op(8'(20 + i), 4, 60, 1);
+    end
+    set_window(1'b0);
+    op_at(8'd11, 16'd0, OP_FETCH_ADD, word_of(1, 2), 64'd0, 64'd0);
+    op_at(8'd11, 16'd1, OP_FETCH_ADD, word_of(1, 2), 64'd1, 64'd0);
+    next_seq[11] = 16'd3;
+
+    phase("window on behind flying sums, then release source 12");
+    fadd_queue(slow_word, 8, 8'd100);
+    set_window(1'b1);
+    op_at(8'd12, 16'd0, OP_FETCH_ADD, word_of(2, 2), 64'd0, 64'd0);
+    op_at(8'd12, 16'd2, OP_FETCH_ADD, word_of(2, 2), 64'd2, 64'd0);
+    next_seq[12] = 16'd4;
+
+    phase("history off and on around source 14");
+    fadd_queue(slow_word, 4, 8'd100);
+    set_history(1'b0);
+    op(8'd14, OP_FETCH_ADD, word_of(1, 3), 64'd1, 64'd0);
+    op(8'd14, OP_FETCH_ADD, word_of(1, 3), 64'd1, 64'd0);
+    fadd_queue(slow_word, 4, 8'd100);
+    set_history(1'b1);
+    wait_quiet(RACE_CYCLES);
+    replay_of(8'd14, 16'd0);
+    require_outcome(sent_uid, ONLY_NO_RESULT, "replay of a request released without history");
+
+    phase("sequence reset of source 13 with three waiting and sums in flight");
+    fadd_queue(slow_word, 8, 8'd100);
+    a = random64();
+    a[15:0] = 16'd500;
+    send(config_beat(8'd13, 16'd2, CFG_SEQUENCE, a));
+    next_seq[13] = 16'd500;
+    op_at(8'd13, 16'd1, OP_FETCH_ADD, word_of(3, 2), 64'd1, 64'd0);
+    require_outcome(sent_uid, ONLY_STALE, "old number after a sequence reset");
+    op(8'd13, OP_FETCH_ADD, word_of(3, 2), 64'd5, 64'd0);
+    require_outcome(sent_uid, ONLY_OK, "new number after a sequence reset");
+    replay_of(8'd13, 16'd499);
+    require_outcome(sent_uid, ONLY_NO_RESULT, "replay of N-1 after a sequence reset");
+
+    phase("unknown codes change nothing");
+    for (integer code = 3; code < 16; code = code + 1) begin
+      random_op(8'd21, 4, 60, 1);
+      config_packet(4'(code), 64'd0);
+      require_outcome(sent_uid, ONLY_UNKNOWN, "unknown configuration code");
+    end
+    op(8'd22, OP_FETCH_ADD, word_of(1, 4), 64'd1, 64'd0);
+    require_outcome(sent_uid, ONLY_OK, "request after unknown codes");
+
+    phase("back-to-back packets, one naming a waiting request's source and seq");
+    op_at(8'd15, 16'd3, OP_FETCH_ADD, word_of(2, 4), 64'd3, 64'd0);
+    send(config_beat(8'd15, 16'd3, CFG_WINDOW, 64'hFFFF_FFFF_FFFF_FFFF));
+    send(config_beat(8'd15, 16'd3, CFG_HISTORY, 64'hFFFF_FFFF_FFFF_FFFF));
+    send(config_beat(8'd15, 16'd3, 4'd9, 64'd0));
+    a = 64'hABCD_0000_0000_0000;
+    a[15:0] = 16'h1234;
+    send(config_beat(8'd16, 16'd0, CFG_SEQUENCE, a));
+    next_seq[16] = 16'h1234;
+    op(8'd16, OP_FETCH_ADD, word_of(3, 4), 64'd1, 64'd0);
+    require_outcome(sent_uid, ONLY_OK, "request at a sequence reset number");
+    for (integer seq = 0; seq < 3; seq = seq + 1) begin
+      op_at(8'd15, 16'(seq), OP_FETCH_ADD, word_of(2, 4), 64'(seq), 64'd0);
+    end
+    next_seq[15] = 16'd4;
+    a = 64'hFFFF_FFFF_FFFF_FFFE;
+    send(config_beat(8'd17, 16'd0, CFG_WINDOW, a));
+    op(8'd17, OP_FETCH_ADD, word_of(1, 4), 64'd1, 64'd0);
+    require_outcome(sent_uid, ONLY_WINDOW_OFF, "request with the window disabled by a[0]");
+    set_window(1'b1);
+
+    phase("random traffic with every packet kind");
+    ready_mode = 1;
+    ready_low_pct = 20;
+    for (integer i = 0; i < 300; i = i + 1) begin
+      if (random_below(100) < 6) begin
+        case (random_below(4))
+          0: set_window(random_below(4) != 0);
+          1: set_history(random_below(4) != 0);
+          2: sequence_reset(8'(random_below(8)), 16'(random64()));
+          default: config_packet(4'(3 + random_below(13)), random64());
+        endcase
+      end else if (random_below(100) < 10) begin
+        source = 8'(random_below(8));
+        op_at(source, next_seq[source] + 16'd1 + 16'(random_below(4)), OP_FETCH_ADD, word_of(1, 5),
+              64'd1, 64'd0);
+      end else begin
+        random_op(8'(random_below(8)), 0, 64, 1);
+      end
+    end
+    ready_mode = 0;
+    set_window(1'b1);
+    wait_quiet(4);
+  endtask
+
+  // Every opcode on every lane and FADD corner cases
+  task automatic run_opcodes();
+    reg [10:0] offset;
+    reg [63:0] old;
+    integer vector_count;
+    enable_all();
+
+    phase("directed chain on two words of each lane");
+    for (integer lane = 0; lane < 4; lane = lane + 1) begin
+      for (integer bank = 0; bank < 2; bank = bank + 1) begin
+        offset = word_of(lane, bank);
+        op(8'(lane), OP_SWAP, offset, 64'd5, 64'd0);
+        op(8'(lane), OP_FETCH_ADD, offset, 64'hFFFF_FFFF_FFFF_FFFF, 64'd0);
+        op(8'(lane), OP_SWAP, offset, 64'd7, 64'd0);
+        op(8'(lane), OP_CAS, offset, 64'd7, 64'd9);
+        op(8'(lane), OP_CAS, offset, 64'd8, 64'd1);
+        op(8'(lane), OP_AND, offset, 64'hC, 64'd0);
+        op(8'(lane), OP_OR, offset, 64'h8000_0000_0000_0030, 64'd0);
+        op(8'(lane), OP_XOR, offset, 64'h31, 64'd0);
+        op(8'(lane), OP_SMIN, offset, 64'hFFFF_FFFF_FFFF_FFFF, 64'd0);
+        op(8'(lane), OP_SMIN, offset, 64'h8000_0000_0000_0000, 64'd0);
+        op(8'(lane), OP_SMAX, offset, 64'd3, 64'd0);
+        op(8'(lane), OP_SMAX, offset, 64'h8000_0000_0000_0000, 64'd0);
+        op(8'(lane), OP_UMIN, offset, 64'd2, 64'd0);
+        op(8'(lane), OP_UMIN, offset, 64'hFFFF_FFFF_FFFF_FFFF, 64'd0);
+        op(8'(lane), OP_UMAX, offset, 64'hFFFF_FFFF_FFFF_FFF0, 64'd0);
+        op(8'(lane), OP_UMAX, offset, 64'd10, 64'd0);
+        for (integer code = 11; code < 16; code = code + 1) begin
+          op(8'(lane), 4'(code), offset, random64(), random64());
+          require_outcome(sent_uid, ONLY_UNKNOWN, "unknown opcode");
+        end
+        op(8'(lane), OP_SWAP, offset, 64'h3FF0_0000_0000_0000, 64'd0);
+        op(8'(lane), OP_FADD, offset, 64'h4000_0000_0000_0000, 64'd0);
+        op(8'(lane), OP_FETCH_ADD, offset, 64'd0, 64'd0);
+      end
+    end
+    wait_quiet(4);
+
+    phase("random operands, every opcode on every lane");
+    init_words(64, 32, 1);
+    for (integer i = 0; i < 320; i = i + 1) begin
+      offset = 11'(64 + random_below(32));
+      old = random64();
+      if (random_below(3) == 0 && word_known[offset]) begin
+        old = word_value[offset];
+      end
+      op(8'(i % 16), 4'(i % 16), offset, (i % 16 == 10) ? random_double() : old, random64());
+    end
+    wait_quiet(4);
+
+    phase("FADD vectors from the reference model");
+    $readmemh("tests/cases/fadd_vectors.hex", vectors);
+    vector_count = integer'(vectors[0]);
+    if (vector_count < 1 || 3 * vector_count + 1 > VECTOR_WORDS) begin
+      fail("cannot read tests/cases/fadd_vectors.hex");
+    end
+    for (integer i = 0; i < vector_count; i = i + 1) begin
+      if (fadd64(vectors[1 + 3 * i], vectors[2 + 3 * i]) != vectors[3 + 3 * i]) begin
+        fail($sformatf("bench FADD disagrees with vector %0d: %016h + %016h", i,
+                       vectors[1 + 3 * i], vectors[2 + 3 * i]));
+      end
+    end
+    for (integer i = 0; i < vector_count; i = i + 1) begin
+      offset = word_of(i % 4, 96 + (i / 4) % 4);
+      op(8'(16 + i % 4), OP_SWAP, offset, vectors[1 + 3 * i], 64'd0);
+      op(8'(16 + i % 4), OP_FADD, offset, vectors[2 + 3 * i], 64'd0);
+      if (word_value[offset] != vectors[3 + 3 * i]) begin
+        fail($sformatf("bench scenario: vector %0d not applied", i));
+      end
+    end
+    for (integer i = 0; i < 16; i = i + 1) begin
+      op(8'd20, OP_SWAP, word_of(i % 4, 96 + i / 4), 64'd0, 64'd0);
+    end
+    wait_quiet(4);
+
+    phase("long east back-pressure with traffic offered");
+    ready_mode = 2;
+    fork
+      begin
+        for (integer i = 0; i < 200; i = i + 1) begin
+          random_op(8'(i % 8), 64, 32, 1);
+        end
+      end
+      begin
+        idle(400);
+        note($sformatf("east port held for 400 cycles: %0d responses owed, req_ready %0d",
+                       pending.size(), req_ready));
+        ready_mode = 3;
+        idle(100);
+        ready_mode = 0;
+      end
+    join
+    wait_quiet(4);
+  endtask
+
+  // Bursts of eight sums on one word, rotating over the lanes
+  task automatic run_bursts();
+    integer start_cycle;
+    integer count;
+    enable_all();
+    init_words(0, 128, 1);
+    wait_quiet(4);
+    count = 0;
+    for (integer burst = 0; burst < 100; burst = burst + 1) begin
+      for (integer i = 0; i < 8; i = i + 1) begin
+        op(8'(burst % 16), OP_FADD, word_of(burst % 4, (burst / 4) % 32), random_double(), 64'd0);
+        count = count + 1;
+        if (count == 100) begin
+          start_cycle = sent_cycle;
+        end
+        if (count == 700) begin
+          require_rate("burst_rate_pct", rate_pct(600, sent_cycle - start_cycle));
+        end
+      end
+    end
+    wait_quiet(4);
+  endtask
+
+  // Everything at random: reordering, duplicates, replays, packets, back-pressure
+  task automatic run_random();
+    integer order [0:23][0:4];
+    integer position [0:23];
+    integer swap_index;
+    integer temporary;
+    integer source;
+    integer draw;
+    reg [15:0] base [0:23];
+    enable_all();
+    init_words(0, 96, 1);
+    for (integer s = 0; s < 24; s = s + 1) begin
+      position[s] = 5;
+      base[s] = 16'd0;
+    end
+    for (integer i = 0; i < 2200; i = i + 1) begin
+      if (i % 200 == 0) begin
+        ready_mode = random_below(4);
+        ready_low_pct = 5 + random_below(50);
+        if (ready_mode == 2) begin
+          ready_mode = 1;
+          ready_low_pct = 90;
+        end
+      end
+      draw = random_below(1000);
+      source = random_below(24);
+      if (position[source] == 5) begin
+        base[source] = next_seq[source];
+        for (integer j = 0; j < 5; j = j + 1) begin
+          order[source][j] = j;
+        end
+        for (integer j = 4; j > 0; j = j - 1) begin
+          swap_index = random_below(j + 1);
+          temporary = order[source][j];
+          order[source][j] = order[source][swap_index];
+          order[source][swap_index] = temporary;
+        end
+        position[source] = 0;
+        next_seq[source] = next_seq[source] + 16'd5;
+      end
+      if (draw < 12) begin
+        case (random_below(5))
+          0: set_window(random_below(5) != 0);
+          1: set_history(random_below(5) != 0);
+          2: begin
+            sequence_reset(8'(source), 16'(random64()));
+            position[source] = 5;
+          end
+          default: config_packet(4'(3 + random_below(13)), random64());
+        endcase
+      end else if (draw < 60) begin
+        replay_of(8'(source), base[source] - 16'd1 - 16'(random_below(4)));
+      end else if (draw < 100 && position[source] > 0) begin
+        replay_of(8'(source), base[source] + 16'(order[source][random_below(position[source])]));
+      end else if (draw < 110) begin
+        replay_of(8'(source), base[source] + 16'd5 + 16'(random_below(40000)));
+      end else begin
+        random_op_at(8'(source), base[source] + 16'(order[source][position[source]]));
+        position[source] = position[source] + 1;
+      end
+    end
+    ready_mode = 0;
+    set_window(1'b1);
+    wait_quiet(4);
+  endtask
+
+  task automatic random_op_at(input [7:0] source, input [15:0] seq);
+    reg [15:0] saved;
+    saved = next_seq[source];
+    next_seq[source] = seq;
+    random_op(source, 0, 96, 1);
+    next_seq[source] = saved;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run sequence
+
+  task automatic bench_init();
+    running = 1'b1;
+    cycle = 0;
+    clk = 1'b0;
+    rst_n = 1'b0;
+    req_valid = 1'b0;
+    req_data = 256'd0;
+    rsp_ready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'd0;
+    reset_acted = 1'b0;
+    previous_rst_n = 1'b0;
+    hold_pending = 1'b0;
+    hold_data = 128'd0;
+    edges_high = 0;
+    ready_seen = 1'b0;
+    ready_cycles = 0;
+    ready_edge = 0;
+    mid_rst_n = 1'b0;
+    mid_req_ready = 1'b0;
+    mid_valid = 1'b0;
+    last_accepted = 1'b0;
+    last_accept_uid = -1;
+    last_accept_cycle = 0;
+    accepted_total = 0;
+    departed_total = 0;
+    sent_uid = -1;
+    sent_cycle = 0;
+    ready_mode = 0;
+    ready_low_pct = 0;
+    ready_hold_low = 1'b0;
+    ready_toggle = 1'b0;
+    reset_fired = 1'b0;
+    expect_first_ready = 1'b1;
+    next_uid = 0;
+    drain_epoch = 0;
+    throughput_pct = 0.0;
+    int_latency = 0;
+    fp_latency = 0;
+    for (integer i = 0; i < 256; i = i + 1) begin
+      next_seq[i] = 16'd0;
+    end
+    for (integer i = 0; i < ENTRIES; i = i + 1) begin
+      entry_uid[i] = -1;
+      entry_kind[i] = KIND_ANSWER;
+      entry_source[i] = 8'd0;
+      entry_seq[i] = 16'd0;
+      entry_allowed[i] = 16'd0;
+      entry_departed[i] = 1'b0;
+      entry_depart[i] = 0;
+      entry_accept[i] = 0;
+    end
+    for (integer i = 0; i < 1024; i = i + 1) begin
+      store_seq[i] = 16'd0;
+      store_opcode[i] = 4'd0;
+      store_offset[i] = 11'd0;
+      store_a[i] = 64'd0;
+      store_b[i] = 64'd0;
+      slot_executed[i] = 1'b0;
+      slot_value[i] = 64'd0;
+      slot_depart[i] = 0;
+    end
+    for (integer i = 0; i < 2048; i = i + 1) begin
+      word_value[i] = 64'd0;
+    end
+    for (integer i = 0; i < VECTOR_WORDS; i = i + 1) begin
+      vectors[i] = 64'd0;
+    end
+    scoreboard_reset();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.176;
+    end
+    bench_init();
+    traffic_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    ready_state = 64'h94D0_49BB_1331_11EB ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    for (integer i = 0; i < test_name.len(); i = i + 1) begin
+      traffic_state = (traffic_state ^ 64'(test_name[i])) * 64'h0000_0100_0000_01B3;
+    end
+    cycle_limit = 20000;
+    $display("rau_tb: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+    fork
+      begin
+        while (running) begin
+          #(period_ns / 2.0);
+          clk = !clk;
+        end
+      end
+      begin
+        // Reset from time 0; the first beat is offered while the state memory is cleared
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+        case (test_name)
+          "workload": run_workload();
+          "latency": run_latency();
+          "same_word": run_same_word();
+          "reorder": run_reorder();
+          "history": run_history();
+          "overtake": run_overtake();
+          "reset": run_reset();
+          "config": run_config();
+          "opcodes": run_opcodes();
+          "bursts": run_bursts();
+          "random": run_random();
+          default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        wait_quiet(8);
+        note($sformatf("%0d beats taken, %0d responses checked, req_ready %0d cycles after reset",
+                       accepted_total, departed_total, ready_cycles));
+        $display("FIGURE cycles %0d", cycle);
+        $display("BENCH PASS");
+        running = 1'b0;
+      end
+    join_none
+  end
+
+endmodule
