@@ -42,7 +42,7 @@ proc scan_replace_flops {} {
     $scan setPlacementStatus $status
     incr count
   }
-  utl::info FLW 101 "scan: replaced $count flops by scan flops"
+  puts "scan: replaced $count flops by scan flops"
   return $count
 }
 
@@ -205,7 +205,7 @@ proc scan_stitch {report} {
     } else {
       scan_drive_port $tail $net
     }
-    utl::info FLW 102 "scan: chain $index has $position flops"
+    puts "scan: chain $index has $position flops"
   }
   close $file
 }
