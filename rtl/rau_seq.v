@@ -1,0 +1,491 @@
+// Sequencer partition
+
+module rau_seq (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire [7:0]   scan_in,
+  output wire [7:0]   scan_out,
+  input  wire         arr_valid,
+  input  wire [167:0] arr_data,
+  output reg          arr_credit,
+  input  wire         arr_window_enable,
+  input  wire         arr_history_enable,
+  input  wire [3:0]   arr_lane_done,
+  output reg  [2:0]   rel_count,
+  output wire [3:0]   op_valid,
+  output wire [703:0] op_data,
+  input  wire [3:0]   op_credit,
+  input  wire         hist_valid,
+  input  wire         hist_not_executed,
+  input  wire [79:0]  hist_data
+);
+
+  localparam [3:0] STATUS_RETRY               = 4'd1;
+  localparam [3:0] STATUS_REPLAY              = 4'd2;
+  localparam [3:0] STATUS_STALE               = 4'd3;
+  localparam [3:0] STATUS_DISCARDED           = 4'd4;
+  localparam [3:0] STATUS_WINDOW_OFF          = 4'd5;
+  localparam [3:0] STATUS_REPLAY_NOT_EXECUTED = 4'd8;
+  localparam [3:0] STATUS_NO_RESULT           = 4'd9;
+
+  localparam [1:0] MARK_EMPTY        = 2'b00;
+  localparam [1:0] MARK_NOT_EXECUTED = 2'b10;
+  localparam [1:0] MARK_DONE         = 2'b11;
+
+  assign scan_out = 8'd0;
+
+  // Input registers
+  reg         rst_n_q;
+  reg         window_enable;
+  reg         history_enable;
+  reg  [3:0]  lane_done;
+  reg  [3:0]  lane_credit;
+  reg         hist_valid_q;
+  reg         hist_not_executed_q;
+  reg  [79:0] hist_data_q;
+
+  wire reset = ~rst_n_q;
+
+  always @(posedge clk) begin
+    rst_n_q             <= rst_n;
+    window_enable       <= arr_window_enable;
+    history_enable      <= arr_history_enable;
+    hist_not_executed_q <= hist_not_executed;
+    hist_data_q         <= hist_data;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      lane_done    <= 4'd0;
+      lane_credit  <= 4'd0;
+      hist_valid_q <= 1'b0;
+    end else begin
+      lane_done    <= arr_lane_done;
+      lane_credit  <= op_credit;
+      hist_valid_q <= hist_valid;
+    end
+  end
+
+  // Clearing walk
+  // The state RAM keeps its contents through reset, so all 128 words are
+  // written after reset, and the slot marks and expected low bytes of both
+  // sources of each word with them. Arrival credits go out only afterwards.
+  reg       walking;
+  reg [6:0] walk_index;
+  reg [3:0] credits_owed;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      walking      <= 1'b1;
+      walk_index   <= 7'd0;
+      credits_owed <= 4'd8;
+    end else if (walking) begin
+      walk_index <= walk_index + 7'd1;
+      if (walk_index == 7'd127) begin
+        walking <= 1'b0;
+      end
+    end else if (credits_owed != 4'd0) begin
+      credits_owed <= credits_owed - 4'd1;
+    end
+  end
+
+  wire initial_credit = ~walking & (credits_owed != 4'd0);
+
+  // Arrival queue
+  wire         head_valid;
+  wire [167:0] head_data;
+  wire         space_ok;
+  wire         queue_busy;
+  wire         admit = head_valid & ~reset & ~walking & ~queue_busy & space_ok;
+
+  rau_seq_arrival u_arrival (
+    .clk        (clk),
+    .reset      (reset),
+    .scan_en    (scan_en),
+    .arr_valid  (arr_valid),
+    .arr_data   (arr_data),
+    .pop        (admit),
+    .head_valid (head_valid),
+    .head_data  (head_data)
+  );
+
+  // Classify register
+  reg          c_valid;
+  reg          c_forward;
+  reg  [167:0] c_data;
+  wire         c_clk;
+
+  rau_clock_gate u_classify_gate (
+    .clk       (clk),
+    .enable    (head_valid),
+    .scan_en   (scan_en),
+    .gated_clk (c_clk)
+  );
+
+  always @(posedge c_clk) begin
+    c_data <= head_data;
+  end
+
+  wire [63:0] c_a      = c_data[63:0];
+  wire [63:0] c_b      = c_data[127:64];
+  wire [10:0] c_offset = c_data[138:128];
+  wire [3:0]  c_opcode = c_data[142:139];
+  wire [15:0] c_seq    = c_data[158:143];
+  wire [7:0]  c_source = c_data[166:159];
+  wire        c_config = c_data[167];
+
+  // The state of an event is written on the edge that reads the state of the
+  // next one, so the next event of the same source takes it from here.
+  always @(posedge clk) begin
+    c_forward <= c_valid & (head_data[166:159] == c_source);
+    if (reset) begin
+      c_valid <= 1'b0;
+    end else begin
+      c_valid <= admit;
+    end
+  end
+
+  // State RAM
+  wire [63:0] state_read;
+  reg  [19:0] forward_state;
+  wire [19:0] stored_state = c_source[0] ? state_read[51:32] : state_read[19:0];
+  wire [19:0] state        = c_forward ? forward_state : stored_state;
+  wire [15:0] expected     = state[15:0];
+  wire [3:0]  waiting      = state[19:16];
+
+  // Classify by distance
+  wire [15:0] distance       = c_seq - expected;
+  wire        atomic         = c_valid & ~c_config;
+  wire        sequence_reset = c_valid & c_config;
+  wire        in_order       = (c_seq == expected);
+  wire        ahead          = (distance[15:3] == 13'd0) & (distance[2:0] != 3'd0) & (distance[2:0] <= 3'd4);
+  wire        behind         = &distance[15:2];
+  wire [1:0]  own            = c_seq[1:0];
+  wire [3:0]  own_bit        = 4'd1 << own;
+  wire        slot_waiting   = |(waiting & own_bit);
+  wire        release_now    = atomic & in_order;
+  wire        store          = atomic & ahead & ~slot_waiting;
+
+  // Find the run behind the expected number
+  wire [1:0] rotate         = own + 2'd1;
+  wire [7:0] waiting_twice  = {waiting, waiting};
+  wire [3:0] following      = waiting_twice[{1'b0, own} + 3'd1 +: 4];
+  wire [3:0] run_prefix;
+  wire [7:0] prefix_shifted = {run_prefix, run_prefix} << rotate;
+  wire [3:0] run_mask       = prefix_shifted[7:4];
+  wire [2:0] run_length     = {2'd0, run_prefix[0]} + {2'd0, run_prefix[1]} + {2'd0, run_prefix[2]} + {2'd0, run_prefix[3]};
+
+  assign run_prefix[0] = following[0];
+  assign run_prefix[1] = run_prefix[0] & following[1];
+  assign run_prefix[2] = run_prefix[1] & following[2];
+  assign run_prefix[3] = run_prefix[2] & following[3];
+
+  // Next state
+  wire [15:0] released_expected = c_seq + {13'd0, run_length} + 16'd1;
+  reg  [15:0] next_expected;
+  reg  [3:0]  next_waiting;
+
+  always @(*) begin
+    next_expected = expected;
+    next_waiting  = waiting;
+    if (c_config) begin
+      next_expected = c_a[15:0];
+      next_waiting  = 4'd0;
+    end else if (in_order) begin
+      next_expected = released_expected;
+      next_waiting  = waiting & ~run_mask;
+    end else if (ahead) begin
+      next_waiting  = waiting | own_bit;
+    end
+  end
+
+  always @(posedge clk) begin
+    forward_state <= {next_waiting, next_expected};
+  end
+
+  wire        state_write = walking | sequence_reset | release_now | store;
+  wire [31:0] state_half  = walking ? 32'd0 : {12'd0, next_waiting, next_expected};
+  wire [63:0] state_mask  = walking ? {64{1'b1}} : (c_source[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}});
+
+  rau_regfile_128x64 u_state (
+    .clk           (clk),
+    .read_enable   (head_valid),
+    .read_address  (head_data[166:160]),
+    .read_data     (state_read),
+    .write_enable  (state_write),
+    .write_address (walking ? walk_index : c_source[7:1]),
+    .write_data    ({state_half, state_half}),
+    .write_mask    (state_mask)
+  );
+
+  // History slot of the request
+  // The slot update of the previous event lands at the end of this cycle,
+  // so a replay of a slot that it covers takes the new mark from it. A
+  // history write applied at the same edge is not seen yet, because its
+  // value reaches the write queue only then.
+  reg        update_valid;
+  reg        update_pair;
+  reg  [7:0] update_source;
+  reg  [3:0] update_mask;
+  reg        update_awaiting;
+  reg  [7:0] update_base;
+  reg  [7:0] update_expected;
+  wire [7:0] update_marks;
+  wire [7:0] classify_marks;
+  wire [7:0] check_source;
+  wire       apply_valid;
+  wire [7:0] apply_marks;
+  wire       pending;
+  wire       update_same   = update_valid & (update_source == c_source);
+  wire       update_covers = update_same & |(update_mask & own_bit);
+  wire [1:0] own_mark      = classify_marks[{own, 1'b0} +: 2];
+  wire [1:0] mark          = update_covers ? {1'b0, update_awaiting} : own_mark;
+  wire       replay_read   = atomic & behind & (mark == MARK_DONE) & ~pending;
+
+  // Marks of this source after the writes of this cycle
+  wire       apply_same    = apply_valid & (check_source == c_source);
+  wire [7:0] settled_marks = update_same ? update_marks : (apply_same ? apply_marks : classify_marks);
+
+  // Answer in this cycle
+  wire       window_op   = release_now & window_enable;
+  wire       early_valid = atomic & ~store & ~replay_read;
+  wire [1:0] least_lane;
+  reg  [3:0] early_code;
+
+  always @(*) begin
+    if (in_order) begin
+      early_code = window_enable ? c_opcode : STATUS_WINDOW_OFF;
+    end else if (~distance[15]) begin
+      early_code = STATUS_RETRY;
+    end else if (~behind) begin
+      early_code = STATUS_STALE;
+    end else if (mark == MARK_NOT_EXECUTED) begin
+      early_code = STATUS_REPLAY_NOT_EXECUTED;
+    end else if (mark == MARK_EMPTY) begin
+      early_code = STATUS_NO_RESULT;
+    end else begin
+      early_code = STATUS_RETRY;
+    end
+  end
+
+  wire [63:0]  early_a    = window_op ? c_a : 64'd0;
+  wire [166:0] early_op   = {release_now, c_source, c_seq, ~window_op, early_code, c_offset[10:2], c_b, early_a};
+  wire [1:0]   early_lane = window_op ? c_offset[1:0] : least_lane;
+
+  // Count what this event releases or answers, and return its credit
+  wire [2:0] discard_count = {2'd0, waiting[0]} + {2'd0, waiting[1]} + {2'd0, waiting[2]} + {2'd0, waiting[3]};
+  reg  [2:0] event_count;
+
+  always @(*) begin
+    if (sequence_reset) begin
+      event_count = discard_count;
+    end else if (release_now) begin
+      event_count = run_length + 3'd1;
+    end else if (atomic & ~store) begin
+      event_count = 3'd1;
+    end else begin
+      event_count = 3'd0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      arr_credit <= 1'b0;
+      rel_count  <= 3'd0;
+    end else begin
+      arr_credit <= c_valid | initial_credit;
+      rel_count  <= event_count;
+    end
+  end
+
+  // Reorder store
+  wire [511:0] reorder_operands;
+  wire [127:0] reorder_control;
+
+  genvar c;
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_reorder
+      wire enable = atomic & (own_bit[c] | run_mask[c]);
+      wire write  = store & own_bit[c];
+
+      rau_sram_256x128 u_operands (
+        .clk        (clk),
+        .enable     (enable),
+        .write      (write),
+        .address    (c_source),
+        .write_data ({c_b, c_a}),
+        .read_data  (reorder_operands[128*c+127:128*c])
+      );
+
+      rau_sram_256x32 u_control (
+        .clk        (clk),
+        .enable     (enable),
+        .write      (write),
+        .address    (c_source),
+        .write_data ({17'd0, c_offset, c_opcode}),
+        .read_data  (reorder_control[32*c+31:32*c])
+      );
+    end
+  endgenerate
+
+  // Late register
+  // Run members, a replayed result and discarded requests reach the dispatch
+  // buffer one cycle after their event, from the bank of their slot.
+  reg  [3:0]  late_mask;
+  reg         late_replay;
+  reg         late_discard;
+  reg         late_window;
+  reg  [15:0] late_base;
+  reg  [7:0]  late_source;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      late_mask <= 4'd0;
+    end else if (sequence_reset) begin
+      late_mask <= waiting;
+    end else if (release_now) begin
+      late_mask <= run_mask;
+    end else if (replay_read) begin
+      late_mask <= own_bit;
+    end else begin
+      late_mask <= 4'd0;
+    end
+    late_replay  <= ~c_config & ~in_order;
+    late_discard <= c_config;
+    late_window  <= window_enable;
+    late_base    <= c_config ? expected : c_seq;
+    late_source  <= c_source;
+  end
+
+  // Slot and expected byte update, applied one cycle after the state write
+  always @(posedge clk) begin
+    if (reset) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= walking | release_now | sequence_reset;
+    end
+    update_pair     <= walking;
+    update_source   <= walking ? {walk_index, 1'b0} : c_source;
+    update_mask     <= (walking | c_config) ? 4'hF : (own_bit | run_mask);
+    update_awaiting <= ~walking & ~c_config & history_enable;
+    update_base     <= settled_marks;
+    update_expected <= walking ? 8'd0 : next_expected[7:0];
+  end
+
+  // Merge the update into the marks, over a write applied in this cycle
+  wire       apply_update = apply_valid & (check_source == update_source);
+  wire [7:0] update_under = apply_update ? apply_marks : update_base;
+
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_update
+      assign update_marks[2*c+1:2*c] = update_mask[c] ? {1'b0, update_awaiting} : update_under[2*c+1:2*c];
+    end
+  endgenerate
+
+  // Late operations
+  wire [255:0] history_read;
+  wire [667:0] late_op;
+  wire [7:0]   late_lane;
+  wire [13:0]  base_next   = late_base[15:2] + 14'd1;
+  wire         late_member = ~late_replay & ~late_discard;
+  wire         late_window_op = late_member & late_window;
+
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_late
+      localparam [1:0] BANK = c;
+      wire [127:0] operands = reorder_operands[128*c+127:128*c];
+      wire [31:0]  control  = reorder_control[32*c+31:32*c];
+      wire [63:0]  result   = history_read[64*c+63:64*c];
+      wire [13:0]  upper    = (BANK <= late_base[1:0]) ? base_next : late_base[15:2];
+      wire [15:0]  seq      = late_replay ? late_base : {upper, BANK};
+      wire [63:0]  a        = late_window_op ? operands[63:0] : (late_replay ? result : 64'd0);
+      reg  [3:0]   code;
+
+      always @(*) begin
+        if (late_member) begin
+          code = late_window ? control[3:0] : STATUS_WINDOW_OFF;
+        end else if (late_replay) begin
+          code = STATUS_REPLAY;
+        end else begin
+          code = STATUS_DISCARDED;
+        end
+      end
+
+      assign late_op[167*c+166:167*c] = {late_member, late_source, seq, ~late_window_op, code, control[14:6], operands[127:64], a};
+      assign late_lane[2*c+1:2*c]     = late_window_op ? control[5:4] : least_lane;
+    end
+  endgenerate
+
+  // Dispatch
+  wire [667:0] dispatch_op;
+  wire       replay_candidate = (mark == MARK_DONE);
+  wire [3:0] reserve_late     = ~c_valid ? 4'd0 : (c_config ? waiting : (in_order ? run_mask : (own_bit & {4{replay_candidate}})));
+  wire [1:0] late_first   = late_base[1:0] + 2'd1;
+
+  rau_seq_dispatch u_dispatch (
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .early_valid   (early_valid),
+    .early_op      (early_op),
+    .early_lane    (early_lane),
+    .late_mask     (late_mask),
+    .late_first    (late_first),
+    .late_op       (late_op),
+    .late_lane     (late_lane),
+    .reserve_late  (reserve_late),
+    .reserve_early (atomic),
+    .next_early    (~head_data[167]),
+    .space_ok      (space_ok),
+    .lane_done     (lane_done),
+    .lane_credit   (lane_credit),
+    .least_lane    (least_lane),
+    .op_valid      (op_valid),
+    .op_data       (dispatch_op)
+  );
+
+  assign op_data = {9'd0, dispatch_op[667:501], 9'd0, dispatch_op[500:334], 9'd0, dispatch_op[333:167], 9'd0, dispatch_op[166:0]};
+
+  // Slot marks and expected low bytes
+  wire [15:0] check_word;
+
+  rau_seq_slots u_slots (
+    .clk             (clk),
+    .update_valid    (update_valid),
+    .update_pair     (update_pair),
+    .update_source   (update_source),
+    .update_marks    (update_marks),
+    .update_expected (update_expected),
+    .apply_valid     (apply_valid),
+    .apply_marks     (apply_marks),
+    .classify_source (c_source),
+    .classify_marks  (classify_marks),
+    .check_source    (check_source),
+    .check_word      (check_word)
+  );
+
+  // Response history
+  rau_seq_history u_history (
+    .clk               (clk),
+    .reset             (reset),
+    .scan_en           (scan_en),
+    .accept            (~walking),
+    .hist_valid        (hist_valid_q),
+    .hist_not_executed (hist_not_executed_q),
+    .hist_data         (hist_data_q),
+    .check_word        (check_word),
+    .check_source      (check_source),
+    .apply_valid       (apply_valid),
+    .apply_marks       (apply_marks),
+    .read_valid        (replay_read),
+    .read_source       (c_source),
+    .read_bank         (own),
+    .probe_source      (c_source),
+    .probe_bank        (own),
+    .probe_pending     (pending),
+    .read_data         (history_read),
+    .queue_busy        (queue_busy)
+  );
+
+endmodule

@@ -1,0 +1,244 @@
+// Dispatch buffer and release select
+
+module rau_seq_dispatch (
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         scan_en,
+  input  wire         early_valid,
+  input  wire [166:0] early_op,
+  input  wire [1:0]   early_lane,
+  input  wire [3:0]   late_mask,
+  input  wire [1:0]   late_first,
+  input  wire [667:0] late_op,
+  input  wire [7:0]   late_lane,
+  input  wire [3:0]   reserve_late,
+  input  wire         reserve_early,
+  input  wire         next_early,
+  output wire         space_ok,
+  input  wire [3:0]   lane_done,
+  input  wire [3:0]   lane_credit,
+  output wire [1:0]   least_lane,
+  output wire [3:0]   op_valid,
+  output wire [667:0] op_data
+);
+
+  // Entries 0 to 3 take the early entries, one per event. Entries 4 to 11
+  // form four columns of two, and column c takes the late entries read from
+  // bank c, at most one per event.
+  wire [11:0]   valid;
+  wire [11:0]   free = ~valid;
+  wire [2003:0] entry_op;
+  wire [23:0]   entry_lane;
+  wire [11:0]   write;
+  wire [11:0]   depart;
+
+  // Write the early entry to the lowest free entry
+  assign write[0] = early_valid & free[0];
+  assign write[1] = early_valid & ~free[0] & free[1];
+  assign write[2] = early_valid & ~free[0] & ~free[1] & free[2];
+  assign write[3] = early_valid & ~free[0] & ~free[1] & ~free[2] & free[3];
+
+  // Count the entries that leave at the end of this cycle as free for the
+  // events that write later
+  wire [11:0] room = free | depart;
+  wire [2:0] early_free = {2'd0, room[0]} + {2'd0, room[1]} + {2'd0, room[2]} + {2'd0, room[3]};
+  wire [2:0] early_need = {2'd0, reserve_early} + {2'd0, next_early};
+  wire [3:0] column_ok;
+
+  genvar c;
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_column
+      wire       free0 = free[4+2*c];
+      wire       free1 = free[5+2*c];
+      wire [1:0] free_count = {1'b0, room[4+2*c]} + {1'b0, room[5+2*c]};
+      wire [1:0] need = {1'b0, late_mask[c]} + {1'b0, reserve_late[c]} + 2'd1;
+
+      // Write a late entry to the lower free row
+      assign write[4+2*c] = late_mask[c] & free0;
+      assign write[5+2*c] = late_mask[c] & ~free0 & free1;
+
+      // Keep a row for each event in flight and one for the next
+      assign column_ok[c] = (free_count >= need);
+    end
+  endgenerate
+
+  // Admit an event only if every write that may follow finds a free entry
+  assign space_ok = (early_free >= early_need) & (&column_ok);
+
+  // Entries
+  genvar e;
+  generate
+    for (e = 0; e < 12; e = e + 1) begin : g_entry
+      wire         entry_clk;
+      reg          entry_valid;
+      reg  [166:0] stored_op;
+      reg  [1:0]   stored_lane;
+
+      rau_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (write[e]),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      if (e < 4) begin : g_early
+        always @(posedge entry_clk) begin
+          stored_op   <= early_op;
+          stored_lane <= early_lane;
+        end
+      end else begin : g_late
+        always @(posedge entry_clk) begin
+          stored_op   <= late_op[167*((e-4)/2)+166:167*((e-4)/2)];
+          stored_lane <= late_lane[2*((e-4)/2)+1:2*((e-4)/2)];
+        end
+      end
+
+      always @(posedge clk) begin
+        if (reset) begin
+          entry_valid <= 1'b0;
+        end else begin
+          entry_valid <= write[e] | (entry_valid & ~depart[e]);
+        end
+      end
+
+      assign valid[e]                  = entry_valid;
+      assign entry_op[167*e+166:167*e] = stored_op;
+      assign entry_lane[2*e+1:2*e]     = stored_lane;
+    end
+  endgenerate
+
+  // Write order within one cycle: late entries in sequence order, from bank
+  // late_first on, then the early entry of the next event.
+  wire [35:0] rank;
+
+  generate
+    for (e = 0; e < 12; e = e + 1) begin : g_rank
+      if (e < 4) begin : g_early_rank
+        assign rank[3*e+2:3*e] = 3'd4;
+      end else begin : g_late_rank
+        localparam [1:0] COLUMN = (e - 4) / 2;
+        wire [1:0] late_rank = COLUMN - late_first;
+
+        assign rank[3*e+2:3*e] = {1'b0, late_rank};
+      end
+    end
+  endgenerate
+
+  // Age matrix, older[12*i+j] set when entry i was written before entry j
+  wire [143:0] older;
+
+  genvar i;
+  genvar j;
+  generate
+    for (i = 0; i < 12; i = i + 1) begin : g_age_row
+      for (j = 0; j < 12; j = j + 1) begin : g_age
+        if (i < j) begin : g_pair
+          reg first;
+
+          always @(posedge clk) begin
+            if (write[i] & write[j]) begin
+              first <= (rank[3*i+2:3*i] < rank[3*j+2:3*j]);
+            end else if (write[i]) begin
+              first <= 1'b0;
+            end else if (write[j]) begin
+              first <= 1'b1;
+            end
+          end
+
+          assign older[12*i+j] = first;
+          assign older[12*j+i] = ~first;
+        end else if (i == j) begin : g_self
+          assign older[12*i+j] = 1'b0;
+        end
+      end
+    end
+  endgenerate
+
+  // Lane counters
+  wire [19:0] outstanding;
+  wire [3:0]  ready;
+  wire [3:0]  send;
+  wire [47:0] pick;
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+      wire [11:0] candidate;
+      wire [11:0] first;
+      reg  [3:0]  lane_credits;
+      reg  [4:0]  lane_outstanding;
+      reg         lane_valid;
+      reg  [166:0] lane_op;
+      reg  [166:0] selected;
+      integer      e;
+
+      // Find the oldest entry of this lane
+      for (i = 0; i < 12; i = i + 1) begin : g_candidate
+        assign candidate[i] = valid[i] & (entry_lane[2*i+1:2*i] == lane);
+      end
+
+      for (i = 0; i < 12; i = i + 1) begin : g_first
+        wire [11:0] ahead_of;
+
+        for (j = 0; j < 12; j = j + 1) begin : g_before
+          assign ahead_of[j] = older[12*j+i];
+        end
+
+        assign first[i] = candidate[i] & ~|(candidate & ahead_of);
+      end
+
+      // Send only with a lane credit and fewer than 16 on their way
+      assign ready[lane] = (lane_credits != 4'd0) & ~lane_outstanding[4];
+      assign send[lane]  = ready[lane] & |candidate;
+      assign pick[12*lane+11:12*lane] = first & {12{ready[lane]}};
+
+      always @(posedge clk) begin
+        if (reset) begin
+          lane_credits     <= 4'd8;
+          lane_outstanding <= 5'd0;
+        end else begin
+          lane_credits     <= lane_credits - {3'd0, send[lane]} + {3'd0, lane_credit[lane]};
+          lane_outstanding <= lane_outstanding + {4'd0, send[lane]} - {4'd0, lane_done[lane]};
+        end
+      end
+
+      assign outstanding[5*lane+4:5*lane] = lane_outstanding;
+
+      // Load the op register
+      always @(*) begin
+        selected = 167'd0;
+        for (e = 0; e < 12; e = e + 1) begin
+          selected = selected | (entry_op[167*e +: 167] & {167{first[e]}});
+        end
+      end
+
+      always @(posedge clk) begin
+        lane_op <= selected;
+        if (reset) begin
+          lane_valid <= 1'b0;
+        end else begin
+          lane_valid <= send[lane];
+        end
+      end
+
+      assign op_data[167*lane+166:167*lane] = lane_op;
+      assign op_valid[lane]                 = lane_valid;
+    end
+  endgenerate
+
+  assign depart = pick[11:0] | pick[23:12] | pick[35:24] | pick[47:36];
+
+  // Pick the lane with the fewest operations on their way
+  wire [4:0] load0     = outstanding[4:0];
+  wire [4:0] load1     = outstanding[9:5];
+  wire [4:0] load2     = outstanding[14:10];
+  wire [4:0] load3     = outstanding[19:15];
+  wire       less01    = (load1 < load0);
+  wire       less23    = (load3 < load2);
+  wire [4:0] load01    = less01 ? load1 : load0;
+  wire [4:0] load23    = less23 ? load3 : load2;
+  wire       less_high = (load23 < load01);
+
+  assign least_lane = less_high ? {1'b1, less23} : {1'b0, less01};
+
+endmodule

@@ -1,0 +1,121 @@
+// Response history
+
+module rau_seq_history (
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         scan_en,
+  input  wire         accept,
+  input  wire         hist_valid,
+  input  wire         hist_not_executed,
+  input  wire [79:0]  hist_data,
+  input  wire [15:0]  check_word,
+  output wire [7:0]   check_source,
+  output wire         apply_valid,
+  output wire [7:0]   apply_marks,
+  input  wire         read_valid,
+  input  wire [7:0]   read_source,
+  input  wire [1:0]   read_bank,
+  input  wire [7:0]   probe_source,
+  input  wire [1:0]   probe_bank,
+  output wire         probe_pending,
+  output wire [255:0] read_data,
+  output wire         queue_busy
+);
+
+  // Test the write against the slot
+  wire [63:0] value       = hist_data[63:0];
+  wire [7:0]  write_seq   = hist_data[79:72];
+  wire [1:0]  check_bank  = write_seq[1:0];
+  wire [7:0]  marks       = check_word[7:0];
+  wire [7:0]  behind      = check_word[15:8] - write_seq;
+  wire        in_window   = (behind[7:3] == 5'd0) & (behind[2:0] != 3'd0) & (behind[2:0] <= 3'd4);
+  wire        awaited     = (marks[{check_bank, 1'b0} +: 2] == 2'b01);
+  wire        executed    = ~hist_not_executed;
+  wire [3:0]  bank_bit    = 4'd1 << check_bank;
+
+  assign check_source = hist_data[71:64];
+  assign apply_valid  = accept & hist_valid & in_window & awaited;
+
+  // Mark the slot recorded, executed or not
+  genvar k;
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_mark
+      assign apply_marks[2*k+1:2*k] = bank_bit[k] ? {1'b1, executed} : marks[2*k+1:2*k];
+    end
+  endgenerate
+
+  // Write queue
+  // The slot is marked recorded when the write is applied. Its value waits
+  // here until its bank is free of replay reads, and a replay of a slot with
+  // a queued write is answered RETRY, so no replay sees an old value.
+  reg  [2:0]   count;
+  reg  [1:0]   read_pointer;
+  reg  [1:0]   write_pointer;
+  wire [295:0] entries;
+  wire [3:0]   live;
+  wire [3:0]   match;
+  wire         enqueue = apply_valid & executed;
+
+  genvar i;
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_entry
+      localparam [1:0] INDEX = i;
+      wire        entry_clk;
+      reg  [73:0] entry_data;
+      wire [1:0]  age = INDEX - read_pointer;
+
+      rau_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (enqueue & (write_pointer == i)),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry_data <= {check_bank, check_source, value};
+      end
+
+      assign entries[74*i+73:74*i] = entry_data;
+      assign live[i]  = ({1'b0, age} < count);
+      assign match[i] = live[i] & (entry_data[73:64] == {probe_bank, probe_source});
+    end
+  endgenerate
+
+  assign probe_pending = |match;
+  assign queue_busy    = (count >= 3'd3);
+
+  // Land the oldest write unless a replay reads its bank
+  wire [73:0] head       = entries[74*read_pointer +: 74];
+  wire [1:0]  head_bank  = head[73:72];
+  wire        land       = (count != 3'd0) & ~(read_valid & (read_bank == head_bank));
+
+  always @(posedge clk) begin
+    if (reset) begin
+      count         <= 3'd0;
+      read_pointer  <= 2'd0;
+      write_pointer <= 2'd0;
+    end else begin
+      count         <= count + {2'd0, enqueue} - {2'd0, land};
+      read_pointer  <= read_pointer + {1'b0, land};
+      write_pointer <= write_pointer + {1'b0, enqueue};
+    end
+  end
+
+  // History banks
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_bank
+      wire bank_read  = read_valid & (read_bank == i);
+      wire bank_write = land & (head_bank == i);
+
+      rau_sram_256x64 u_bank (
+        .clk        (clk),
+        .enable     (bank_read | bank_write),
+        .write      (bank_write),
+        .address    (bank_read ? read_source : head[71:64]),
+        .write_data (head[63:0]),
+        .read_data  (read_data[64*i+63:64*i])
+      );
+    end
+  endgenerate
+
+endmodule
