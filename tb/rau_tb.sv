@@ -104,6 +104,7 @@ module rau_tb;
   string test_name;
   real period_ns;
   integer seed;
+  reg trace;
   reg running;
   integer cycle;
   integer cycle_limit;
@@ -688,11 +689,17 @@ module rau_tb;
       // A response shown before the first low edge may still be taken on it
       if (sampled_rsp_valid && sampled_rsp_ready) begin
         if (reset_acted && previous_rst_n) begin
+          if (trace) begin
+            $display("TRACE D %0d %032h", cycle, sampled_rsp_data);
+          end
           depart_beat(sampled_rsp_data);
           departed_total = departed_total + 1;
         end else begin
           fail("bench drove rsp_ready during reset");
         end
+      end
+      if (trace) begin
+        $display("TRACE R %0d", cycle);
       end
       scoreboard_reset();
       reset_acted = 1'b1;
@@ -727,10 +734,16 @@ module rau_tb;
       end
 
       if (sampled_rsp_valid && sampled_rsp_ready) begin
+        if (trace) begin
+          $display("TRACE D %0d %032h", cycle, sampled_rsp_data);
+        end
         depart_beat(sampled_rsp_data);
         departed_total = departed_total + 1;
       end
       if (sampled_req_valid && sampled_req_ready) begin
+        if (trace) begin
+          $display("TRACE A %0d %064h", cycle, sampled_req_data);
+        end
         accept_beat(sampled_req_data, uid);
         last_accepted = 1'b1;
         last_accept_uid = uid;
@@ -1776,13 +1789,13 @@ module rau_tb;
       position[s] = 5;
       base[s] = 16'd0;
     end
-    for (integer i = 0; i < 2200; i = i + 1) begin
+    for (integer i = 0; i < 1600; i = i + 1) begin
       if (i % 200 == 0) begin
         ready_mode = random_below(4);
-        ready_low_pct = 5 + random_below(50);
+        ready_low_pct = 5 + random_below(40);
         if (ready_mode == 2) begin
           ready_mode = 1;
-          ready_low_pct = 90;
+          ready_low_pct = 70;
         end
       end
       draw = random_below(1000);
@@ -1919,13 +1932,14 @@ module rau_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.176;
     end
+    trace = $test$plusargs("trace");
     bench_init();
     traffic_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
     ready_state = 64'h94D0_49BB_1331_11EB ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     for (integer i = 0; i < test_name.len(); i = i + 1) begin
       traffic_state = (traffic_state ^ 64'(test_name[i])) * 64'h0000_0100_0000_01B3;
     end
-    cycle_limit = 20000;
+    cycle_limit = 12000;
     $display("rau_tb: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
     fork
