@@ -41,7 +41,6 @@ module rau_tb;
   localparam [15:0] ONLY_STALE = 16'h0008;
   localparam [15:0] ONLY_WINDOW_OFF = 16'h0020;
   localparam [15:0] ONLY_UNKNOWN = 16'h0040;
-  localparam [15:0] ONLY_ACK = 16'h0080;
   localparam [15:0] ONLY_NOT_EXECUTED = 16'h0100;
   localparam [15:0] ONLY_NO_RESULT = 16'h0200;
 
@@ -171,7 +170,6 @@ module rau_tb;
   reg [10:0] store_offset [0:1023];
   reg [63:0] store_a [0:1023];
   reg [63:0] store_b [0:1023];
-  integer store_uid [0:1023];
   reg [1:0] slot_state [0:1023];
   integer slot_owner [0:1023];
   reg slot_executed [0:1023];
@@ -181,7 +179,6 @@ module rau_tb;
   reg word_known [0:2047];
   integer drain_epoch;
   integer drain_open;
-  integer store_next_uid;
 
   // FADD vectors
   reg [63:0] vectors [0:VECTOR_WORDS-1];
