@@ -1471,6 +1471,12 @@ module rau_tb;
     next_seq[10] = 16'd1;
     require_first_ready("first request after reset");
     require_outcome(sent_uid, ONLY_WINDOW_OFF, "first request after reset");
+
+    // Slots of source 10 held results before the reset
+    replay_of(8'd10, 16'd65535);
+    require_outcome(sent_uid, ONLY_NO_RESULT, "replay into a slot recorded before reset");
+    replay_of(8'd10, 16'd65534);
+    require_outcome(sent_uid, ONLY_NO_RESULT, "replay into a slot recorded before reset");
   endtask
 
   task automatic require_first_ready(input string what);
@@ -1504,7 +1510,9 @@ module rau_tb;
     op(8'd10, OP_FETCH_ADD, word_of(1, 1), 64'd1, 64'd0);
     replay_of(8'd11, 16'd65535);
     require_outcome(sent_uid, ONLY_NO_RESULT, "replay after reset");
-    wait_quiet(4);
+    wait_quiet(RACE_CYCLES);
+    replay_of(8'd10, 16'd0);
+    require_outcome(sent_uid, ONLY_NO_RESULT, "replay of the request released before history was enabled");
     op(8'd9, OP_FETCH_ADD, word_of(1, 1), 64'd1, 64'd0);
     wait_quiet(4);
 
