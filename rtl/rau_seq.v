@@ -154,13 +154,29 @@ module rau_seq (
   wire [15:0] expected     = state[15:0];
   wire [3:0]  waiting      = state[19:16];
 
+  // Precompute the bounds of the distance classes from the request's own
+  // number, beside the RAM read, so that the RAM data meets only equality
+  // compares.
+  wire [15:0] seq_minus_one  = c_seq - 16'd1;
+  wire [13:0] seq_minus_five = seq_minus_one[15:2] - 14'd1;
+  wire [15:0] seq_plus_one   = c_seq + 16'd1;
+  wire [13:0] seq_plus_five  = seq_plus_one[15:2] + 14'd1;
+  wire [12:0] seq_high_next  = c_seq[15:3] + 13'd1;
+
   // Classify by distance
-  wire [15:0] distance       = c_seq - expected;
   wire        atomic         = c_valid & ~c_config;
   wire        sequence_reset = c_valid & c_config;
   wire        in_order       = (c_seq == expected);
-  wire        ahead          = (distance[15:3] == 13'd0) & (distance[2:0] != 3'd0) & (distance[2:0] <= 3'd4);
-  wire        behind         = &distance[15:2];
+  wire        ahead_borrow   = (seq_minus_one[1:0] < expected[1:0]);
+  wire        ahead_near     = (expected[15:2] == seq_minus_one[15:2]);
+  wire        ahead_far      = (expected[15:2] == seq_minus_five);
+  wire        ahead          = ahead_borrow ? ahead_far : ahead_near;
+  wire        behind_borrow  = (expected[1:0] < seq_plus_one[1:0]);
+  wire        behind_near    = (expected[15:2] == seq_plus_one[15:2]);
+  wire        behind_far     = (expected[15:2] == seq_plus_five);
+  wire        behind         = behind_borrow ? behind_far : behind_near;
+  wire [15:0] distance       = c_seq - expected;
+  wire        stale          = distance[15] & ~behind;
   wire [1:0]  own            = c_seq[1:0];
   wire [3:0]  own_bit        = 4'd1 << own;
   wire        slot_waiting   = |(waiting & own_bit);
@@ -182,7 +198,10 @@ module rau_seq (
   assign run_prefix[3] = run_prefix[2] & following[3];
 
   // Next state
-  wire [15:0] released_expected = c_seq + {13'd0, run_length} + 16'd1;
+  // The number after the run is the request's own number plus 1 to 5; only
+  // the low three bits are added late.
+  wire [3:0]  low_sum           = {1'b0, c_seq[2:0]} + {1'b0, run_length} + 4'd1;
+  wire [15:0] released_expected = {low_sum[3] ? seq_high_next : c_seq[15:3], low_sum[2:0]};
   reg  [15:0] next_expected;
   reg  [3:0]  next_waiting;
 
@@ -256,10 +275,10 @@ module rau_seq (
   always @(*) begin
     if (in_order) begin
       early_code = window_enable ? c_opcode : STATUS_WINDOW_OFF;
-    end else if (~distance[15]) begin
-      early_code = STATUS_RETRY;
-    end else if (~behind) begin
+    end else if (stale) begin
       early_code = STATUS_STALE;
+    end else if (~behind) begin
+      early_code = STATUS_RETRY;
     end else if (mark == MARK_NOT_EXECUTED) begin
       early_code = STATUS_REPLAY_NOT_EXECUTED;
     end else if (mark == MARK_EMPTY) begin
