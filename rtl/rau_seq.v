@@ -35,7 +35,7 @@ module rau_seq (
 
   assign scan_out = 8'd0;
 
-  // Input registers
+  // Register the inputs
   reg         rst_n_q;
   reg         window_enable;
   reg         history_enable;
@@ -67,10 +67,10 @@ module rau_seq (
     end
   end
 
-  // Clearing walk
+  // Clear the state after reset
   // The state RAM keeps its contents through reset, so all 128 words are
-  // written after reset, and the slot marks and expected low bytes of both
-  // sources of each word with them. Arrival credits go out only afterwards.
+  // written after reset, together with the slot marks and expected bytes of
+  // both sources of each word. The arrival credits go out only afterwards.
   reg       walking;
   reg [6:0] walk_index;
   reg [3:0] credits_owed;
@@ -92,7 +92,7 @@ module rau_seq (
 
   wire initial_credit = ~walking & (credits_owed != 4'd0);
 
-  // Arrival queue
+  // Queue the arrivals
   wire         head_valid;
   wire [167:0] head_data;
   wire         space_ok;
@@ -110,7 +110,7 @@ module rau_seq (
     .head_data  (head_data)
   );
 
-  // Classify register
+  // Load the classify register
   reg          c_valid;
   reg          c_forward;
   reg  [167:0] c_data;
@@ -135,8 +135,9 @@ module rau_seq (
   wire [7:0]  c_source = c_data[166:159];
   wire        c_config = c_data[167];
 
+  // Forward the state to the next event of the same source
   // The state of an event is written on the edge that reads the state of the
-  // next one, so the next event of the same source takes it from here.
+  // next one, so that event takes it from forward_state instead.
   always @(posedge clk) begin
     c_forward <= c_valid & (head_data[166:159] == c_source);
     if (reset) begin
@@ -146,7 +147,7 @@ module rau_seq (
     end
   end
 
-  // State RAM
+  // Read the source state
   wire [63:0] state_read;
   reg  [19:0] forward_state;
   wire [19:0] stored_state = c_source[0] ? state_read[51:32] : state_read[19:0];
@@ -154,9 +155,9 @@ module rau_seq (
   wire [15:0] expected     = state[15:0];
   wire [3:0]  waiting      = state[19:16];
 
-  // Precompute the bounds of the distance classes from the request's own
-  // number, beside the RAM read, so that the RAM data meets only equality
-  // compares.
+  // Derive the class bounds from the request's own number
+  // They settle while the RAM is read, so the RAM data meets only equality
+  // compares on its way to the macros.
   wire [15:0] seq_minus_one  = c_seq - 16'd1;
   wire [13:0] seq_minus_five = seq_minus_one[15:2] - 14'd1;
   wire [15:0] seq_plus_one   = c_seq + 16'd1;
@@ -197,9 +198,9 @@ module rau_seq (
   assign run_prefix[2] = run_prefix[1] & following[2];
   assign run_prefix[3] = run_prefix[2] & following[3];
 
-  // Next state
-  // The number after the run is the request's own number plus 1 to 5; only
-  // the low three bits are added late.
+  // Form the next state
+  // The number after a run is the request's own number plus 1 to 5, so only
+  // the low three bits wait for the run length.
   wire [3:0]  low_sum           = {1'b0, c_seq[2:0]} + {1'b0, run_length} + 4'd1;
   wire [15:0] released_expected = {low_sum[3] ? seq_high_next : c_seq[15:3], low_sum[2:0]};
   reg  [15:0] next_expected;
@@ -238,7 +239,7 @@ module rau_seq (
     .write_mask    (state_mask)
   );
 
-  // History slot of the request
+  // Read the history slot of the request
   // The slot update of the previous event lands at the end of this cycle,
   // so a replay of a slot that it covers takes the new mark from it. A
   // history write applied at the same edge is not seen yet, because its
@@ -262,11 +263,11 @@ module rau_seq (
   wire [1:0] mark          = update_covers ? {1'b0, update_awaiting} : own_mark;
   wire       replay_read   = atomic & behind & (mark == MARK_DONE) & ~pending;
 
-  // Marks of this source after the writes of this cycle
+  // Settle the marks of this source for its own update
   wire       apply_same    = apply_valid & (check_source == c_source);
   wire [7:0] settled_marks = update_same ? update_marks : (apply_same ? apply_marks : classify_marks);
 
-  // Answer in this cycle
+  // Form the early entry
   wire       window_op   = release_now & window_enable;
   wire       early_valid = atomic & ~store & ~replay_read;
   wire [1:0] least_lane;
@@ -292,7 +293,7 @@ module rau_seq (
   wire [166:0] early_op   = {release_now, c_source, c_seq, ~window_op, early_code, c_offset[10:2], c_b, early_a};
   wire [1:0]   early_lane = window_op ? c_offset[1:0] : least_lane;
 
-  // Count what this event releases or answers, and return its credit
+  // Count the outcome and return the credit
   wire [2:0] discard_count = {2'd0, waiting[0]} + {2'd0, waiting[1]} + {2'd0, waiting[2]} + {2'd0, waiting[3]};
   reg  [2:0] event_count;
 
@@ -318,7 +319,7 @@ module rau_seq (
     end
   end
 
-  // Reorder store
+  // Store or read the waiting requests
   wire [511:0] reorder_operands;
   wire [127:0] reorder_control;
 
@@ -348,7 +349,7 @@ module rau_seq (
     end
   endgenerate
 
-  // Late register
+  // Register the late entries
   // Run members, a replayed result and discarded requests reach the dispatch
   // buffer one cycle after their event, from the bank of their slot.
   reg  [3:0]  late_mask;
@@ -377,7 +378,7 @@ module rau_seq (
     late_source  <= c_source;
   end
 
-  // Slot and expected byte update, applied one cycle after the state write
+  // Register the slot update
   always @(posedge clk) begin
     if (reset) begin
       update_valid <= 1'b0;
@@ -392,7 +393,7 @@ module rau_seq (
     update_expected <= walking ? 8'd0 : next_expected[7:0];
   end
 
-  // Merge the update into the marks, over a write applied in this cycle
+  // Merge the update over a history write of this cycle
   wire       apply_update = apply_valid & (check_source == update_source);
   wire [7:0] update_under = apply_update ? apply_marks : update_base;
 
@@ -402,7 +403,7 @@ module rau_seq (
     end
   endgenerate
 
-  // Late operations
+  // Form the late entries
   wire [255:0] history_read;
   wire [667:0] late_op;
   wire [7:0]   late_lane;
@@ -436,7 +437,7 @@ module rau_seq (
     end
   endgenerate
 
-  // Dispatch
+  // Dispatch to the lanes
   wire [667:0] dispatch_op;
   wire       replay_candidate = (mark == MARK_DONE);
   wire [3:0] reserve_late     = ~c_valid ? 4'd0 : (c_config ? waiting : (in_order ? run_mask : (own_bit & {4{replay_candidate}})));
@@ -466,7 +467,7 @@ module rau_seq (
 
   assign op_data = {9'd0, dispatch_op[667:501], 9'd0, dispatch_op[500:334], 9'd0, dispatch_op[333:167], 9'd0, dispatch_op[166:0]};
 
-  // Slot marks and expected low bytes
+  // Keep the slot marks and expected bytes
   wire [15:0] check_word;
 
   rau_seq_slots u_slots (
@@ -484,7 +485,7 @@ module rau_seq (
     .check_word      (check_word)
   );
 
-  // Response history
+  // Record the results
   rau_seq_history u_history (
     .clk               (clk),
     .reset             (reset),

@@ -45,7 +45,7 @@ module rau_seq_arrival (
     end
   end
 
-  // Queue entries
+  // Write the queue entries
   // An arrival that bypasses the empty queue is written too, and both
   // pointers step past it, so push never depends on the admission.
   genvar i;

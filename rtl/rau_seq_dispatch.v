@@ -38,8 +38,7 @@ module rau_seq_dispatch (
   assign write[2] = early_valid & ~free[0] & ~free[1] & free[2];
   assign write[3] = early_valid & ~free[0] & ~free[1] & ~free[2] & free[3];
 
-  // Count the entries that leave at the end of this cycle as free for the
-  // events that write later
+  // Count leaving entries as free for later writes
   wire [11:0] room = free | depart;
   wire [2:0] early_free = {2'd0, room[0]} + {2'd0, room[1]} + {2'd0, room[2]} + {2'd0, room[3]};
   wire [2:0] early_need = {2'd0, reserve_early} + {2'd0, next_early};
@@ -65,7 +64,7 @@ module rau_seq_dispatch (
   // Admit an event only if every write that may follow finds a free entry
   assign space_ok = (early_free >= early_need) & (&column_ok);
 
-  // Entries
+  // Hold the entries
   genvar e;
   generate
     for (e = 0; e < 12; e = e + 1) begin : g_entry
@@ -107,8 +106,9 @@ module rau_seq_dispatch (
     end
   endgenerate
 
-  // Write order within one cycle: late entries in sequence order, from bank
-  // late_first on, then the early entry of the next event.
+  // Rank the writes of one cycle
+  // Late entries go in sequence order from bank late_first on, and the early
+  // entry of the next event goes last.
   wire [35:0] rank;
 
   generate
@@ -124,7 +124,8 @@ module rau_seq_dispatch (
     end
   endgenerate
 
-  // Age matrix, older[12*i+j] set when entry i was written before entry j
+  // Track the age order
+  // older[12*i+j] is set when entry i was written before entry j.
   wire [143:0] older;
 
   genvar i;
@@ -154,7 +155,7 @@ module rau_seq_dispatch (
     end
   endgenerate
 
-  // Lane counters
+  // Count credits and operations on their way
   wire [19:0] outstanding;
   wire [3:0]  ready;
   wire [3:0]  send;

@@ -44,7 +44,7 @@ module rau_seq_history (
     end
   endgenerate
 
-  // Write queue
+  // Queue the writes
   // The slot is marked recorded when the write is applied. Its value waits
   // here until its bank is free of replay reads, and a replay of a slot with
   // a queued write is answered RETRY, so no replay sees an old value.
@@ -82,7 +82,11 @@ module rau_seq_history (
   endgenerate
 
   assign probe_pending = |match;
-  assign queue_busy    = (count >= 3'd3);
+
+  // Hold the arrivals while three writes wait
+  // Only the event already in classify can then block the queue once more,
+  // so four entries never overflow.
+  assign queue_busy = (count >= 3'd3);
 
   // Land the oldest write unless a replay reads its bank
   wire [73:0] head       = entries[74*read_pointer +: 74];
@@ -101,7 +105,7 @@ module rau_seq_history (
     end
   end
 
-  // History banks
+  // Read and write the banks
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_bank
       wire bank_read  = read_valid & (read_bank == i);

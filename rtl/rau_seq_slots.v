@@ -15,12 +15,12 @@ module rau_seq_slots (
   output reg  [15:0] check_word
 );
 
-  // Each source keeps four 2-bit slot marks (slot k at bits 2k+1:2k) and the
-  // low byte of its expected number. Both write ports write the marks and the
-  // expected byte of one source, the applied history write with the expected
-  // byte that it has just read. When they hit the same source, the update
-  // carries the applied write already and is taken. None of these flops is
-  // reset: the clearing walk writes every source before arrivals start.
+  // Each source keeps four slot marks (slot k at bits 2k+1:2k) and the low
+  // byte of its expected number. Both write ports write all of one source,
+  // the applied history write with the expected byte that it has just read.
+  // When both hit the same source, the update already carries the applied
+  // write and is taken. These flops are not reset, because the clearing walk
+  // writes every source before the first arrival.
   wire [2047:0] mark;
   wire [2047:0] expected_low;
 
