@@ -990,7 +990,7 @@ module rau_tb;
       if (beats == 2401) begin
         ready_mode = 1;
       end
-      source = 8'(random_below(64));
+      source = 8'(random_below(256));
       draw = random_below(100);
       if (draw < 3) begin
         replay_of(source, next_seq[source] - 16'd1 - 16'(random_below(4)));
@@ -1241,7 +1241,7 @@ module rau_tb;
         order[swap_index] = temporary;
       end
       for (integer i = 0; i < 5; i = i + 1) begin
-        op_at(source, base + 16'(order[i]), 4'(random_below(11)), word_of(i % 4, 4 + random_below(4)),
+        op_at(source, base + 16'(order[i]), 4'(random_below(16)), word_of(i % 4, 4 + random_below(4)),
               random64(), random64());
         if (random_below(100) < 8) begin
           op_at(source, base + 16'(order[random_below(i + 1)]), OP_SWAP, word_of(1, 1), 64'd5, 64'd0);
@@ -1787,6 +1787,7 @@ module rau_tb;
     integer temporary;
     integer source;
     integer draw;
+    reg [7:0] stream;
     reg [15:0] base [0:23];
     enable_all();
     init_words(0, 96, 1);
@@ -1805,8 +1806,11 @@ module rau_tb;
       end
       draw = random_below(1000);
       source = random_below(24);
+
+      // Spread the streams over the whole state memory
+      stream = 8'(source * 11);
       if (position[source] == 5) begin
-        base[source] = next_seq[source];
+        base[source] = next_seq[stream];
         for (integer j = 0; j < 5; j = j + 1) begin
           order[source][j] = j;
         end
@@ -1817,26 +1821,26 @@ module rau_tb;
           order[source][swap_index] = temporary;
         end
         position[source] = 0;
-        next_seq[source] = next_seq[source] + 16'd5;
+        next_seq[stream] = next_seq[stream] + 16'd5;
       end
       if (draw < 12) begin
         case (random_below(5))
           0: set_window(random_below(5) != 0);
           1: set_history(random_below(5) != 0);
           2: begin
-            sequence_reset(8'(source), 16'(random64()));
+            sequence_reset(stream, 16'(random64()));
             position[source] = 5;
           end
           default: config_packet(4'(3 + random_below(13)), random64());
         endcase
       end else if (draw < 60) begin
-        replay_of(8'(source), base[source] - 16'd1 - 16'(random_below(4)));
+        replay_of(stream, base[source] - 16'd1 - 16'(random_below(4)));
       end else if (draw < 100 && position[source] > 0) begin
-        replay_of(8'(source), base[source] + 16'(order[source][random_below(position[source])]));
+        replay_of(stream, base[source] + 16'(order[source][random_below(position[source])]));
       end else if (draw < 110) begin
-        replay_of(8'(source), base[source] + 16'd5 + 16'(random_below(40000)));
+        replay_of(stream, base[source] + 16'd5 + 16'(random_below(40000)));
       end else begin
-        random_op_at(8'(source), base[source] + 16'(order[source][position[source]]));
+        random_op_at(stream, base[source] + 16'(order[source][position[source]]));
         position[source] = position[source] + 1;
       end
     end
