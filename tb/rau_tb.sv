@@ -849,7 +849,7 @@ module rau_tb;
     next_seq[source] = next_seq[source] + 16'd1;
   endtask
 
-  task automatic replay_of(input [7:0] source, input [15:0] seq);
+  task automatic probe(input [7:0] source, input [15:0] seq);
     op_at(source, seq, 4'(random_below(16)), 11'(random64()), random64(), random64());
   endtask
 
@@ -993,11 +993,11 @@ module rau_tb;
       source = 8'(random_below(256));
       draw = random_below(100);
       if (draw < 3) begin
-        replay_of(source, next_seq[source] - 16'd1 - 16'(random_below(4)));
+        probe(source, next_seq[source] - 16'd1 - 16'(random_below(4)));
       end else if (draw < 4) begin
-        replay_of(source, next_seq[source] + 16'd5 + 16'(random_below(1000)));
+        probe(source, next_seq[source] + 16'd5 + 16'(random_below(1000)));
       end else if (draw < 5) begin
-        replay_of(source, next_seq[source] - 16'd5 - 16'(random_below(1000)));
+        probe(source, next_seq[source] - 16'd5 - 16'(random_below(1000)));
       end else begin
         random_op(source, 5, 128, 37);
       end
@@ -1198,11 +1198,11 @@ module rau_tb;
     op_at(8'd20, 16'd9, OP_SWAP, word_of(1, 3), 64'd1, 64'd0);
     wait_quiet(RACE_CYCLES);
     for (integer seq = 0; seq < 4; seq = seq + 1) begin
-      replay_of(8'd20, 16'(seq));
+      probe(8'd20, 16'(seq));
       require_outcome(sent_uid, ONLY_REPLAY, "replay of a recorded result");
     end
     op_at(8'd20, 16'd4, OP_FETCH_ADD, word_of(0, 3), 64'd4, 64'd0);
-    replay_of(8'd20, 16'd0);
+    probe(8'd20, 16'd0);
     require_outcome(sent_uid, ONLY_STALE, "request five behind");
     wait_quiet(4);
 
@@ -1247,7 +1247,7 @@ module rau_tb;
           op_at(source, base + 16'(order[random_below(i + 1)]), OP_SWAP, word_of(1, 1), 64'd5, 64'd0);
         end
         if (random_below(100) < 5) begin
-          replay_of(source, base - 16'd1 - 16'(random_below(4)));
+          probe(source, base - 16'd1 - 16'(random_below(4)));
         end
       end
       next_seq[source] = base + 16'd5;
@@ -1287,13 +1287,13 @@ module rau_tb;
     if (entry_depart[uid24 % ENTRIES] >= entry_depart[uid20 % ENTRIES]) begin
       note("note: seq 24 did not leave ahead of seq 20 in the history case");
     end
-    replay_of(8'd3, 16'd24);
+    probe(8'd3, 16'd24);
     require_outcome(sent_uid, ONLY_REPLAY, "replay of 24 after 20 left late");
     for (integer seq = 21; seq <= 23; seq = seq + 1) begin
-      replay_of(8'd3, 16'(seq));
+      probe(8'd3, 16'(seq));
       require_outcome(sent_uid, ONLY_REPLAY, "replay of 21 to 23");
     end
-    replay_of(8'd3, 16'd20);
+    probe(8'd3, 16'd20);
     require_outcome(sent_uid, ONLY_STALE, "replay of 20, five behind");
 
     phase("40 waits behind other sums and is replayed while on its way and after");
@@ -1301,14 +1301,14 @@ module rau_tb;
     fadd_queue(slow_word, 10, 8'd104);
     op(8'd4, OP_FADD, slow_word, random_double(), 64'd0);
     uid40 = sent_uid;
-    replay_of(8'd4, 16'd40);
+    probe(8'd4, 16'd40);
     op(8'd4, OP_FETCH_ADD, word_of(1, 4), 64'd41, 64'd0);
     op(8'd4, OP_FETCH_ADD, word_of(2, 4), 64'd42, 64'd0);
-    replay_of(8'd4, 16'd40);
+    probe(8'd4, 16'd40);
     op(8'd4, OP_FETCH_ADD, word_of(3, 4), 64'd43, 64'd0);
     wait_quiet(RACE_CYCLES);
     for (integer seq = 40; seq <= 43; seq = seq + 1) begin
-      replay_of(8'd4, 16'(seq));
+      probe(8'd4, 16'(seq));
       require_outcome(sent_uid, ONLY_REPLAY, "replay of 40 to 43");
     end
 
@@ -1321,10 +1321,10 @@ module rau_tb;
     op(8'd5, OP_FETCH_ADD, word_of(1, 5), 64'd1, 64'd0);
     wait_quiet(RACE_CYCLES);
     for (integer seq = 0; seq < 3; seq = seq + 1) begin
-      replay_of(8'd5, 16'(seq));
+      probe(8'd5, 16'(seq));
       require_outcome(sent_uid, ONLY_NOT_EXECUTED, "replay of an unexecuted request");
     end
-    replay_of(8'd5, 16'd3);
+    probe(8'd5, 16'd3);
     require_outcome(sent_uid, ONLY_REPLAY, "replay of an executed request");
 
     phase("history disabled at release keeps no result");
@@ -1334,25 +1334,25 @@ module rau_tb;
     set_history(1'b1);
     op(8'd6, OP_FETCH_ADD, word_of(2, 6), 64'd3, 64'd0);
     wait_quiet(RACE_CYCLES);
-    replay_of(8'd6, 16'd0);
+    probe(8'd6, 16'd0);
     require_outcome(sent_uid, ONLY_NO_RESULT, "replay of a request released without history");
-    replay_of(8'd6, 16'd1);
-    replay_of(8'd6, 16'd2);
+    probe(8'd6, 16'd1);
+    probe(8'd6, 16'd2);
     require_outcome(sent_uid, ONLY_REPLAY, "replay after history was enabled again");
 
     phase("a sequence reset leaves no result behind the new number");
     sequence_reset(8'd6, 16'd1000);
-    replay_of(8'd6, 16'd999);
+    probe(8'd6, 16'd999);
     require_outcome(sent_uid, ONLY_NO_RESULT, "replay of N-1 after a sequence reset");
-    replay_of(8'd6, 16'd997);
+    probe(8'd6, 16'd997);
     op(8'd6, OP_FETCH_ADD, word_of(3, 6), 64'd4, 64'd0);
     wait_quiet(RACE_CYCLES);
-    replay_of(8'd6, 16'd1000);
+    probe(8'd6, 16'd1000);
     require_outcome(sent_uid, ONLY_REPLAY, "replay after the sequence reset");
-    replay_of(8'd6, 16'd999);
+    probe(8'd6, 16'd999);
     require_outcome(sent_uid, ONLY_NO_RESULT, "replay of N-1 after a release");
     sequence_reset(8'd3, 16'd25);
-    replay_of(8'd3, 16'd24);
+    probe(8'd3, 16'd24);
     require_outcome(sent_uid, ONLY_NO_RESULT, "replay of a recorded result after a sequence reset");
 
     phase("sequence numbers wrap through zero");
@@ -1362,7 +1362,7 @@ module rau_tb;
     end
     wait_quiet(RACE_CYCLES);
     for (integer seq = 65534; seq <= 65537; seq = seq + 1) begin
-      replay_of(8'd10, 16'(seq));
+      probe(8'd10, 16'(seq));
       require_outcome(sent_uid, ONLY_REPLAY, "replay across the wrap");
     end
     wait_quiet(4);
@@ -1398,10 +1398,10 @@ module rau_tb;
       note("note: seq 0 left before seq 256, so its history write did not come last");
     end
     for (integer seq = 253; seq <= 256; seq = seq + 1) begin
-      replay_of(8'd50, 16'(seq));
+      probe(8'd50, 16'(seq));
       require_outcome(sent_uid, ONLY_REPLAY, "replay of the last four");
     end
-    replay_of(8'd50, 16'd252);
+    probe(8'd50, 16'd252);
     require_outcome(sent_uid, ONLY_STALE, "replay five behind");
 
     phase("a history change waits for the fetch-add taken just before it");
@@ -1409,9 +1409,9 @@ module rau_tb;
     set_history(1'b0);
     op(8'd51, OP_FETCH_ADD, word_of(2, 9), 64'd6, 64'd0);
     wait_quiet(RACE_CYCLES);
-    replay_of(8'd51, 16'd0);
+    probe(8'd51, 16'd0);
     require_outcome(sent_uid, ONLY_REPLAY, "replay of the request before the history change");
-    replay_of(8'd51, 16'd1);
+    probe(8'd51, 16'd1);
     require_outcome(sent_uid, ONLY_NO_RESULT, "replay of the request after the history change");
     set_history(1'b1);
 
@@ -1422,9 +1422,9 @@ module rau_tb;
     op(8'd52, OP_FETCH_ADD, word_of(3, 9), 64'd8, 64'd0);
     set_history(1'b1);
     wait_quiet(RACE_CYCLES);
-    replay_of(8'd52, 16'd0);
+    probe(8'd52, 16'd0);
     require_outcome(sent_uid, ONLY_REPLAY, "replay of a slow request before the history change");
-    replay_of(8'd52, 16'd1);
+    probe(8'd52, 16'd1);
     require_outcome(sent_uid, ONLY_NO_RESULT, "replay of the request released without history");
     wait_quiet(4);
   endtask
@@ -1473,9 +1473,9 @@ module rau_tb;
     require_outcome(sent_uid, ONLY_WINDOW_OFF, "first request after reset");
 
     // Slots of source 10 held results before the reset
-    replay_of(8'd10, 16'd65535);
+    probe(8'd10, 16'd65535);
     require_outcome(sent_uid, ONLY_NO_RESULT, "replay into a slot recorded before reset");
-    replay_of(8'd10, 16'd65534);
+    probe(8'd10, 16'd65534);
     require_outcome(sent_uid, ONLY_NO_RESULT, "replay into a slot recorded before reset");
   endtask
 
@@ -1508,10 +1508,10 @@ module rau_tb;
     init_words(0, 64, 1);
     op(8'd9, OP_FETCH_ADD, word_of(1, 1), 64'd1, 64'd0);
     op(8'd10, OP_FETCH_ADD, word_of(1, 1), 64'd1, 64'd0);
-    replay_of(8'd11, 16'd65535);
+    probe(8'd11, 16'd65535);
     require_outcome(sent_uid, ONLY_NO_RESULT, "replay after reset");
     wait_quiet(RACE_CYCLES);
-    replay_of(8'd10, 16'd0);
+    probe(8'd10, 16'd0);
     require_outcome(sent_uid, ONLY_NO_RESULT, "replay of the request released before history was enabled");
     op(8'd9, OP_FETCH_ADD, word_of(1, 1), 64'd1, 64'd0);
     wait_quiet(4);
@@ -1591,7 +1591,7 @@ module rau_tb;
     fadd_queue(slow_word, 4, 8'd100);
     set_history(1'b1);
     wait_quiet(RACE_CYCLES);
-    replay_of(8'd14, 16'd0);
+    probe(8'd14, 16'd0);
     require_outcome(sent_uid, ONLY_NO_RESULT, "replay of a request released without history");
 
     phase("sequence reset of source 13 with three waiting and sums in flight");
@@ -1604,7 +1604,7 @@ module rau_tb;
     require_outcome(sent_uid, ONLY_STALE, "old number after a sequence reset");
     op(8'd13, OP_FETCH_ADD, word_of(3, 2), 64'd5, 64'd0);
     require_outcome(sent_uid, ONLY_OK, "new number after a sequence reset");
-    replay_of(8'd13, 16'd499);
+    probe(8'd13, 16'd499);
     require_outcome(sent_uid, ONLY_NO_RESULT, "replay of N-1 after a sequence reset");
 
     phase("unknown codes change nothing");
@@ -1834,11 +1834,11 @@ module rau_tb;
           default: config_packet(4'(3 + random_below(13)), random64());
         endcase
       end else if (draw < 60) begin
-        replay_of(stream, base[source] - 16'd1 - 16'(random_below(4)));
+        probe(stream, base[source] - 16'd1 - 16'(random_below(4)));
       end else if (draw < 100 && position[source] > 0) begin
-        replay_of(stream, base[source] + 16'(order[source][random_below(position[source])]));
+        probe(stream, base[source] + 16'(order[source][random_below(position[source])]));
       end else if (draw < 110) begin
-        replay_of(stream, base[source] + 16'd5 + 16'(random_below(40000)));
+        probe(stream, base[source] + 16'd5 + 16'(random_below(40000)));
       end else begin
         random_op_at(stream, base[source] + 16'(order[source][position[source]]));
         position[source] = position[source] + 1;
