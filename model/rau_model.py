@@ -20,8 +20,6 @@ SMAX = 7
 UMIN = 8
 UMAX = 9
 FADD = 10
-OPCODE_NAMES = ["FETCH_ADD", "SWAP", "CAS", "AND", "OR", "XOR", "SMIN", "SMAX",
-                "UMIN", "UMAX", "FADD"]
 
 # Configuration codes
 WINDOW_CONTROL = 0
@@ -222,7 +220,6 @@ class HistorySlot:
     def __init__(self):
         self.state = SLOT_NONE
         self.owner = None
-        self.seq = None
 
 
 class RauModel:
@@ -283,7 +280,6 @@ class RauModel:
         else:
             slot.state = SLOT_NONE
             slot.owner = None
-        slot.seq = request.seq
         return entry
 
     def _replay(self, request, cycle):
@@ -404,20 +400,7 @@ class RauModel:
         if slot.state == SLOT_AWAIT and slot.owner is entry:
             slot.state = SLOT_RECORDED
 
-    def waiting(self):
-        return [request for slots in self.store for request in slots if request is not None]
-
     def check_idle(self):
         if self.outstanding:
             raise ModelError("responses never sent: %r" % self.outstanding)
 
-
-def response_for(entry, value=None):
-    """One admissible response of an expectation, for tests and examples."""
-    status = min(entry.outcomes)
-    if entry.original is not None and status in (REPLAY, REPLAY_NOT_EXECUTED):
-        status = RETRY
-    result = entry.outcomes[status]
-    if result is None:
-        result = 0 if value is None else value
-    return Response(entry.source, entry.seq, status, result)
