@@ -1,0 +1,90 @@
+{
+  "top": "rau",
+  "files": [
+    "rtl/rau_clock_gate.v",
+    "rtl/rau_sram_256x128.v",
+    "rtl/rau_sram_256x64.v",
+    "rtl/rau_sram_256x32.v",
+    "rtl/rau_regfile_128x64.v",
+    "rtl/rau_fp64_add_lzc.v",
+    "rtl/rau_fp64_add.v",
+    "rtl/rau_lane_decode.v",
+    "rtl/rau_lane_adder.v",
+    "rtl/rau_lane_alu.v",
+    "rtl/rau_lane_issue.v",
+    "rtl/rau_lane_table.v",
+    "rtl/rau_lane_result.v",
+    "rtl/rau_lane.v",
+    "rtl/rau_seq_arrival.v",
+    "rtl/rau_seq_slots.v",
+    "rtl/rau_seq_history.v",
+    "rtl/rau_seq_dispatch.v",
+    "rtl/rau_seq.v",
+    "rtl/rau_top_west.v",
+    "rtl/rau_top_result_queue.v",
+    "rtl/rau_top_east.v",
+    "rtl/rau.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rau_tb",
+    "files": [
+      "tb/rau_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=same_word",
+      "+test=reorder",
+      "+test=history",
+      "+test=overtake",
+      "+test=reset",
+      "+test=config",
+      "+test=opcodes",
+      "+test=bursts",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rau_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/clock.sdc",
+      "constraints/rau.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by readers who had no
+part in it, each working concrete cases through it. Every fault that they
+could show is listed here with the fix that was made and the test or run that
+covers it. Testbench runs are named by their plusargs (``test=reorder``), the
+Murphi models by their file in ``model/murphi``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Source 7 expects 100; 101, 100, 102, 103, 104, 105 arrive back to
+       back. 101 waits, 100 releases, and 105 (4 ahead of 101) is written
+       over 101 in bank 1.
+     - serious
+     - The event that releases the expected number reads the whole waiting
+       run in one access of the four banks and moves the expected number
+       past it.
+     - ``messages.m``; ``test=reorder``
+   * - DR-2
+     - With one state event per cycle, each early request costs a second
+       event at its release, so swapped pairs run at 567 M/s.
+     - serious
+     - As DR-1: a run leaves in the event that closes its gap.
+     - ``test=reorder`` prints the accepted rate of swapped traffic
+   * - DR-3
+     - Source 3 releases 20 (a slow FADD) and 24 in the same history bank.
+       24's write lands first, then 20's overwrites it, and a replay of 24
+       returns 20's value.
+     - serious
+     - The history write carries ``seq[7:0]`` and is applied only while it
+       is one of the four last released of its source. A sequence reset
+       clears the source's slots.
+     - ``test=history``; ``messages.m``; ``pipeline.m``
+   * - DR-4
+     - The state RAM keeps its contents through reset. From an all-ones
+       start, source 0 expects 0xFFFF and its first request waits forever.
+     - serious
+     - After reset the sequencer writes all 128 state words, and the top gets
+       no arrival credit until then.
+     - gate simulation from random and all-ones starts; ``test=reset``
+   * - DR-5
+     - A configuration drain that waits for accepted minus answered requests
+       deadlocks while a request waits in the reorder store.
+     - serious
+     - The sequencer reports released or answered requests on ``rel_count``,
+       and the top drains only those. Waiting requests stay.
+     - ``test=config``
+   * - DR-6
+     - Unknown opcodes sent to the least-loaded lane would, after the ECO,
+       update a word in the wrong lane.
+     - serious
+     - Every request that the sequencer does not answer goes to lane
+       ``offset[1:0]`` with its raw opcode, and the lane judges the opcode.
+     - ``test=opcodes``; the ECO's run of the new opcode on every lane
+   * - DR-7
+     - A resent copy of a waiting request is written over the first, so two
+       accepted requests get one response.
+     - serious
+     - A request whose slot already waits is answered with RETRY and not
+       stored.
+     - ``messages.m``; ``test=reorder``
+   * - DR-8
+     - A same-word FADD waits for the previous result to reach the table and
+       then reads it, so sums on one word issue every 7 cycles.
+     - serious
+     - The waiting FADD enters adder stage 1 in the cycle after the previous
+       result leaves stage 5, through a forward path at the adder input.
+     - ``test=same_word`` measures the interval; ``pipeline.m``
+   * - DR-9
+     - With every fakeram pin on one long side, macros turned to face the
+       core need 705.6 um of edge in a 218 um sequencer.
+     - serious
+     - Upright macros in two rows at the north and south ends, in pairs
+       whose pin sides face a shared channel.
+     - ``scripts/check_floorplan.py`` in CI; the sequencer's placement run
+   * - DR-10
+     - ``req_ready`` is high on the edge where reset is first sampled, and a
+       beat taken there is lost.
+     - minor
+     - ``req_ready`` is the registered ready ANDed with ``rst_n``.
+     - ``test=reset``
+   * - DR-11
+     - A request answered without execution (window off) cannot be replayed
+       after its response is lost.
+     - minor
+     - Every released request records its history entry, with value 0 when
+       it was not executed.
+     - ``test=history``
+   * - DR-12
+     - The fakeram inputs need about 50 ps of hold, about five buffers for
+       each of the sequencer's 1,160 macro inputs.
+     - minor
+     - The macros are clocked about 60 ps ahead of the registers that drive
+       them.
+     - the hold buffer count in the sequencer's clock tree run record
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Source S releases seq 0 behind 60 FADDs on one word of lane 0, then
+       seq 1 to 256 on lanes 1 to 3. When seq 0's history write arrives its
+       low byte passes the test and overwrites the result of seq 256. The
+       unit holds few operations, but many overtake.
+     - serious
+     - See below.
+     - ``test=overtake``; ``messages.m`` (overtake bound)
+   * - SR-2
+     - A replay of a request that was released but not executed returns
+       value 0 under REPLAY, which looks like an add on a zero word.
+     - serious
+     - The history write carries a not-executed flag, and such a replay is
+       answered with REPLAY_NOT_EXECUTED.
+     - ``test=history``; ``messages.m``
+   * - SR-3
+     - With history disabled, a replay finds its slot never completed and
+       gets RETRY for ever. The same holds after a sequence reset.
+     - serious
+     - A release marks its slot as awaiting a result only while history is
+       enabled. Any other slot answers NO_RESULT, which is final.
+     - ``test=history``; ``messages.m``
+   * - SR-4
+     - The top's drop check sees only the top's own cells, because the
+       partitions' abstracts carry no power.
+     - serious
+     - See below.
+     - the top's sign-off run
+   * - SR-5
+     - Oldest-first release with a lane that holds an FADD behind an
+       unfinished sum on its word runs bursts of same-word sums at 89%.
+     - serious
+     - Each lane issues around a blocked word: an operation on another word
+       may go ahead, and one word's operations keep their order.
+     - ``test=bursts`` prints the accepted rate
+   * - SR-6
+     - An arrival credit that returns before classification lets the top see
+       equal counts while a fetch-add is still in the sequencer, so a history
+       change applies before its result.
+     - serious
+     - The sequencer returns an arrival's credit in the same cycle in which
+       ``rel_count`` counts it, and never earlier.
+     - ``test=overtake`` (fetch-add followed by a history change)
