@@ -59,10 +59,11 @@ proc make_floorplan {width height} {
 }
 
 # The one macro whose instance name matches a pattern
+# Names are matched as written in the RTL, without the netlist's escapes.
 proc find_macro {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
       lappend found $inst
     }
   }

@@ -1,0 +1,120 @@
+# Sequencer floorplan
+
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/reports.tcl
+source flow/lib/scan.tcl
+step netlist
+load_netlist
+
+# Swap flops for scan flops
+# This comes first, so that the core is sized for the scan netlist.
+step scan
+scan_replace_flops
+
+# Size the core
+# The sequencer is twice as tall as wide at 52% of cells and macros.
+step floorplan
+lassign [core_size 0.52 2.0] core_width core_height
+make_floorplan $core_width $core_height
+lassign $core core_x0 core_y0 core_x1 core_y1
+
+# Channel widths
+# A pair channel takes the pins of an operand bank (266) and a control bank
+# (74) from both sides. The history channel has pins on one side only.
+set pair_channel 13.824
+set history_channel 11.232
+set row_width [expr {2 * (16.72 + $pair_channel + 8.36) + $history_channel + 16.72}]
+if {$core_width < $row_width} {
+  flow_error "core width $core_width um is under the $row_width um of a macro row"
+}
+
+# Place one row of reorder and history banks
+# From the west edge: operands (pins east) and control (pins west) of one
+# bank across a pair channel, the same for the next bank, then the history
+# channel and two history banks stacked, pins west. The rest of the width
+# stays for the op-bus registers along the east edge. The control banks,
+# half as tall, sit on the side of the row next to the middle band.
+proc place_bank_row {banks y control_y} {
+  set x [lindex $::core 0]
+  foreach bank $banks {
+    set operands [find_macro "g_reorder\\\[$bank\\\].u_operands.u_macro"]
+    set control [find_macro "g_reorder\\\[$bank\\\].u_control.u_macro"]
+    place_sram $operands [snap_up $x $::grid_x] $y MY
+    set x [expr {[lindex [macro_box $operands] 2] + $::pair_channel}]
+    place_sram $control [snap_up $x $::grid_x] $control_y R0
+    set x [lindex [macro_box $control] 2]
+  }
+  set x [snap_up [expr {$x + $::history_channel}] $::grid_x]
+  set stack_y $y
+  foreach bank $banks {
+    set history [find_macro "u_history.g_bank\\\[$bank\\\].u_bank.u_macro"]
+    place_sram $history $x $stack_y R0
+    set stack_y [expr {$stack_y + [macro_height $history]}]
+  }
+}
+
+# Reorder and history banks 0 and 1 in the north row, 2 and 3 in the south
+set row_depth 84.0
+place_bank_row {0 1} [expr {$core_y1 - $row_depth}] [expr {$core_y1 - $row_depth}]
+place_bank_row {2 3} $core_y0 [expr {$core_y0 + $row_depth - 42.0}]
+
+# Place the state RAM
+# It stands at the west end of the middle band, where arrivals enter, with
+# its pins facing east into the state pipeline.
+set band_low [expr {$core_y0 + $row_depth}]
+set band_high [expr {$core_y1 - $row_depth}]
+set state [find_macro u_state.u_macro]
+set state_y [snap [expr {($band_low + $band_high - [macro_height $state]) / 2}] 0.048]
+place_sram $state $core_x0 $state_y MY
+lassign [macro_box $state] state_x0 state_y0 state_x1 state_y1
+
+# Cut rows around the macros and insert taps
+step taps
+insert_taps
+
+# Build the power grid
+step pdn
+source flow/lib/pdn.tcl
+
+# Place pins on the west edge
+# Arrivals and the release count enter in the middle band, above and below
+# the state RAM, with the clock just above it and reset and scan below.
+step pins
+set arrival [concat arr_valid [ports_matching arr_data*] arr_window_enable arr_history_enable \
+  [ports_matching arr_lane_done*] arr_credit [ports_matching rel_count*]]
+set half [expr {[llength $arrival] / 2}]
+place_pin_row [lrange $arrival 0 [expr {$half - 1}]] west [expr {$band_low + 8}] [expr {$state_y0 - 2}] {M4 M6}
+place_pin_row [lrange $arrival $half end] west [expr {$state_y1 + 4}] [expr {$band_high - 1}] {M4 M6}
+place_pin_row clk west [expr {$state_y1 + 1}] [expr {$state_y1 + 3}] M6
+place_pin_row [concat rst_n scan_en [ports_matching scan_in*]] west [expr {$band_low + 1}] [expr {$band_low + 7}] {M4 M6}
+
+# Place pins on the east edge
+# The op bus runs the whole height in lane order from north to south, with
+# the history write and the scan outputs in a band at mid-height.
+set history_band 24.0
+set middle [expr {($core_y0 + $core_y1) / 2}]
+set history_low [expr {$middle - $history_band / 2}]
+set history_high [expr {$middle + $history_band / 2}]
+set quarter [expr {($history_low - $core_y0 - 1) / 2}]
+set lane_spans [list \
+  [expr {$core_y1 - 1 - $quarter}] [expr {$core_y1 - 1}] \
+  $history_high [expr {$core_y1 - 1 - $quarter}] \
+  [expr {$core_y0 + 1 + $quarter}] $history_low \
+  [expr {$core_y0 + 1}] [expr {$core_y0 + 1 + $quarter}]]
+foreach lane {0 1 2 3} {from to} $lane_spans {
+  set first [expr {176 * $lane}]
+  set bits {}
+  for {set bit $first} {$bit < $first + 176} {incr bit} {
+    lappend bits "op_data\[$bit\]"
+  }
+  place_pin_row [concat "op_valid\[$lane\]" "op_credit\[$lane\]" $bits] east $from $to {M4 M6}
+}
+set history [concat hist_valid hist_not_executed [ports_matching hist_data*] [ports_matching scan_out*]]
+place_pin_row $history east [expr {$history_low + 1}] [expr {$history_high - 1}] {M4 M6}
+
+# Save the floorplan
+step save
+save_stage floorplan
+stage_reports floorplan
+step done

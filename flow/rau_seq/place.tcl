@@ -1,0 +1,50 @@
+# Sequencer placement
+
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source flow/lib/scan.tcl
+source flow/lib/nets.tcl
+step load
+load_stage floorplan
+
+# Check the floorplan
+step checks
+check_macros
+check_supply_pins
+
+# Place globally
+step global_place
+global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1 \
+  -keep_resize_below_overflow 0
+
+# Buffer the scan enable as a tree
+step scan_enable
+build_fanout_tree scan_en BUFx6f_ASAP7_75t_R 24
+
+# Stitch the scan chains
+step scan
+file mkdir $build/reports/place
+scan_stitch $build/reports/place/scan_chains.txt
+check_constraints
+
+# Repair slew, capacitance and fanout
+step repair_design
+estimate_parasitics -placement
+repair_design
+
+# Legalise
+step detailed_place
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+check_supply_pins
+
+# Save
+step save
+save_stage place
+estimate_parasitics -placement
+stage_reports place
+report_congestion $build/reports/place
+step done
