@@ -111,10 +111,18 @@ module rau_seq (
   );
 
   // Load the classify register
+  // The upper sequence bits of the request are loaded with their neighbours
+  // from -2 to +2, so that the RAM data meets only equality compares on its
+  // way to the macros.
   reg          c_valid;
   reg          c_forward;
-  reg  [167:0] c_data;
+  reg  [167:0] c_data_n;
+  reg  [13:0]  c_high_minus_two;
+  reg  [13:0]  c_high_minus_one;
+  reg  [13:0]  c_high_plus_one;
+  reg  [13:0]  c_high_plus_two;
   wire         c_clk;
+  wire [13:0]  head_high = head_data[158:145];
 
   rau_clock_gate u_classify_gate (
     .clk       (clk),
@@ -123,10 +131,17 @@ module rau_seq (
     .gated_clk (c_clk)
   );
 
+  // The request is stored inverted, which the flops of the library read
+  // out without an inverter.
   always @(posedge c_clk) begin
-    c_data <= head_data;
+    c_data_n         <= ~head_data;
+    c_high_minus_two <= head_high - 14'd2;
+    c_high_minus_one <= head_high - 14'd1;
+    c_high_plus_one  <= head_high + 14'd1;
+    c_high_plus_two  <= head_high + 14'd2;
   end
 
+  wire [167:0] c_data  = ~c_data_n;
   wire [63:0] c_a      = c_data[63:0];
   wire [63:0] c_b      = c_data[127:64];
   wire [10:0] c_offset = c_data[138:128];
@@ -155,28 +170,38 @@ module rau_seq (
   wire [15:0] expected     = state[15:0];
   wire [3:0]  waiting      = state[19:16];
 
-  // Derive the class bounds from the request's own number
-  // They settle while the RAM is read, so the RAM data meets only equality
-  // compares on its way to the macros.
-  wire [15:0] seq_minus_one  = c_seq - 16'd1;
-  wire [13:0] seq_minus_five = seq_minus_one[15:2] - 14'd1;
-  wire [15:0] seq_plus_one   = c_seq + 16'd1;
-  wire [13:0] seq_plus_five  = seq_plus_one[15:2] + 14'd1;
-  wire [12:0] seq_high_next  = c_seq[15:3] + 13'd1;
+  // Compare the upper bits against the neighbours
+  wire [13:0] expected_high   = expected[15:2];
+  wire [1:0]  seq_low         = c_seq[1:0];
+  wire        low_first       = (seq_low == 2'd0);
+  wire        low_last        = (seq_low == 2'd3);
+  wire        equal_minus_two = (expected_high == c_high_minus_two);
+  wire        equal_minus_one = (expected_high == c_high_minus_one);
+  wire        equal_high      = (expected_high == c_seq[15:2]);
+  wire        equal_plus_one  = (expected_high == c_high_plus_one);
+  wire        equal_plus_two  = (expected_high == c_high_plus_two);
+
+  // Find a request 1 to 4 ahead
+  // Then expected[15:2] equals (seq - 1)[15:2], or (seq - 5)[15:2] when the
+  // low bits borrow.
+  wire [1:0] low_minus_one = seq_low - 2'd1;
+  wire       ahead_borrow  = (low_minus_one < expected[1:0]);
+  wire       ahead_near    = low_first ? equal_minus_one : equal_high;
+  wire       ahead_far     = low_first ? equal_minus_two : equal_minus_one;
+  wire       ahead         = ahead_borrow ? ahead_far : ahead_near;
+
+  // Find a request 1 to 4 behind, against (seq + 1) and (seq + 5)
+  wire [1:0] low_plus_one  = seq_low + 2'd1;
+  wire       behind_borrow = (expected[1:0] < low_plus_one);
+  wire       behind_near   = low_last ? equal_plus_one : equal_high;
+  wire       behind_far    = low_last ? equal_plus_two : equal_plus_one;
+  wire       behind        = behind_borrow ? behind_far : behind_near;
 
   // Classify by distance
+  wire [15:0] distance       = c_seq - expected;
   wire        atomic         = c_valid & ~c_config;
   wire        sequence_reset = c_valid & c_config;
-  wire        in_order       = (c_seq == expected);
-  wire        ahead_borrow   = (seq_minus_one[1:0] < expected[1:0]);
-  wire        ahead_near     = (expected[15:2] == seq_minus_one[15:2]);
-  wire        ahead_far      = (expected[15:2] == seq_minus_five);
-  wire        ahead          = ahead_borrow ? ahead_far : ahead_near;
-  wire        behind_borrow  = (expected[1:0] < seq_plus_one[1:0]);
-  wire        behind_near    = (expected[15:2] == seq_plus_one[15:2]);
-  wire        behind_far     = (expected[15:2] == seq_plus_five);
-  wire        behind         = behind_borrow ? behind_far : behind_near;
-  wire [15:0] distance       = c_seq - expected;
+  wire        in_order       = equal_high & (expected[1:0] == seq_low);
   wire        stale          = distance[15] & ~behind;
   wire [1:0]  own            = c_seq[1:0];
   wire [3:0]  own_bit        = 4'd1 << own;
@@ -200,9 +225,10 @@ module rau_seq (
 
   // Form the next state
   // The number after a run is the request's own number plus 1 to 5, so only
-  // the low three bits wait for the run length.
+  // the low three bits wait for the run length. The carry into bit 3 takes
+  // seq[15:3] + 1, which is the upper part of c_high_plus_two.
   wire [3:0]  low_sum           = {1'b0, c_seq[2:0]} + {1'b0, run_length} + 4'd1;
-  wire [15:0] released_expected = {low_sum[3] ? seq_high_next : c_seq[15:3], low_sum[2:0]};
+  wire [15:0] released_expected = {low_sum[3] ? c_high_plus_two[13:1] : c_seq[15:3], low_sum[2:0]};
   reg  [15:0] next_expected;
   reg  [3:0]  next_waiting;
 
@@ -472,6 +498,7 @@ module rau_seq (
 
   rau_seq_slots u_slots (
     .clk             (clk),
+    .scan_en         (scan_en),
     .update_valid    (update_valid),
     .update_pair     (update_pair),
     .update_source   (update_source),

@@ -46,13 +46,16 @@ module rau_seq_arrival (
   end
 
   // Write the queue entries
+  // The entries store their bits inverted, so that they load straight from
+  // the inverted output of the input register, the only output that the
+  // flops of the library have.
   // An arrival that bypasses the empty queue is written too, and both
   // pointers step past it, so push never depends on the admission.
   genvar i;
   generate
     for (i = 0; i < 7; i = i + 1) begin : g_entry
       wire         entry_clk;
-      reg  [167:0] entry_data;
+      reg  [167:0] entry_data_n;
 
       rau_clock_gate u_gate (
         .clk       (clk),
@@ -62,10 +65,10 @@ module rau_seq_arrival (
       );
 
       always @(posedge entry_clk) begin
-        entry_data <= input_data;
+        entry_data_n <= ~input_data;
       end
 
-      assign entries[168*i+167:168*i] = entry_data;
+      assign entries[168*i+167:168*i] = ~entry_data_n;
     end
   endgenerate
 

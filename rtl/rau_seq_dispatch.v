@@ -65,13 +65,15 @@ module rau_seq_dispatch (
   assign space_ok = (early_free >= early_need) & (&column_ok);
 
   // Hold the entries
+  // Entries and op registers store their bits inverted. The flops of the
+  // library drive only an inverted output, so no reader needs an inverter.
   genvar e;
   generate
     for (e = 0; e < 12; e = e + 1) begin : g_entry
       wire         entry_clk;
       reg          entry_valid;
-      reg  [166:0] stored_op;
-      reg  [1:0]   stored_lane;
+      reg  [166:0] stored_op_n;
+      reg  [1:0]   stored_lane_n;
 
       rau_clock_gate u_gate (
         .clk       (clk),
@@ -82,13 +84,13 @@ module rau_seq_dispatch (
 
       if (e < 4) begin : g_early
         always @(posedge entry_clk) begin
-          stored_op   <= early_op;
-          stored_lane <= early_lane;
+          stored_op_n   <= ~early_op;
+          stored_lane_n <= ~early_lane;
         end
       end else begin : g_late
         always @(posedge entry_clk) begin
-          stored_op   <= late_op[167*((e-4)/2)+166:167*((e-4)/2)];
-          stored_lane <= late_lane[2*((e-4)/2)+1:2*((e-4)/2)];
+          stored_op_n   <= ~late_op[167*((e-4)/2)+166:167*((e-4)/2)];
+          stored_lane_n <= ~late_lane[2*((e-4)/2)+1:2*((e-4)/2)];
         end
       end
 
@@ -101,8 +103,8 @@ module rau_seq_dispatch (
       end
 
       assign valid[e]                  = entry_valid;
-      assign entry_op[167*e+166:167*e] = stored_op;
-      assign entry_lane[2*e+1:2*e]     = stored_lane;
+      assign entry_op[167*e+166:167*e] = ~stored_op_n;
+      assign entry_lane[2*e+1:2*e]     = ~stored_lane_n;
     end
   endgenerate
 
@@ -169,9 +171,9 @@ module rau_seq_dispatch (
       reg  [3:0]  lane_credits;
       reg  [4:0]  lane_outstanding;
       reg         lane_valid;
-      reg  [166:0] lane_op;
+      reg  [166:0] lane_op_n;
       reg  [166:0] selected;
-      integer      e;
+      integer      index;
 
       // Find the oldest entry of this lane
       for (i = 0; i < 12; i = i + 1) begin : g_candidate
@@ -208,13 +210,13 @@ module rau_seq_dispatch (
       // Load the op register
       always @(*) begin
         selected = 167'd0;
-        for (e = 0; e < 12; e = e + 1) begin
-          selected = selected | (entry_op[167*e +: 167] & {167{first[e]}});
+        for (index = 0; index < 12; index = index + 1) begin
+          selected = selected | (entry_op[167*index +: 167] & {167{first[index]}});
         end
       end
 
       always @(posedge clk) begin
-        lane_op <= selected;
+        lane_op_n <= ~selected;
         if (reset) begin
           lane_valid <= 1'b0;
         end else begin
@@ -222,7 +224,7 @@ module rau_seq_dispatch (
         end
       end
 
-      assign op_data[167*lane+166:167*lane] = lane_op;
+      assign op_data[167*lane+166:167*lane] = ~lane_op_n;
       assign op_valid[lane]                 = lane_valid;
     end
   endgenerate

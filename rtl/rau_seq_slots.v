@@ -2,6 +2,7 @@
 
 module rau_seq_slots (
   input  wire        clk,
+  input  wire        scan_en,
   input  wire        update_valid,
   input  wire        update_pair,
   input  wire [7:0]  update_source,
@@ -16,44 +17,57 @@ module rau_seq_slots (
 );
 
   // Each source keeps four slot marks (slot k at bits 2k+1:2k) and the low
-  // byte of its expected number. Both write ports write all of one source,
-  // the applied history write with the expected byte that it has just read.
-  // When both hit the same source, the update already carries the applied
-  // write and is taken. These flops are not reset, because the clearing walk
-  // writes every source before the first arrival.
-  wire [2047:0] mark;
-  wire [2047:0] expected_low;
+  // byte of its expected number. The update port writes both, the applied
+  // history write only the marks. Each port writes all marks of one source,
+  // and when both hit the same source, the update already carries the
+  // applied write and is taken. These flops are not reset, because the
+  // clearing walk writes every source before the first arrival.
+  wire [4095:0] stored;
 
+  // Hold each source under its own clock gates
+  // The bits are stored inverted. The flops of the library drive only an
+  // inverted output, so the read ports then take it without an inverter.
   genvar s;
   generate
     for (s = 0; s < 256; s = s + 1) begin : g_source
       localparam [7:0] SOURCE = s;
       wire       update_hit = update_valid & (update_source[7:1] == SOURCE[7:1]) & (update_pair | (update_source[0] == SOURCE[0]));
-      wire       apply_hit  = apply_valid & (check_source == SOURCE) & ~update_hit;
-      wire       hold       = ~update_hit & ~apply_hit;
-      reg  [7:0] marks;
-      reg  [7:0] expected;
+      wire       apply_hit  = apply_valid & (check_source == SOURCE);
+      wire       marks_clk;
+      wire       expected_clk;
+      reg  [7:0] marks_n;
+      reg  [7:0] expected_n;
 
-      always @(posedge clk) begin
-        marks    <= (update_marks & {8{update_hit}}) | (apply_marks & {8{apply_hit}}) | (marks & {8{hold}});
-        expected <= (update_expected & {8{update_hit}}) | (check_word[15:8] & {8{apply_hit}}) | (expected & {8{hold}});
+      rau_clock_gate u_marks_gate (
+        .clk       (clk),
+        .enable    (update_hit | apply_hit),
+        .scan_en   (scan_en),
+        .gated_clk (marks_clk)
+      );
+
+      rau_clock_gate u_expected_gate (
+        .clk       (clk),
+        .enable    (update_hit),
+        .scan_en   (scan_en),
+        .gated_clk (expected_clk)
+      );
+
+      always @(posedge marks_clk) begin
+        marks_n <= update_hit ? ~update_marks : ~apply_marks;
       end
 
-      assign mark[8*s+7:8*s]         = marks;
-      assign expected_low[8*s+7:8*s] = expected;
+      always @(posedge expected_clk) begin
+        expected_n <= ~update_expected;
+      end
+
+      assign stored[16*s+15:16*s] = ~{expected_n, marks_n};
     end
   endgenerate
 
   // Read one source per port
-  integer i;
-
   always @(*) begin
-    check_word     = 16'd0;
-    classify_marks = 8'd0;
-    for (i = 0; i < 256; i = i + 1) begin
-      check_word     = check_word | ({expected_low[8*i +: 8], mark[8*i +: 8]} & {16{check_source == i[7:0]}});
-      classify_marks = classify_marks | (mark[8*i +: 8] & {8{classify_source == i[7:0]}});
-    end
+    check_word     = stored[{check_source, 4'd0} +: 16];
+    classify_marks = stored[{classify_source, 4'd0} +: 8];
   end
 
 endmodule
