@@ -65,9 +65,15 @@ module rau_seq_slots (
   endgenerate
 
   // Read one source per port
+  integer i;
+
   always @(*) begin
-    check_word     = stored[{check_source, 4'd0} +: 16];
-    classify_marks = stored[{classify_source, 4'd0} +: 8];
+    check_word     = 16'd0;
+    classify_marks = 8'd0;
+    for (i = 0; i < 256; i = i + 1) begin
+      check_word     = check_word | (stored[16*i +: 16] & {16{check_source == i[7:0]}});
+      classify_marks = classify_marks | (stored[16*i +: 8] & {8{classify_source == i[7:0]}});
+    end
   end
 
 endmodule
