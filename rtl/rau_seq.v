@@ -266,10 +266,12 @@ module rau_seq (
   );
 
   // Read the history slot of the request
-  // The slot update of the previous event lands at the end of this cycle,
-  // so a replay of a slot that it covers takes the new mark from it. A
-  // history write applied at the same edge is not seen yet, because its
-  // value reaches the write queue only then.
+  // The marks of the source are looked up while the state RAM is read and
+  // registered with the request, taking over the writes that land on that
+  // edge. The slot update of the previous event lands at the end of the
+  // classify cycle, so a replay of a slot that it covers takes the new mark
+  // from it. A history write applied at the same edge is not seen yet,
+  // because its value reaches the write queue only then.
   reg        update_valid;
   reg        update_pair;
   reg  [7:0] update_source;
@@ -277,21 +279,31 @@ module rau_seq (
   reg        update_awaiting;
   reg  [7:0] update_base;
   reg  [7:0] update_expected;
+  reg  [7:0] c_marks;
   wire [7:0] update_marks;
-  wire [7:0] classify_marks;
-  wire [7:0] check_source;
+  wire [7:0] lookup_marks;
   wire       apply_valid;
+  wire [7:0] apply_source;
   wire [7:0] apply_marks;
   wire       pending;
+  wire [7:0] head_source   = head_data[166:159];
+  wire       head_update   = update_valid & (update_source == head_source);
+  wire       head_apply    = apply_valid & (apply_source == head_source);
+  wire [7:0] head_marks    = head_update ? update_marks : (head_apply ? apply_marks : lookup_marks);
+
+  always @(posedge clk) begin
+    c_marks <= head_marks;
+  end
+
   wire       update_same   = update_valid & (update_source == c_source);
   wire       update_covers = update_same & |(update_mask & own_bit);
-  wire [1:0] own_mark      = classify_marks[{own, 1'b0} +: 2];
+  wire [1:0] own_mark      = c_marks[{own, 1'b0} +: 2];
   wire [1:0] mark          = update_covers ? {1'b0, update_awaiting} : own_mark;
   wire       replay_read   = atomic & behind & (mark == MARK_DONE) & ~pending;
 
   // Settle the marks of this source for its own update
-  wire       apply_same    = apply_valid & (check_source == c_source);
-  wire [7:0] settled_marks = update_same ? update_marks : (apply_same ? apply_marks : classify_marks);
+  wire       apply_same    = apply_valid & (apply_source == c_source);
+  wire [7:0] settled_marks = update_same ? update_marks : (apply_same ? apply_marks : c_marks);
 
   // Form the early entry
   wire       window_op   = release_now & window_enable;
@@ -420,7 +432,7 @@ module rau_seq (
   end
 
   // Merge the update over a history write of this cycle
-  wire       apply_update = apply_valid & (check_source == update_source);
+  wire       apply_update = apply_valid & (apply_source == update_source);
   wire [7:0] update_under = apply_update ? apply_marks : update_base;
 
   generate
@@ -465,6 +477,7 @@ module rau_seq (
 
   // Dispatch to the lanes
   wire [667:0] dispatch_op;
+  // Reserve the late entries that this event may write
   wire       replay_candidate = (mark == MARK_DONE);
   wire [3:0] reserve_late     = ~c_valid ? 4'd0 : (c_config ? waiting : (in_order ? run_mask : (own_bit & {4{replay_candidate}})));
   wire [1:0] late_first   = late_base[1:0] + 2'd1;
@@ -495,6 +508,7 @@ module rau_seq (
 
   // Keep the slot marks and expected bytes
   wire [15:0] check_word;
+  wire [7:0]  check_source;
 
   rau_seq_slots u_slots (
     .clk             (clk),
@@ -505,9 +519,10 @@ module rau_seq (
     .update_marks    (update_marks),
     .update_expected (update_expected),
     .apply_valid     (apply_valid),
+    .apply_source    (apply_source),
     .apply_marks     (apply_marks),
-    .classify_source (c_source),
-    .classify_marks  (classify_marks),
+    .lookup_source   (head_source),
+    .lookup_marks    (lookup_marks),
     .check_source    (check_source),
     .check_word      (check_word)
   );
@@ -521,9 +536,14 @@ module rau_seq (
     .hist_valid        (hist_valid_q),
     .hist_not_executed (hist_not_executed_q),
     .hist_data         (hist_data_q),
+    .update_valid      (update_valid),
+    .update_source     (update_source),
+    .update_marks      (update_marks),
+    .update_expected   (update_expected),
     .check_word        (check_word),
     .check_source      (check_source),
     .apply_valid       (apply_valid),
+    .apply_source      (apply_source),
     .apply_marks       (apply_marks),
     .read_valid        (replay_read),
     .read_source       (c_source),

@@ -50,14 +50,19 @@ module rau_seq_dispatch (
       wire       free0 = free[4+2*c];
       wire       free1 = free[5+2*c];
       wire [1:0] free_count = {1'b0, room[4+2*c]} + {1'b0, room[5+2*c]};
-      wire [1:0] need = {1'b0, late_mask[c]} + {1'b0, reserve_late[c]} + 2'd1;
+      wire [1:0] need_ahead = {1'b0, late_mask[c]} + 2'd1;
 
       // Write a late entry to the lower free row
       assign write[4+2*c] = late_mask[c] & free0;
       assign write[5+2*c] = late_mask[c] & ~free0 & free1;
 
       // Keep a row for each event in flight and one for the next
-      assign column_ok[c] = (free_count >= need);
+      // The reservation of the event in classify arrives late, so it only
+      // picks between two counts prepared from registers.
+      wire room_both = (free_count > need_ahead);
+      wire room_next = (free_count >= need_ahead);
+
+      assign column_ok[c] = room_both | (room_next & ~reserve_late[c]);
     end
   endgenerate
 

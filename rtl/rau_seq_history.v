@@ -8,9 +8,14 @@ module rau_seq_history (
   input  wire         hist_valid,
   input  wire         hist_not_executed,
   input  wire [79:0]  hist_data,
+  input  wire         update_valid,
+  input  wire [7:0]   update_source,
+  input  wire [7:0]   update_marks,
+  input  wire [7:0]   update_expected,
   input  wire [15:0]  check_word,
   output wire [7:0]   check_source,
   output wire         apply_valid,
+  output wire [7:0]   apply_source,
   output wire [7:0]   apply_marks,
   input  wire         read_valid,
   input  wire [7:0]   read_source,
@@ -22,19 +27,50 @@ module rau_seq_history (
   output wire         queue_busy
 );
 
-  // Test the write against the slot
-  wire [63:0] value       = hist_data[63:0];
-  wire [7:0]  write_seq   = hist_data[79:72];
-  wire [1:0]  check_bank  = write_seq[1:0];
-  wire [7:0]  marks       = check_word[7:0];
-  wire [7:0]  behind      = check_word[15:8] - write_seq;
-  wire        in_window   = (behind[7:3] == 5'd0) & (behind[2:0] != 3'd0) & (behind[2:0] <= 3'd4);
-  wire        awaited     = (marks[{check_bank, 1'b0} +: 2] == 2'b01);
-  wire        executed    = ~hist_not_executed;
-  wire [3:0]  bank_bit    = 4'd1 << check_bank;
+  // Read the slot of the write
+  // The marks and expected byte of the source are read in the cycle of the
+  // input register and tested in the next. Writes that land on the same
+  // source in between are taken over into the register.
+  reg         test_valid;
+  reg         test_not_executed;
+  reg  [79:0] test_data;
+  reg  [15:0] test_word;
 
   assign check_source = hist_data[71:64];
-  assign apply_valid  = accept & hist_valid & in_window & awaited;
+
+  wire update_check = update_valid & (update_source == check_source);
+  wire apply_check  = apply_valid & (apply_source == check_source);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      test_valid <= 1'b0;
+    end else begin
+      test_valid <= hist_valid;
+    end
+    test_not_executed <= hist_not_executed;
+    test_data         <= hist_data;
+    if (update_check) begin
+      test_word <= {update_expected, update_marks};
+    end else if (apply_check) begin
+      test_word <= {check_word[15:8], apply_marks};
+    end else begin
+      test_word <= check_word;
+    end
+  end
+
+  // Test the write against the slot
+  wire [63:0] value      = test_data[63:0];
+  wire [7:0]  write_seq  = test_data[79:72];
+  wire [1:0]  test_bank  = write_seq[1:0];
+  wire [7:0]  marks      = test_word[7:0];
+  wire [7:0]  behind     = test_word[15:8] - write_seq;
+  wire        in_window  = (behind[7:3] == 5'd0) & (behind[2:0] != 3'd0) & (behind[2:0] <= 3'd4);
+  wire        awaited    = (marks[{test_bank, 1'b0} +: 2] == 2'b01);
+  wire        executed   = ~test_not_executed;
+  wire [3:0]  bank_bit   = 4'd1 << test_bank;
+
+  assign apply_source = test_data[71:64];
+  assign apply_valid  = accept & test_valid & in_window & awaited;
 
   // Mark the slot recorded, executed or not
   genvar k;
@@ -72,7 +108,7 @@ module rau_seq_history (
       );
 
       always @(posedge entry_clk) begin
-        entry_data <= {check_bank, check_source, value};
+        entry_data <= {test_bank, apply_source, value};
       end
 
       assign entries[74*i+73:74*i] = entry_data;

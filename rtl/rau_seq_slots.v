@@ -9,9 +9,10 @@ module rau_seq_slots (
   input  wire [7:0]  update_marks,
   input  wire [7:0]  update_expected,
   input  wire        apply_valid,
+  input  wire [7:0]  apply_source,
   input  wire [7:0]  apply_marks,
-  input  wire [7:0]  classify_source,
-  output reg  [7:0]  classify_marks,
+  input  wire [7:0]  lookup_source,
+  output reg  [7:0]  lookup_marks,
   input  wire [7:0]  check_source,
   output reg  [15:0] check_word
 );
@@ -32,7 +33,7 @@ module rau_seq_slots (
     for (s = 0; s < 256; s = s + 1) begin : g_source
       localparam [7:0] SOURCE = s;
       wire       update_hit = update_valid & (update_source[7:1] == SOURCE[7:1]) & (update_pair | (update_source[0] == SOURCE[0]));
-      wire       apply_hit  = apply_valid & (check_source == SOURCE);
+      wire       apply_hit  = apply_valid & (apply_source == SOURCE);
       wire       marks_clk;
       wire       expected_clk;
       reg  [7:0] marks_n;
@@ -68,11 +69,11 @@ module rau_seq_slots (
   integer i;
 
   always @(*) begin
-    check_word     = 16'd0;
-    classify_marks = 8'd0;
+    check_word   = 16'd0;
+    lookup_marks = 8'd0;
     for (i = 0; i < 256; i = i + 1) begin
-      check_word     = check_word | (stored[16*i +: 16] & {16{check_source == i[7:0]}});
-      classify_marks = classify_marks | (stored[16*i +: 8] & {8{classify_source == i[7:0]}});
+      check_word   = check_word | (stored[16*i +: 16] & {16{check_source == i[7:0]}});
+      lookup_marks = lookup_marks | (stored[16*i +: 8] & {8{lookup_source == i[7:0]}});
     end
   end
 
