@@ -74,6 +74,8 @@ module rau_seq (
   reg       walking;
   reg [6:0] walk_index;
   reg [3:0] credits_owed;
+  reg       c_valid;
+  wire      initial_credit;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -85,12 +87,14 @@ module rau_seq (
       if (walk_index == 7'd127) begin
         walking <= 1'b0;
       end
-    end else if (credits_owed != 4'd0) begin
+    end else if (initial_credit) begin
       credits_owed <= credits_owed - 4'd1;
     end
   end
 
-  wire initial_credit = ~walking & (credits_owed != 4'd0);
+  // The top may send as soon as it holds a credit, so an initial credit
+  // gives way to the credit of a classified arrival in the same cycle.
+  assign initial_credit = ~walking & (credits_owed != 4'd0) & ~c_valid;
 
   // Queue the arrivals
   wire         head_valid;
@@ -114,7 +118,6 @@ module rau_seq (
   // The upper sequence bits of the request are loaded with their neighbours
   // from -2 to +2, so that the RAM data meets only equality compares on its
   // way to the macros.
-  reg          c_valid;
   reg          c_forward;
   reg  [167:0] c_data_n;
   reg  [13:0]  c_high_minus_two;
