@@ -391,8 +391,9 @@ module rau_seq (
   endgenerate
 
   // Register the late entries
-  // Run members, a replayed result and discarded requests reach the dispatch
-  // buffer one cycle after their event, from the bank of their slot.
+  // Run members, discarded requests and a replayed result reach the dispatch
+  // buffer one cycle after their event, the first two from the bank of their
+  // slot.
   reg  [3:0]  late_mask;
   reg         late_replay;
   reg         late_discard;
@@ -407,12 +408,14 @@ module rau_seq (
       late_mask <= waiting;
     end else if (release_now) begin
       late_mask <= run_mask;
-    end else if (replay_read) begin
-      late_mask <= own_bit;
     end else begin
       late_mask <= 4'd0;
     end
-    late_replay  <= ~c_config & ~in_order;
+    if (reset) begin
+      late_replay <= 1'b0;
+    end else begin
+      late_replay <= replay_read;
+    end
     late_discard <= c_config;
     late_window  <= window_enable;
     late_base    <= c_config ? expected : c_seq;
@@ -445,45 +448,40 @@ module rau_seq (
   endgenerate
 
   // Form the late entries
-  wire [255:0] history_read;
+  wire [13:0]  base_next      = late_base[15:2] + 14'd1;
+  wire         late_member    = ~late_discard;
+  wire         late_window_op = late_member & late_window;
   wire [667:0] late_op;
   wire [7:0]   late_lane;
-  wire [13:0]  base_next   = late_base[15:2] + 14'd1;
-  wire         late_member = ~late_replay & ~late_discard;
-  wire         late_window_op = late_member & late_window;
 
   generate
     for (c = 0; c < 4; c = c + 1) begin : g_late
       localparam [1:0] BANK = c;
       wire [127:0] operands = reorder_operands[128*c+127:128*c];
       wire [31:0]  control  = reorder_control[32*c+31:32*c];
-      wire [63:0]  result   = history_read[64*c+63:64*c];
       wire [13:0]  upper    = (BANK <= late_base[1:0]) ? base_next : late_base[15:2];
-      wire [15:0]  seq      = late_replay ? late_base : {upper, BANK};
-      wire [63:0]  a        = late_window_op ? operands[63:0] : (late_replay ? result : 64'd0);
-      reg  [3:0]   code;
+      wire [63:0]  a        = late_window_op ? operands[63:0] : 64'd0;
+      wire [3:0]   code     = ~late_member ? STATUS_DISCARDED : (late_window ? control[3:0] : STATUS_WINDOW_OFF);
 
-      always @(*) begin
-        if (late_member) begin
-          code = late_window ? control[3:0] : STATUS_WINDOW_OFF;
-        end else if (late_replay) begin
-          code = STATUS_REPLAY;
-        end else begin
-          code = STATUS_DISCARDED;
-        end
-      end
-
-      assign late_op[167*c+166:167*c] = {late_member, late_source, seq, ~late_window_op, code, control[14:6], operands[127:64], a};
+      assign late_op[167*c+166:167*c] = {late_member, late_source, upper, BANK, ~late_window_op, code, control[14:6], operands[127:64], a};
       assign late_lane[2*c+1:2*c]     = late_window_op ? control[5:4] : least_lane;
     end
   endgenerate
 
+  // Form the replayed result
+  wire [255:0] history_read;
+  wire [63:0]  replay_value = history_read[64*late_base[1:0] +: 64];
+  wire [166:0] replay_op    = {1'b0, late_source, late_base, 1'b1, STATUS_REPLAY, 9'd0, 64'd0, replay_value};
+
+  // Reserve the late entries that this event may write
+  // The run mask is taken as if the event released, so that the reservation
+  // waits for no compare of the RAM data. A replayed result takes the early
+  // entry that every request reserves.
+  wire [3:0] reserve_late = ~c_valid ? 4'd0 : (c_config ? waiting : run_mask);
+
   // Dispatch to the lanes
   wire [667:0] dispatch_op;
-  // Reserve the late entries that this event may write
-  wire       replay_candidate = (mark == MARK_DONE);
-  wire [3:0] reserve_late     = ~c_valid ? 4'd0 : (c_config ? waiting : (in_order ? run_mask : (own_bit & {4{replay_candidate}})));
-  wire [1:0] late_first   = late_base[1:0] + 2'd1;
+  wire [1:0]   late_first = late_base[1:0] + 2'd1;
 
   rau_seq_dispatch u_dispatch (
     .clk           (clk),
@@ -492,6 +490,9 @@ module rau_seq (
     .early_valid   (early_valid),
     .early_op      (early_op),
     .early_lane    (early_lane),
+    .replay_valid  (late_replay),
+    .replay_op     (replay_op),
+    .replay_lane   (least_lane),
     .late_mask     (late_mask),
     .late_first    (late_first),
     .late_op       (late_op),

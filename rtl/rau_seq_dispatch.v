@@ -7,6 +7,9 @@ module rau_seq_dispatch (
   input  wire         early_valid,
   input  wire [166:0] early_op,
   input  wire [1:0]   early_lane,
+  input  wire         replay_valid,
+  input  wire [166:0] replay_op,
+  input  wire [1:0]   replay_lane,
   input  wire [3:0]   late_mask,
   input  wire [1:0]   late_first,
   input  wire [667:0] late_op,
@@ -22,26 +25,36 @@ module rau_seq_dispatch (
   output wire [667:0] op_data
 );
 
-  // Entries 0 to 3 take the early entries, one per event. Entries 4 to 11
-  // form four columns of two, and column c takes the late entries read from
-  // bank c, at most one per event.
+  // Entries 0 to 3 take the early entries, one per event, and the replayed
+  // results, which come a cycle after their event. Entries 4 to 11 form four
+  // columns of two, and column c takes the late entries read from bank c, at
+  // most one per event.
   wire [11:0]   valid;
   wire [11:0]   free = ~valid;
   wire [2003:0] entry_op;
   wire [23:0]   entry_lane;
   wire [11:0]   write;
+  wire [3:0]    replay_write;
   wire [11:0]   depart;
 
-  // Write the early entry to the lowest free entry
-  assign write[0] = early_valid & free[0];
-  assign write[1] = early_valid & ~free[0] & free[1];
-  assign write[2] = early_valid & ~free[0] & ~free[1] & free[2];
-  assign write[3] = early_valid & ~free[0] & ~free[1] & ~free[2] & free[3];
+  // Write a replayed result to the lowest free entry, an early entry to the
+  // lowest one left
+  assign replay_write[0] = replay_valid & free[0];
+  assign replay_write[1] = replay_valid & ~free[0] & free[1];
+  assign replay_write[2] = replay_valid & ~free[0] & ~free[1] & free[2];
+  assign replay_write[3] = replay_valid & ~free[0] & ~free[1] & ~free[2] & free[3];
+
+  wire [3:0] early_free_left = free[3:0] & ~replay_write;
+
+  assign write[0] = replay_write[0] | (early_valid & early_free_left[0]);
+  assign write[1] = replay_write[1] | (early_valid & ~early_free_left[0] & early_free_left[1]);
+  assign write[2] = replay_write[2] | (early_valid & ~early_free_left[0] & ~early_free_left[1] & early_free_left[2]);
+  assign write[3] = replay_write[3] | (early_valid & ~early_free_left[0] & ~early_free_left[1] & ~early_free_left[2] & early_free_left[3]);
 
   // Count leaving entries as free for later writes
   wire [11:0] room = free | depart;
   wire [2:0] early_free = {2'd0, room[0]} + {2'd0, room[1]} + {2'd0, room[2]} + {2'd0, room[3]};
-  wire [2:0] early_need = {2'd0, reserve_early} + {2'd0, next_early};
+  wire [2:0] early_need = {2'd0, replay_valid} + {2'd0, reserve_early} + {2'd0, next_early};
   wire [3:0] column_ok;
 
   genvar c;
@@ -89,8 +102,13 @@ module rau_seq_dispatch (
 
       if (e < 4) begin : g_early
         always @(posedge entry_clk) begin
-          stored_op_n   <= ~early_op;
-          stored_lane_n <= ~early_lane;
+          if (replay_write[e]) begin
+            stored_op_n   <= ~replay_op;
+            stored_lane_n <= ~replay_lane;
+          end else begin
+            stored_op_n   <= ~early_op;
+            stored_lane_n <= ~early_lane;
+          end
         end
       end else begin : g_late
         always @(posedge entry_clk) begin
@@ -114,14 +132,14 @@ module rau_seq_dispatch (
   endgenerate
 
   // Rank the writes of one cycle
-  // Late entries go in sequence order from bank late_first on, and the early
-  // entry of the next event goes last.
+  // Late entries go in sequence order from bank late_first on, a replayed
+  // result with them, and the early entry of the next event goes last.
   wire [35:0] rank;
 
   generate
     for (e = 0; e < 12; e = e + 1) begin : g_rank
       if (e < 4) begin : g_early_rank
-        assign rank[3*e+2:3*e] = 3'd4;
+        assign rank[3*e+2:3*e] = replay_write[e] ? 3'd0 : 3'd4;
       end else begin : g_late_rank
         localparam [1:0] COLUMN = (e - 4) / 2;
         wire [1:0] late_rank = COLUMN - late_first;
