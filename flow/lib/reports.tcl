@@ -1,5 +1,7 @@
 # Stage reports
 
+source flow/lib/clock.tcl
+
 # Worst slack and total negative slack of one corner, in ps
 proc corner_slack {corner side} {
   set scene [sta::find_scene $corner]
@@ -29,7 +31,7 @@ proc utilisation {} {
 
 # Count instances by kind
 proc instance_counts {} {
-  set counts [dict create cells 0 macros 0 taps 0 flops 0 buffers 0 hold_buffers 0 fill 0]
+  set counts [dict create cells 0 macros 0 taps 0 flops 0 buffers 0 hold_buffers 0 slvt 0 fill 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -50,9 +52,31 @@ proc instance_counts {} {
       if {[string match hold* [$inst getName]]} {
         dict incr counts hold_buffers
       }
+      if {[string match *_ASAP7_75t_SL $name]} {
+        dict incr counts slvt
+      }
     }
   }
   return $counts
+}
+
+# Spread of the registers' clock arrivals at each corner
+proc register_latencies {} {
+  sta::worst_slack_cmd max
+  set pins [register_clock_pins]
+  set figures {}
+  foreach corner $::corners {
+    set times {}
+    foreach pin $pins {
+      set time [clock_arrival [get_full_name $pin] $corner]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    dict set figures clock_latency_min_${corner}_ps [format %.1f [tcl::mathfunc::min {*}$times]]
+    dict set figures clock_latency_max_${corner}_ps [format %.1f [tcl::mathfunc::max {*}$times]]
+  }
+  return $figures
 }
 
 # Write the reports of a stage and print its summary
@@ -84,6 +108,7 @@ proc stage_reports {stage {images 1}} {
   if {$::clock_tree_built} {
     report_clock_skew > $dir/clock_skew.rpt
     report_clock_latency > $dir/clock_latency.rpt
+    set summary [dict merge $summary [register_latencies]]
   }
 
   # Summary

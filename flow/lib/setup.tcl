@@ -63,6 +63,12 @@ proc liberty_file {group vt corner} {
 # Macros of the kit in this project
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
 
+# Hardened partitions of this level, read from their own builds
+set partitions {}
+if {$level eq "rau"} {
+  set partitions {rau_seq rau_lane}
+}
+
 # Read LEF
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_flavours {
@@ -70,6 +76,9 @@ foreach vt $vt_flavours {
 }
 foreach master $sram_masters {
   read_lef $platform/lef/$master.lef
+}
+foreach partition $partitions {
+  read_lef build/$partition/$partition.lef
 }
 
 # Name a macro's typical view after the corner
@@ -103,24 +112,14 @@ foreach corner $corners {
   foreach master $sram_masters {
     read_liberty -corner $corner [macro_liberty $master $corner]
   }
-}
-
-# Constraints of this level
-proc constraint_file {} {
-  if {[info exists ::env(FLOW_SDC)]} {
-    return $::env(FLOW_SDC)
+  foreach partition $partitions {
+    read_liberty -corner $corner build/$partition/${partition}_$corner.lib
   }
-  foreach name [list $::level.sdc ${::level}_func.sdc] {
-    if {[file exists constraints/$name]} {
-      return constraints/$name
-    }
-  }
-  flow_error "no constraints for $::level under constraints/"
 }
 
 # Read the SDC and refuse names that match nothing
 proc read_constraints {} {
-  set file [constraint_file]
+  set file constraints/$::level.sdc
   tee -variable log "read_sdc $file"
   set unmatched [regexp -all -line {^.*(not found|no .* match|matched no).*$} $log]
   if {$unmatched} {

@@ -3,7 +3,6 @@
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
-source flow/lib/clock.tcl
 step load
 load_stage place
 
@@ -24,9 +23,12 @@ estimate_parasitics -placement
 # Clock the banks ahead of their registers
 # Their inputs need about 50 ps of hold at every corner, so they take the
 # clock 60 ps before the registers at the fast corner, where hold is
-# shortest. The paths into the banks can spare that time.
+# shortest. Each macro takes a buffer of its own beside its clock pin,
+# driven from an ungated net of the register tree, and 15 ps is allowed
+# for that buffer at the fast corner. The paths into the banks can spare
+# that time.
 step sram_attach
-attach_sram_clocks $sram_clocks 60 $hold_corner
+attach_sram_clocks $sram_clocks 60 $hold_corner BUFx4f_ASAP7_75t_L 15
 
 # Legalise the tree
 step detailed_place

@@ -61,5 +61,8 @@ step save
 save_stage place
 estimate_parasitics -placement
 stage_reports place
+
+# Estimate congestion with the routing layers of the route stage
+set_routing_layers -signal M2-M6 -clock M4-M6
 report_congestion $build/reports/place
 step done

@@ -14,8 +14,12 @@ check_macros
 check_supply_pins
 
 # Place globally
+# The cells take about a third of the free core. A target density near that
+# spreads the state pipeline and dispatch over the band, the channels and
+# the east strip, in place of a dense block in the middle of the band that
+# crowds the routing there and leaves the far ends of the channels empty.
 step global_place
-global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1 \
+global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1 \
   -keep_resize_below_overflow 0
 
 # Buffer the scan enable as a tree
@@ -46,5 +50,8 @@ step save
 save_stage place
 estimate_parasitics -placement
 stage_reports place
+
+# Estimate congestion with the routing layers of the route stage
+set_routing_layers -signal M2-M6 -clock M4-M6
 report_congestion $build/reports/place
 step done

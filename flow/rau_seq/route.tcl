@@ -1,0 +1,48 @@
+# Sequencer routing
+
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source flow/lib/route.tcl
+step load
+load_stage cts
+
+# Route globally on M2 to M6, the clock on M4 to M6
+step global_route
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+route_globally $build/reports/route
+
+# Repair with global route parasitics
+step repair
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route/congestion_repair.rpt
+connect_supplies
+check_supply_pins
+
+# Check antennas
+# The kit's LEF has no antenna rules, so repair runs only if a check finds any.
+step antennas
+if {[check_antennas -report_file $build/reports/route/antennas.rpt]} {
+  repair_antennas
+}
+
+# Route in detail
+step detailed_route
+route_in_detail $build/reports/route
+
+# Save
+step save
+save_stage route
+extract_route_parasitics
+stage_reports route
+save_congestion_image $build/reports/route
+if {$route_violations} {
+  flow_error "detailed route left $route_violations violation(s)"
+}
+step done
