@@ -1,17 +1,22 @@
 """Floorplan check of a placed level.
 
-Run from the project root inside OpenROAD:
+Run from the project root:
 
-    openroad -python -no_init -exit scripts/check_floorplan.py LEVEL [DATABASE]
+    python3 scripts/check_floorplan.py LEVEL [DATABASE]
 
-DATABASE defaults to build/LEVEL/place.odb. Each item prints PASS or FAIL,
-and the exit status is 1 when any item fails.
+DATABASE defaults to build/LEVEL/place.odb. The script runs itself again
+inside OpenROAD's Python, which has the database API. Each item prints PASS
+or FAIL, and the exit status is 1 when any item fails.
 """
 
+import os
 import re
 import sys
 
-import odb
+try:
+    import odb
+except ImportError:
+    os.execvp("openroad", ["openroad", "-python", "-no_init", "-exit", *sys.argv])
 
 # Targets of each level
 TARGETS = {

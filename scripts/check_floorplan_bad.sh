@@ -4,9 +4,9 @@
 # Turns the first macro of a placed database R180 and expects
 # scripts/check_floorplan.py to fail on it.
 #
-#   scripts/check_floorplan_bad.sh LEVEL [DATABASE]
+#   scripts/check_floorplan_bad.sh [LEVEL [DATABASE]]
 set -u
-level=$1
+level=${1:-rau_lane}
 source_db=${2:-build/$level/place.odb}
 out=build/check_floorplan
 bad_db=$out/${level}_r180.odb
@@ -32,7 +32,7 @@ PYTHON
 openroad -python -no_init -exit $out/turn_macro.py | grep '^turned' || exit 1
 
 echo "Checking $bad_db, which must fail"
-openroad -python -no_init -exit scripts/check_floorplan.py $level $bad_db | grep -E '^(PASS|FAIL|Checking)'
+python3 scripts/check_floorplan.py $level $bad_db | grep -E '^(PASS|FAIL|Checking)'
 status=${PIPESTATUS[0]}
 if [ $status -eq 1 ]; then
   echo "PASS the check failed on the turned macro, as it must"
