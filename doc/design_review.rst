@@ -124,8 +124,12 @@ Second review
        low byte passes the test and overwrites the result of seq 256. The
        unit holds few operations, but many overtake.
      - serious
-     - See below.
-     - ``test=overtake``; ``messages.m`` (overtake bound)
+     - The sequencer numbers its releases and stops releasing while 120
+       releases separate the oldest operation on its way from the next one.
+       Each operation carries a lane slot that comes back with its departure.
+       ``doc/plan.rst`` shows the sum (127 against 252).
+     - ``test=overtake``; ``messages.m`` (overtake bound, and the run with
+       one overtaker too many, which fails)
    * - SR-2
      - A replay of a request that was released but not executed returns
        value 0 under REPLAY, which looks like an add on a zero word.
@@ -144,7 +148,9 @@ Second review
      - The top's drop check sees only the top's own cells, because the
        partitions' abstracts carry no power.
      - serious
-     - See below.
+     - No change to the design. The sign-off command adds the power of each
+       hardened partition, from that partition's own sign-off run, to the
+       top's drop analysis, and the top's run is read to confirm it.
      - the top's sign-off run
    * - SR-5
      - Oldest-first release with a lane that holds an FADD behind an

@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one named check in the background, logging to build/ci/NAME.log
+start() {
+  local name=$1
+  shift
+  echo "ci: start $name"
+  ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.rc" ) &
+}
+
+# Wait for the named checks and count them
+finish() {
+  wait
+  local name rc
+  for name in "$@"; do
+    rc=$(cat "$out/$name.rc" 2>/dev/null || echo 99)
+    if [ "$rc" = 0 ]; then
+      passed=$((passed + 1))
+      echo "ci: PASS $name"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "ci: FAIL $name (exit $rc), last lines of $out/$name.log:"
+      tail -n 15 "$out/$name.log" | sed 's/^/    /'
+    fi
+  done
+}
+
+# A sign-off run passes only on PARTIAL, PASS or OPEN, and fails on FAIL or ERROR
+signoff_check() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log.tmp" 2>&1
+  local rc=$?
+  cat "$log.tmp"
+  rm -f "$log.tmp"
+  return $rc
+}
+
+# Reference model, four-state reset check, and the bench with mutants
+start model python3 model/test_rau_model.py
+start xcheck bash scripts/xcheck.sh
+for level in rau_lane rau_seq rau; do
+  start "function_$level" signoff_check "$out/function_$level" "signoff/$level.toml" \
+    --only lock,design,bench,mutants --out "build/signoff/$level.ci"
+done
+
+# Flow of the lane through global placement, and synthesis of the others
+start flow make ci-flow synth-rau_seq synth-rau THREADS=4
+finish model xcheck function_rau_lane function_rau_seq function_rau flow
+
+# Constraints and taps of every level, and the lane's floorplan
+if [ -f build/rau_lane/place.odb ]; then
+  start early_rau_lane signoff_check "$out/early_rau_lane" signoff/rau_lane.toml --early build/rau_lane/place.odb
+  start floorplan python3 scripts/check_floorplan.py rau_lane build/rau_lane/place.odb
+  start floorplan_fault bash scripts/check_floorplan_bad.sh
+fi
+start early_rau_seq signoff_check "$out/early_rau_seq" signoff/rau_seq.toml --early build/rau_seq/synth/rau_seq.v
+start early_rau signoff_check "$out/early_rau" signoff/rau.toml --early build/rau/synth/rau.v
+finish early_rau_lane floorplan floorplan_fault early_rau_seq early_rau
+
+echo "ci: ${failures[*]:-no failures}"
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
