@@ -254,26 +254,27 @@ for each entry freed, and each sender starts with the full count after reset.
 Sequencer ``rau_seq``
 ~~~~~~~~~~~~~~~~~~~~~
 
-=========================  =====  ======  ===================================================
-Port                       Dir    Width   Function
-=========================  =====  ======  ===================================================
-``clk``, ``rst_n``         in     1       clock and reset
-``scan_en``                in     1       scan shift enable
-``scan_in``, ``scan_out``  in/out 8       scan chains
-``arr_valid``              in     1       arrival beat valid
-``arr_data``               in     168     arrival beat, bits 167:0 of the request layout
-``arr_credit``             out    1       one arrival classified (8 credits, see below)
-``arr_window_enable``      in     1       window enable register
-``arr_history_enable``     in     1       history enable register
-``arr_lane_done``          in     4       a response of lane L left the east port
-``rel_count``              out    3       requests released or answered this cycle, 0 to 5
-``op_valid``               out    4       operation valid, bit L for lane L
-``op_data``                out    704     operation beats, lane L at bits 176L+175:176L
-``op_credit``              in     4       lane L freed an input queue entry (8 credits each)
-``hist_valid``             in     1       history write valid
-``hist_not_executed``      in     1       the request was released but not executed
-``hist_data``              in     80      history write beat
-=========================  =====  ======  ===================================================
+=========================  ======  ======  ===================================================
+Port                       Dir     Width   Function
+=========================  ======  ======  ===================================================
+``clk``, ``rst_n``         in      1       clock and reset
+``scan_en``                in      1       scan shift enable
+``scan_in``, ``scan_out``  in/out  8       scan chains
+``arr_valid``              in      1       arrival beat valid
+``arr_data``               in      168     arrival beat, bits 167:0 of the request layout
+``arr_credit``             out     1       one arrival classified (8 credits, see below)
+``arr_window_enable``      in      1       window enable register
+``arr_history_enable``     in      1       history enable register
+``arr_lane_done``          in      4       a response of lane L left the east port
+``arr_lane_slot``          in      16      lane slot of that response, lane L at bits 4L+3:4L
+``rel_count``              out     3       requests released or answered this cycle, 0 to 5
+``op_valid``               out     4       operation valid, bit L for lane L
+``op_data``                out     704     operation beats, lane L at bits 176L+175:176L
+``op_credit``              in      4       lane L freed an input queue entry (8 credits each)
+``hist_valid``             in      1       history write valid
+``hist_not_executed``      in      1       the request was released but not executed
+``hist_data``              in      80      history write beat
+=========================  ======  ======  ===================================================
 
 Unlike the other links, the arrival link starts with no credit. The sequencer
 hands out its 8 arrival credits once it has cleared its state memory after
@@ -287,9 +288,15 @@ answers. The sequencer returns an arrival's credit in the same cycle in which
 earlier. When every credit has returned, every arrival sent has been
 classified and counted.
 
-``arr_lane_done`` bounds the operations on their way through each lane. The
-sequencer sends an operation to lane L only while fewer than 16 operations
-sent to lane L have not yet left the east port.
+Each lane has 16 lane slots. An operation holds one of them from the edge
+that sends it until its response leaves the east port, and the sequencer
+sends an operation to lane L only while lane L has a free slot and an op
+credit, so at most 16 operations of one lane are on their way. The sequencer
+picks the slot and the lane returns it with the result. When the response
+leaves the east port, the top pulses ``arr_lane_done[L]`` and drives the slot
+on the field of lane L in ``arr_lane_slot``. The other fields carry no
+meaning. One response leaves per cycle, so at most one bit of
+``arr_lane_done`` is set in a cycle.
 
 Operation beat ``op_data`` (one lane):
 
@@ -303,8 +310,9 @@ Bits         Field    Meaning
 141          pass     1: answered by the sequencer, returned without execution
 157:142      seq      sequence number
 165:158      source   source stream
-166          record   1: a released request, whose response writes the history
-175:167      --       reserved, driven 0
+166          --       reserved, driven 0
+170:167      slot     lane slot, returned with the result
+175:171      --       reserved, driven 0
 ===========  =======  ==========================================================
 
 Operations on the window go to lane ``offset[1:0]`` with their raw opcode,
@@ -323,9 +331,15 @@ Bits         Field    Meaning
 
 A history write is applied only while its ``seq[7:0]`` is one of the four
 last released numbers of its source, tested against the low byte of that
-source's expected number. The test is exact because fewer than 252 requests
-of one source can be released between a request's release and the
-application of its history write (``doc/plan.rst`` derives the bound).
+source's expected number. The test is exact while fewer than 252 requests of
+the source are released between a request's release and the test of its
+history write. The sequencer numbers the entries of its dispatch buffer in
+entry order, modulo 128, and starts to classify no further arrival while the
+entries that it holds, has sent, or may still write for the events in its
+pipeline would span more than 120 numbers from the oldest operation on its
+way. A source can therefore release at most 119 requests in that time,
+whatever the back-pressure on the east port. The plan derives this bound in
+its section History write test.
 
 Execute lane ``rau_lane``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -356,8 +370,7 @@ Bits         Field    Meaning
 79:64        seq      sequence number
 87:80        source   source stream
 91:88        status   response status
-92           record   copied from the operation
-95:93        --       reserved, driven 0
+95:92        slot     lane slot, copied from the operation
 ===========  =======  ==========================================================
 
 Top-level links
@@ -372,11 +385,15 @@ result                 none                      6 credits per lane
 history write          2                         none
 ``rel_count``          none                      none
 ``arr_lane_done``      none                      none
+``arr_lane_slot``      none                      none
 =====================  ========================  ===============================
 
-The top writes history for a response with ``record`` set, while history is
-enabled, when the response leaves the east port. ``hist_not_executed`` is 1
-for statuses WINDOW_OFF and UNKNOWN_OPCODE.
+The top writes history for the response of a released request, while history
+is enabled, when the response leaves the east port. It recognizes such a
+response by its lane and its status, because exactly the released requests
+come back from a lane with OK, WINDOW_OFF or UNKNOWN_OPCODE. An
+acknowledgement with UNKNOWN_OPCODE writes no history. ``hist_not_executed``
+is 1 for statuses WINDOW_OFF and UNKNOWN_OPCODE.
 
 Memories
 --------

@@ -39,6 +39,7 @@ module rau (
   wire         arr_credit;
   wire [2:0]   rel_count;
   wire [3:0]   arr_lane_done;
+  wire [3:0]   lane_done_slot;
   wire         window_enable;
   wire         history_enable;
   wire         history_busy;
@@ -93,6 +94,7 @@ module rau (
     .arr_window_enable  (window_enable),
     .arr_history_enable (history_enable),
     .arr_lane_done      (arr_lane_done),
+    .arr_lane_slot      ({4{lane_done_slot}}),
     .rel_count          (rel_count),
     .op_valid           (seq_op_valid),
     .op_data            (seq_op_data),
@@ -187,7 +189,7 @@ module rau (
 
   // Result queues
   wire [3:0]   head_valid;
-  wire [371:0] head_data;
+  wire [383:0] head_data;
   wire [3:0]   head_pop;
 
   genvar lane;
@@ -198,10 +200,10 @@ module rau (
         .rst_n      (rst_top_q),
         .scan_en    (scan_en),
         .res_valid  (lane_res_valid[lane]),
-        .res_data   (lane_res_data[lane*96 +: 93]),
+        .res_data   (lane_res_data[lane*96 +: 96]),
         .res_credit (lane_res_credit[lane]),
         .head_valid (head_valid[lane]),
-        .head_data  (head_data[lane*93 +: 93]),
+        .head_data  (head_data[lane*96 +: 96]),
         .pop        (head_pop[lane])
       );
     end
@@ -223,6 +225,7 @@ module rau (
     .history_enable    (history_enable),
     .history_busy      (history_busy),
     .lane_done         (arr_lane_done),
+    .lane_slot         (lane_done_slot),
     .hist_valid        (hist_valid),
     .hist_not_executed (hist_not_executed),
     .hist_data         (hist_data),

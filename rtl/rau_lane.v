@@ -35,7 +35,7 @@ module rau_lane #(
   // Issue one operation per cycle
   wire         issue_enable;
   wire         issue_valid;
-  wire [166:0] issue_op;
+  wire [169:0] issue_op;
   wire         issue_execute;
   wire         issue_fadd;
   wire         issue_hit;
@@ -48,14 +48,15 @@ module rau_lane #(
   wire [N-1:0]   free_entry;
 
   reg          lookup_valid;
-  reg  [166:0] lookup_op;
+  reg  [169:0] lookup_op;
   reg          lookup_hit;
   reg  [N-1:0] lookup_entry;
   wire         lookup_execute;
   wire         lookup_fadd;
 
   // The input register serves as one queue entry, because the credits never let more than
-  // LANE_QUEUE_DEPTH operations into the lane.
+  // LANE_QUEUE_DEPTH operations into the lane. The lane slot moves down over the reserved
+  // bit 166, so that it sits next to the source and travels in the tag.
   rau_lane_issue #(
     .INFLIGHT_DEPTH (N),
     .SLOTS          (LANE_QUEUE_DEPTH - 1)
@@ -64,7 +65,7 @@ module rau_lane #(
     .reset         (reset),
     .scan_en       (scan_en),
     .op_valid      (op_valid),
-    .op_data       (op_data[166:0]),
+    .op_data       ({op_data[170:167], op_data[165:0]}),
     .issue_enable  (issue_enable),
     .entry_valid   (entry_valid),
     .entry_word    (entry_word),
@@ -258,7 +259,7 @@ module rau_lane #(
   reg [63:0] execute_a;
   reg [63:0] execute_b;
   reg [3:0]  execute_status;
-  reg [24:0] execute_tag;
+  reg [27:0] execute_tag;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -288,7 +289,7 @@ module rau_lane #(
     execute_a <= lookup_op[63:0];
     execute_b <= lookup_op[127:64];
     execute_status <= lookup_op[141] ? lookup_op[140:137] : (lookup_execute ? 4'd0 : 4'd6);
-    execute_tag <= {lookup_op[166], lookup_op[165:142]};
+    execute_tag <= lookup_op[169:142];
   end
 
   // Select the old word
@@ -353,7 +354,7 @@ module rau_lane #(
   // Register the response with the old word
   reg        response_valid;
   reg        response_ready;
-  reg [92:0] response_data;
+  reg [95:0] response_data;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -362,7 +363,7 @@ module rau_lane #(
       response_valid <= execute_valid;
     end
     response_ready <= !execute_fadd;
-    response_data <= {execute_tag[24], execute_status, execute_tag[23:0], old_value};
+    response_data <= {execute_tag[27:24], execute_status, execute_tag[23:0], old_value};
   end
 
   rau_lane_result u_result (

@@ -8,7 +8,7 @@ module rau_lane_issue #(
   input  wire                        reset,
   input  wire                        scan_en,
   input  wire                        op_valid,
-  input  wire [166:0]                op_data,
+  input  wire [169:0]                op_data,
   input  wire                        issue_enable,
   input  wire [INFLIGHT_DEPTH-1:0]   entry_valid,
   input  wire [INFLIGHT_DEPTH*9-1:0] entry_word,
@@ -20,7 +20,7 @@ module rau_lane_issue #(
   input  wire [INFLIGHT_DEPTH-1:0]   lookup_entry,
   input  wire                        lookup_fadd,
   output wire                        issue_valid,
-  output wire [166:0]                issue_op,
+  output wire [169:0]                issue_op,
   output wire                        issue_execute,
   output wire                        issue_fadd,
   output wire                        issue_hit,
@@ -28,7 +28,7 @@ module rau_lane_issue #(
 );
 
   localparam N = INFLIGHT_DEPTH;
-  localparam W = 167;
+  localparam W = 170;
 
   wire table_room;
 

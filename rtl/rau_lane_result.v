@@ -8,7 +8,7 @@ module rau_lane_result (
   output wire        issue_enable,
   input  wire        result_valid,
   input  wire        result_ready,
-  input  wire [92:0] result_data,
+  input  wire [95:0] result_data,
   output wire [2:0]  append_slot,
   input  wire        done_valid,
   input  wire [2:0]  done_slot,
@@ -51,7 +51,7 @@ module rau_lane_result (
   wire            head_ready;
   wire            append;
   wire            pop;
-  wire [92:0]     head_data;
+  wire [95:0]     head_data;
 
   assign empty = count == 4'd0;
   assign head_ready = ready[head] | (done_valid & (done_slot == head));
@@ -77,14 +77,14 @@ module rau_lane_result (
   end
 
   // Store waiting results, a finished sum marks its own ready
-  wire [DEPTH*93-1:0] entry_data;
+  wire [DEPTH*96-1:0] entry_data;
 
   genvar i;
   generate
     for (i = 0; i < DEPTH; i = i + 1) begin : entry
       wire        write;
       wire        data_clk;
-      reg  [92:0] data;
+      reg  [95:0] data;
 
       assign write = append & (tail == i);
 
@@ -107,16 +107,16 @@ module rau_lane_result (
         data <= result_data;
       end
 
-      assign entry_data[i*93 +: 93] = data;
+      assign entry_data[i*96 +: 96] = data;
     end
   endgenerate
 
-  assign head_data = entry_data[head*93 +: 93];
+  assign head_data = entry_data[head*96 +: 96];
 
   // Register the result port
   wire        port_clk;
   reg         port_valid;
-  reg  [92:0] port_data;
+  reg  [95:0] port_data;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -138,6 +138,6 @@ module rau_lane_result (
   end
 
   assign res_valid = port_valid;
-  assign res_data = {3'd0, port_data};
+  assign res_data = port_data;
 
 endmodule

@@ -12,6 +12,7 @@ module rau_seq (
   input  wire         arr_window_enable,
   input  wire         arr_history_enable,
   input  wire [3:0]   arr_lane_done,
+  input  wire [15:0]  arr_lane_slot,
   output reg  [2:0]   rel_count,
   output wire [3:0]   op_valid,
   output wire [703:0] op_data,
@@ -40,6 +41,7 @@ module rau_seq (
   reg         window_enable;
   reg         history_enable;
   reg  [3:0]  lane_done;
+  reg  [15:0] lane_slot;
   reg  [3:0]  lane_credit;
   reg         hist_valid_q;
   reg         hist_not_executed_q;
@@ -53,6 +55,7 @@ module rau_seq (
     history_enable      <= arr_history_enable;
     hist_not_executed_q <= hist_not_executed;
     hist_data_q         <= hist_data;
+    lane_slot           <= arr_lane_slot;
   end
 
   always @(posedge clk) begin
@@ -100,8 +103,9 @@ module rau_seq (
   wire         head_valid;
   wire [167:0] head_data;
   wire         space_ok;
+  wire         window_open;
   wire         queue_busy;
-  wire         admit = head_valid & ~reset & ~walking & ~queue_busy & space_ok;
+  wire         admit = head_valid & ~reset & ~walking & ~queue_busy & space_ok & window_open;
 
   rau_seq_arrival u_arrival (
     .clk        (clk),
@@ -331,7 +335,7 @@ module rau_seq (
   end
 
   wire [63:0]  early_a    = window_op ? c_a : 64'd0;
-  wire [166:0] early_op   = {release_now, c_source, c_seq, ~window_op, early_code, c_offset[10:2], c_b, early_a};
+  wire [165:0] early_op   = {c_source, c_seq, ~window_op, early_code, c_offset[10:2], c_b, early_a};
   wire [1:0]   early_lane = window_op ? c_offset[1:0] : least_lane;
 
   // Count the outcome and return the credit
@@ -451,7 +455,7 @@ module rau_seq (
   wire [13:0]  base_next      = late_base[15:2] + 14'd1;
   wire         late_member    = ~late_discard;
   wire         late_window_op = late_member & late_window;
-  wire [667:0] late_op;
+  wire [663:0] late_op;
   wire [7:0]   late_lane;
 
   generate
@@ -463,7 +467,7 @@ module rau_seq (
       wire [63:0]  a        = late_window_op ? operands[63:0] : 64'd0;
       wire [3:0]   code     = ~late_member ? STATUS_DISCARDED : (late_window ? control[3:0] : STATUS_WINDOW_OFF);
 
-      assign late_op[167*c+166:167*c] = {late_member, late_source, upper, BANK, ~late_window_op, code, control[14:6], operands[127:64], a};
+      assign late_op[166*c+165:166*c] = {late_source, upper, BANK, ~late_window_op, code, control[14:6], operands[127:64], a};
       assign late_lane[2*c+1:2*c]     = late_window_op ? control[5:4] : least_lane;
     end
   endgenerate
@@ -471,7 +475,7 @@ module rau_seq (
   // Form the replayed result
   wire [255:0] history_read;
   wire [63:0]  replay_value = history_read[64*late_base[1:0] +: 64];
-  wire [166:0] replay_op    = {1'b0, late_source, late_base, 1'b1, STATUS_REPLAY, 9'd0, 64'd0, replay_value};
+  wire [165:0] replay_op    = {late_source, late_base, 1'b1, STATUS_REPLAY, 9'd0, 64'd0, replay_value};
 
   // Reserve the late entries that this event may write
   // The run mask is taken as if the event released, so that the reservation
@@ -480,7 +484,7 @@ module rau_seq (
   wire [3:0] reserve_late = ~c_valid ? 4'd0 : (c_config ? waiting : run_mask);
 
   // Dispatch to the lanes
-  wire [667:0] dispatch_op;
+  wire [679:0] dispatch_op;
   wire [1:0]   late_first = late_base[1:0] + 2'd1;
 
   rau_seq_dispatch u_dispatch (
@@ -499,16 +503,24 @@ module rau_seq (
     .late_lane     (late_lane),
     .reserve_late  (reserve_late),
     .reserve_early (atomic),
+    .event_valid   (c_valid),
     .next_early    (~head_data[167]),
     .space_ok      (space_ok),
+    .window_open   (window_open),
     .lane_done     (lane_done),
+    .lane_slot     (lane_slot),
     .lane_credit   (lane_credit),
     .least_lane    (least_lane),
     .op_valid      (op_valid),
     .op_data       (dispatch_op)
   );
 
-  assign op_data = {9'd0, dispatch_op[667:501], 9'd0, dispatch_op[500:334], 9'd0, dispatch_op[333:167], 9'd0, dispatch_op[166:0]};
+  // Place the lane slot above the reserved bit 166
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_op
+      assign op_data[176*c+175:176*c] = {5'd0, dispatch_op[170*c+169:170*c+166], 1'b0, dispatch_op[170*c+165:170*c]};
+    end
+  endgenerate
 
   // Keep the slot marks and expected bytes
   wire [15:0] check_word;

@@ -5,25 +5,31 @@ module rau_seq_dispatch (
   input  wire         reset,
   input  wire         scan_en,
   input  wire         early_valid,
-  input  wire [166:0] early_op,
+  input  wire [165:0] early_op,
   input  wire [1:0]   early_lane,
   input  wire         replay_valid,
-  input  wire [166:0] replay_op,
+  input  wire [165:0] replay_op,
   input  wire [1:0]   replay_lane,
   input  wire [3:0]   late_mask,
   input  wire [1:0]   late_first,
-  input  wire [667:0] late_op,
+  input  wire [663:0] late_op,
   input  wire [7:0]   late_lane,
   input  wire [3:0]   reserve_late,
   input  wire         reserve_early,
+  input  wire         event_valid,
   input  wire         next_early,
   output wire         space_ok,
+  output wire         window_open,
   input  wire [3:0]   lane_done,
+  input  wire [15:0]  lane_slot,
   input  wire [3:0]   lane_credit,
   output wire [1:0]   least_lane,
   output wire [3:0]   op_valid,
-  output wire [667:0] op_data
+  output wire [679:0] op_data
 );
+
+  localparam WINDOW        = 120;
+  localparam EVENT_ENTRIES = 5;
 
   // Entries 0 to 3 take the early entries, one per event, and the replayed
   // results, which come a cycle after their event. Entries 4 to 11 form four
@@ -31,7 +37,7 @@ module rau_seq_dispatch (
   // most one per event.
   wire [11:0]   valid;
   wire [11:0]   free = ~valid;
-  wire [2003:0] entry_op;
+  wire [2075:0] entry_op;
   wire [23:0]   entry_lane;
   wire [11:0]   write;
   wire [3:0]    replay_write;
@@ -82,6 +88,30 @@ module rau_seq_dispatch (
   // Admit an event only if every write that may follow finds a free entry
   assign space_ok = (early_free >= early_need) & (&column_ok);
 
+  // Number the entries in entry order
+  // Late entries count from next_number in rank order, a replayed result
+  // takes next_number, and the early entry comes after both.
+  reg  [6:0] next_number;
+  wire [7:0] late_twice   = {late_mask, late_mask};
+  wire [3:0] late_rotated = late_twice[{1'b0, late_first} +: 4];
+  wire [7:0] late_ahead;
+  wire [2:0] batch_count  = {2'd0, late_mask[0]} + {2'd0, late_mask[1]} + {2'd0, late_mask[2]} + {2'd0, late_mask[3]} + {2'd0, replay_valid};
+  wire [6:0] early_number = next_number + {4'd0, batch_count};
+  wire [6:0] entering     = {4'd0, batch_count} + {6'd0, early_valid};
+
+  assign late_ahead[1:0] = 2'd0;
+  assign late_ahead[3:2] = {1'b0, late_rotated[0]};
+  assign late_ahead[5:4] = {1'b0, late_rotated[0]} + {1'b0, late_rotated[1]};
+  assign late_ahead[7:6] = late_ahead[5:4] + {1'b0, late_rotated[2]};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      next_number <= 7'd0;
+    end else begin
+      next_number <= next_number + entering;
+    end
+  end
+
   // Hold the entries
   // Entries and op registers store their bits inverted. The flops of the
   // library drive only an inverted output, so no reader needs an inverter.
@@ -90,7 +120,7 @@ module rau_seq_dispatch (
     for (e = 0; e < 12; e = e + 1) begin : g_entry
       wire         entry_clk;
       reg          entry_valid;
-      reg  [166:0] stored_op_n;
+      reg  [172:0] stored_op_n;
       reg  [1:0]   stored_lane_n;
 
       rau_clock_gate u_gate (
@@ -103,17 +133,21 @@ module rau_seq_dispatch (
       if (e < 4) begin : g_early
         always @(posedge entry_clk) begin
           if (replay_write[e]) begin
-            stored_op_n   <= ~replay_op;
+            stored_op_n   <= ~{next_number, replay_op};
             stored_lane_n <= ~replay_lane;
           end else begin
-            stored_op_n   <= ~early_op;
+            stored_op_n   <= ~{early_number, early_op};
             stored_lane_n <= ~early_lane;
           end
         end
       end else begin : g_late
+        localparam [1:0] COLUMN = (e - 4) / 2;
+        wire [1:0] late_rank   = COLUMN - late_first;
+        wire [6:0] late_number = next_number + {5'd0, late_ahead[2*late_rank +: 2]};
+
         always @(posedge entry_clk) begin
-          stored_op_n   <= ~late_op[167*((e-4)/2)+166:167*((e-4)/2)];
-          stored_lane_n <= ~late_lane[2*((e-4)/2)+1:2*((e-4)/2)];
+          stored_op_n   <= ~{late_number, late_op[166*COLUMN+165:166*COLUMN]};
+          stored_lane_n <= ~late_lane[2*COLUMN+1:2*COLUMN];
         end
       end
 
@@ -126,7 +160,7 @@ module rau_seq_dispatch (
       end
 
       assign valid[e]                  = entry_valid;
-      assign entry_op[167*e+166:167*e] = ~stored_op_n;
+      assign entry_op[173*e+172:173*e] = ~stored_op_n;
       assign entry_lane[2*e+1:2*e]     = ~stored_lane_n;
     end
   endgenerate
@@ -180,22 +214,35 @@ module rau_seq_dispatch (
     end
   endgenerate
 
-  // Count credits and operations on their way
+  // Count credits, slots and operations on their way
+  // Every operation takes a free slot of its lane, which comes back with the
+  // departure of its response. The slot table keeps the operation's number
+  // until then.
   wire [19:0] outstanding;
   wire [3:0]  ready;
   wire [3:0]  send;
   wire [47:0] pick;
+  wire [27:0] done_number;
 
   genvar lane;
+  genvar s;
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
-      wire [11:0] candidate;
-      wire [11:0] first;
-      reg  [3:0]  lane_credits;
-      reg  [4:0]  lane_outstanding;
-      reg         lane_valid;
-      reg  [166:0] lane_op_n;
-      reg  [166:0] selected;
+      wire [11:0]  candidate;
+      wire [11:0]  first;
+      reg  [3:0]   lane_credits;
+      reg  [4:0]   lane_outstanding;
+      reg  [15:0]  slot_taken;
+      reg          lane_valid;
+      reg  [169:0] lane_op_n;
+      reg  [172:0] selected;
+      reg  [3:0]   free_slot;
+      reg  [6:0]   slot_number;
+      wire [111:0] table_number;
+      wire [15:0]  slot_free  = ~slot_taken;
+      wire [15:0]  slot_first = slot_free & (~slot_free + 16'd1);
+      wire [3:0]   done_slot  = lane_slot[4*lane+3:4*lane];
+      wire [15:0]  slot_done  = (16'd1 << done_slot) & {16{lane_done[lane]}};
       integer      index;
 
       // Find the oldest entry of this lane
@@ -213,8 +260,8 @@ module rau_seq_dispatch (
         assign first[i] = candidate[i] & ~|(candidate & ahead_of);
       end
 
-      // Send only with a lane credit and fewer than 16 on their way
-      assign ready[lane] = (lane_credits != 4'd0) & ~lane_outstanding[4];
+      // Send only with a lane credit and a free slot
+      assign ready[lane] = (lane_credits != 4'd0) & |slot_free;
       assign send[lane]  = ready[lane] & |candidate;
       assign pick[12*lane+11:12*lane] = first & {12{ready[lane]}};
 
@@ -222,9 +269,11 @@ module rau_seq_dispatch (
         if (reset) begin
           lane_credits     <= 4'd8;
           lane_outstanding <= 5'd0;
+          slot_taken       <= 16'd0;
         end else begin
           lane_credits     <= lane_credits - {3'd0, send[lane]} + {3'd0, lane_credit[lane]};
           lane_outstanding <= lane_outstanding + {4'd0, send[lane]} - {4'd0, lane_done[lane]};
+          slot_taken       <= (slot_taken | (slot_first & {16{send[lane]}})) & ~slot_done;
         end
       end
 
@@ -232,14 +281,18 @@ module rau_seq_dispatch (
 
       // Load the op register
       always @(*) begin
-        selected = 167'd0;
+        selected  = 173'd0;
+        free_slot = 4'd0;
         for (index = 0; index < 12; index = index + 1) begin
-          selected = selected | (entry_op[167*index +: 167] & {167{first[index]}});
+          selected = selected | (entry_op[173*index +: 173] & {173{first[index]}});
+        end
+        for (index = 0; index < 16; index = index + 1) begin
+          free_slot = free_slot | (index[3:0] & {4{slot_first[index]}});
         end
       end
 
       always @(posedge clk) begin
-        lane_op_n <= ~selected;
+        lane_op_n <= ~{free_slot, selected[165:0]};
         if (reset) begin
           lane_valid <= 1'b0;
         end else begin
@@ -247,8 +300,37 @@ module rau_seq_dispatch (
         end
       end
 
-      assign op_data[167*lane+166:167*lane] = ~lane_op_n;
+      assign op_data[170*lane+169:170*lane] = ~lane_op_n;
       assign op_valid[lane]                 = lane_valid;
+
+      // Keep the number of each slot's operation
+      for (s = 0; s < 16; s = s + 1) begin : g_slot
+        wire       slot_clk;
+        reg  [6:0] number_n;
+
+        rau_clock_gate u_gate (
+          .clk       (clk),
+          .enable    (send[lane] & slot_first[s]),
+          .scan_en   (scan_en),
+          .gated_clk (slot_clk)
+        );
+
+        always @(posedge slot_clk) begin
+          number_n <= ~selected[172:166];
+        end
+
+        assign table_number[7*s+6:7*s] = ~number_n;
+      end
+
+      // Look up the number of a departed operation
+      always @(*) begin
+        slot_number = 7'd0;
+        for (index = 0; index < 16; index = index + 1) begin
+          slot_number = slot_number | (table_number[7*index +: 7] & {7{done_slot == index[3:0]}});
+        end
+      end
+
+      assign done_number[7*lane+6:7*lane] = slot_number & {7{lane_done[lane]}};
     end
   endgenerate
 
@@ -266,5 +348,37 @@ module rau_seq_dispatch (
   wire       less_high = (load23 < load01);
 
   assign least_lane = less_high ? {1'b1, less23} : {1'b0, less01};
+
+  // Mark the numbers that have left the east port
+  // One response leaves per cycle, so the four lookups merge by OR. The head
+  // passes up to two departed numbers per cycle and clears them for reuse.
+  reg  [127:0] departed;
+  reg  [6:0]   head;
+  wire [6:0]   left_number = done_number[6:0] | done_number[13:7] | done_number[20:14] | done_number[27:21];
+  wire [127:0] left_bit    = {127'd0, |lane_done} << left_number;
+  wire [127:0] head_bit    = 128'd1 << head;
+  wire [127:0] after_bit   = {head_bit[126:0], head_bit[127]};
+  wire         step_one    = |(departed & head_bit);
+  wire         step_two    = step_one & |(departed & after_bit);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      departed <= 128'd0;
+      head     <= 7'd0;
+    end else begin
+      departed <= (departed | left_bit) & ~(head_bit & {128{step_one}}) & ~(after_bit & {128{step_two}});
+      head     <= head + {6'd0, step_one} + {6'd0, step_two};
+    end
+  end
+
+  // Admit an event only if the window still holds its entries
+  // The event in classify may add an early entry now and late entries next
+  // cycle, so it is counted at its largest. The head can lag behind the
+  // departures, which only makes the test stricter.
+  wire [6:0] distance    = next_number - head;
+  wire [7:0] reserved    = event_valid ? 2 * EVENT_ENTRIES : EVENT_ENTRIES;
+  wire [7:0] window_need = {1'b0, distance} + {5'd0, batch_count} + reserved;
+
+  assign window_open = (window_need <= WINDOW);
 
 endmodule

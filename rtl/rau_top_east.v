@@ -5,7 +5,7 @@ module rau_top_east (
   input  wire         rst_n,
   input  wire         in_reset,
   input  wire [3:0]   head_valid,
-  input  wire [371:0] head_data,
+  input  wire [383:0] head_data,
   output wire [3:0]   head_pop,
   input  wire         ack_push,
   input  wire [7:0]   ack_source,
@@ -15,6 +15,7 @@ module rau_top_east (
   input  wire         history_enable,
   output wire         history_busy,
   output reg  [3:0]   lane_done,
+  output reg  [3:0]   lane_slot,
   output reg          hist_valid,
   output reg          hist_not_executed,
   output reg  [79:0]  hist_data,
@@ -23,9 +24,9 @@ module rau_top_east (
   output wire [127:0] rsp_data
 );
 
-  // Beat layout: lane one-hot (96:93), record (92), status (91:88),
+  // Beat layout: lane one-hot (99:96), lane slot (95:92), status (91:88),
   // source (87:80), seq (79:64), value (63:0).
-  localparam WIDTH = 97;
+  localparam WIDTH = 100;
 
   reg [7:0]       ack_source_q;
   reg [15:0]      ack_seq_q;
@@ -80,11 +81,11 @@ module rau_top_east (
   integer lane;
 
   always @(*) begin
-    merged = {4'b0, 1'b0, ack_status_q, ack_source_q, ack_seq_q, 64'b0} & {WIDTH{grant[4]}};
+    merged = {4'b0, 4'b0, ack_status_q, ack_source_q, ack_seq_q, 64'b0} & {WIDTH{grant[4]}};
     for (lane = 0; lane < 4; lane = lane + 1) begin
-      merged[92:0] = merged[92:0] | (head_data[lane*93 +: 93] & {93{grant[lane]}});
+      merged[95:0] = merged[95:0] | (head_data[lane*96 +: 96] & {96{grant[lane]}});
     end
-    merged[96:93] = grant[3:0];
+    merged[99:96] = grant[3:0];
   end
 
   // load the east port register, or its skid entry while the host stalls
@@ -131,15 +132,24 @@ module rau_top_east (
     if (!rst_n) begin
       lane_done <= 4'b0;
     end else begin
-      lane_done <= east_data[96:93] & {4{east_leave}};
+      lane_done <= east_data[99:96] & {4{east_leave}};
     end
   end
 
+  always @(posedge clk) begin
+    lane_slot <= east_data[95:92];
+  end
+
   // return history over two stations
+  // Exactly the released requests come back from a lane with OK, WINDOW_OFF
+  // or UNKNOWN_OPCODE. An acknowledgement can carry UNKNOWN_OPCODE too, so
+  // the lane bits take part.
   wire [3:0] east_status = east_data[91:88];
+  wire       east_not_executed = (east_status == 4'd5) | (east_status == 4'd6);
+  wire       east_record = (|east_data[99:96]) & ((east_status == 4'd0) | east_not_executed);
 
   always @(posedge clk) begin
-    station_not_executed <= (east_status == 4'd5) | (east_status == 4'd6);
+    station_not_executed <= east_not_executed;
     station_data <= {east_data[71:64], east_data[87:80], east_data[63:0]};
     hist_not_executed <= station_not_executed;
     hist_data <= station_data;
@@ -150,7 +160,7 @@ module rau_top_east (
       station_valid <= 1'b0;
       hist_valid <= 1'b0;
     end else begin
-      station_valid <= east_leave & east_data[92] & history_enable;
+      station_valid <= east_leave & east_record & history_enable;
       hist_valid <= station_valid;
     end
   end

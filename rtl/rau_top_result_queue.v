@@ -5,15 +5,15 @@ module rau_top_result_queue (
   input  wire        rst_n,
   input  wire        scan_en,
   input  wire        res_valid,
-  input  wire [92:0] res_data,
+  input  wire [95:0] res_data,
   output reg         res_credit,
   output wire        head_valid,
-  output reg  [92:0] head_data,
+  output reg  [95:0] head_data,
   input  wire        pop
 );
 
   localparam DEPTH = 6;
-  localparam WIDTH = 93;
+  localparam WIDTH = 96;
 
   reg  [DEPTH-1:0]       write_slot;
   reg  [DEPTH-1:0]       read_slot;
