@@ -127,7 +127,7 @@ Second review
      - The sequencer numbers its releases and stops releasing while 120
        releases separate the oldest operation on its way from the next one.
        Each operation carries a lane slot that comes back with its departure.
-       ``doc/plan.rst`` shows the sum (127 against 252).
+       ``doc/plan.rst`` shows the sum (119 against 252).
      - ``test=overtake``; ``messages.m`` (overtake bound, and the run with
        one overtaker too many, which fails)
    * - SR-2

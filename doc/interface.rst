@@ -344,19 +344,19 @@ its section History write test.
 Execute lane ``rau_lane``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========================  =====  ======  ==========================================
-Port                       Dir    Width   Function
-=========================  =====  ======  ==========================================
-``clk``, ``rst_n``         in     1       clock and reset
-``scan_en``                in     1       scan shift enable
-``scan_in``, ``scan_out``  in/out 8       scan chains
-``op_valid``               in     1       operation beat valid
-``op_data``                in     176     operation beat
-``op_credit``              out    1       an input queue entry was freed
-``res_valid``              out    1       result beat valid
-``res_data``               out    96      result beat
-``res_credit``             in     1       the top freed a result queue entry (6 credits)
-=========================  =====  ======  ==========================================
+=========================  ======  ======  ==========================================
+Port                       Dir     Width   Function
+=========================  ======  ======  ==========================================
+``clk``, ``rst_n``         in      1       clock and reset
+``scan_en``                in      1       scan shift enable
+``scan_in``, ``scan_out``  in/out  8       scan chains
+``op_valid``               in      1       operation beat valid
+``op_data``                in      176     operation beat
+``op_credit``              out     1       an input queue entry was freed
+``res_valid``              out     1       result beat valid
+``res_data``               out     96      result beat
+``res_credit``             in      1       the top freed a result queue entry (6 credits)
+=========================  ======  ======  ==========================================
 
 Parameters: ``INFLIGHT_DEPTH`` (in-flight table entries, 16, accepted 12 to
 24) and ``LANE_QUEUE_DEPTH`` (input queue entries, 8).

@@ -1,7 +1,7 @@
 // Execute lane
 
 module rau_lane #(
-  parameter INFLIGHT_DEPTH = 16,
+  parameter INFLIGHT_DEPTH = 13,
   parameter LANE_QUEUE_DEPTH = 8
 ) (
   input  wire         clk,
