@@ -18,7 +18,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
 
-.PHONY: all synth place ci-flow model signoff clean FORCE
+.PHONY: all synth place ci ci-flow model signoff clean FORCE
 all: $(addprefix finish-,$(LEVELS))
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
@@ -101,6 +101,10 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(
 build/rau/floorplan.stamp: $(if $(PNR_INPUTS_rau_floorplan),,$(PARTITION_VIEWS))
 
 # Protocol models
+# Checks that CI runs on every landing
+ci:
+	bash scripts/ci.sh
+
 model:
 	bash model/murphi/run.sh
 
