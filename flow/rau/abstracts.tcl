@@ -1,0 +1,83 @@
+# Partition abstracts for the top
+
+# The partition is named by PARTITION, and its database by PARTITION_DB or
+# else taken from its latest stage. Run with one corner in FLOW_CORNERS,
+# the script writes that corner's Liberty view. Run without, it writes the
+# LEF and then one Liberty view a corner, each in a session of its own,
+# because with several corners loaded every view gets the slow corner's
+# clock-to-output.
+set partition $::env(PARTITION)
+set views $::env(FLOW_BUILD)/abstracts
+file mkdir $views
+set single_corner [expr {[info exists ::env(FLOW_CORNERS)] && [llength $::env(FLOW_CORNERS)] == 1}]
+if {!$single_corner} {
+  set ::env(FLOW_CORNERS) SS
+}
+
+# Read the partition's own constraints and libraries
+set ::env(FLOW_LEVEL) $partition
+source flow/lib/setup.tcl
+
+# Find the latest database
+if {[info exists ::env(PARTITION_DB)]} {
+  set database $::env(PARTITION_DB)
+} else {
+  set database {}
+  foreach stage {finish route cts place} {
+    if {[file exists build/$partition/$stage.odb]} {
+      set database build/$partition/$stage.odb
+      break
+    }
+  }
+}
+if {$database eq "" || ![file exists $database]} {
+  flow_error "no database of $partition"
+}
+set stage [file rootname [file tail $database]]
+step load
+read_db $database
+puts "FLOW abstract of $partition from $database"
+
+# Write the LEF, then a session for each corner
+if {!$single_corner} {
+  step lef
+  write_abstract_lef -bloat_occupied_layers $views/$partition.lef
+  puts "FLOW abstract $views/$partition.lef"
+  step views
+  foreach corner {SS FF TT} {
+    set ::env(FLOW_CORNERS) $corner
+    set ::env(PARTITION_DB) $database
+    exec openroad -no_init -exit -threads $::env(THREADS) flow/rau/abstracts.tcl >@ stdout 2>@ stderr
+  }
+  step done
+  exit 0
+}
+
+# Parasitics of the stage
+step parasitics
+set corner [lindex $corners 0]
+source $platform/setRC.tcl
+set spef build/$partition/$partition.spef
+if {$stage in {route finish final} && [file exists $spef] && [file mtime $spef] >= [file mtime $database]} {
+  read_spef -corner $corner $spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Read the constraints without driving cells
+# write_timing_model would count the clock port's driver into every arc.
+# Before the tree, the clock is ideal and the view has no insertion delay.
+step view
+set ::timing_model_view 1
+set ::clock_tree_built [expr {$stage ni {floorplan place}}]
+read_constraints
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Leave the source latency to the top
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $corner -library_name ${partition}_$corner -cell_name $partition \
+  $views/${partition}_$corner.lib
+puts "FLOW timing view $views/${partition}_$corner.lib from $stage"
+step done
