@@ -1,10 +1,13 @@
 # Finishing helpers
 
 # Fill every row, decaps first
+# Each Vt needs fill of its own, so that the implant next to a cell matches.
 proc fill_rows {} {
   set masters {}
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend masters ${name}_ASAP7_75t_R
+  foreach vt $::vt_flavours {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend masters ${name}_ASAP7_75t_$vt
+    }
   }
   filler_placement $masters
   connect_supplies

@@ -139,7 +139,7 @@ proc save_layout_images {dir} {
 
 # Global route on a scratch copy of the placement, for its overflow
 proc report_congestion {dir} {
-  tee -variable log "global_route -allow_congestion -verbose -congestion_report_file $dir/congestion.rpt"
+  tee -variable log "global_route -allow_congestion -congestion_iterations 5 -verbose -congestion_report_file $dir/congestion.rpt"
   set file [open $dir/congestion.txt w]
   puts $file $log
   close $file

@@ -14,11 +14,13 @@ set_global_routing_layer_adjustment M2-M6 0.25
 route_globally $build/reports/route
 
 # Repair with global route parasitics
+# Hold is repaired to 10 ps, because the extracted layout reads about 5 ps
+# less hold at the fast corner than the global route estimate.
 step repair
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin 10 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route/congestion_repair.rpt
