@@ -1,4 +1,4 @@
-# Back-end inputs and outputs of each stage
+# Back-end inputs and outputs of each partition stage
 
 # Scripts that every stage reads
 PNR_COMMON := flow/lib/setup.tcl flow/lib/reports.tcl flow/lib/clock.tcl flow/lib/checks.tcl
@@ -13,14 +13,10 @@ PNR_STAGE_finish := flow/lib/route.tcl flow/lib/finish.tcl flow/lib/timing_view.
 define pnr_lists
 PNR_INPUTS_$(1)_$(2) := $(PNR_COMMON) $(PNR_STAGE_$(2)) flow/$(1)/$(2).tcl
 endef
-$(foreach level,rau_lane rau_seq rau,$(foreach stage,floorplan place cts route finish,$(eval $(call pnr_lists,$(level),$(stage)))))
+$(foreach level,rau_lane rau_seq,$(foreach stage,floorplan place cts route finish,$(eval $(call pnr_lists,$(level),$(stage)))))
 
 # Results of the last stage, besides its database
 define pnr_outputs
 PNR_OUTPUTS_$(1)_finish := $(addprefix build/$(1)/,final.odb final.def final.v final.gds $(1).lef $(1)_SS.lib $(1)_FF.lib $(1)_TT.lib)
 endef
-$(foreach level,rau_lane rau_seq rau,$(eval $(call pnr_outputs,$(level))))
-
-# The top reads the partitions' abstracts, which their last stage writes
-PARTITION_STAGE := finish
-PNR_INPUTS_rau_floorplan += $(PNR_OUTPUTS_rau_seq_finish) $(PNR_OUTPUTS_rau_lane_finish)
+$(foreach level,rau_lane rau_seq,$(eval $(call pnr_outputs,$(level))))
