@@ -66,6 +66,8 @@
   "spec": "doc/interface.rst",
   "model": "model/rau_model.py",
   "macros": [
+    "rau_seq",
+    "rau_lane",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_256x32",
