@@ -34,8 +34,12 @@ if {$database eq "" || ![file exists $database]} {
   flow_error "no database of $partition"
 }
 set stage [file rootname [file tail $database]]
+if {$stage eq "floorplan"} {
+  flow_error "$database is not placed"
+}
 step load
 read_db $database
+source $platform/setRC.tcl
 puts "FLOW abstract of $partition from $database"
 
 # Write the LEF, then a session for each corner
@@ -43,6 +47,23 @@ if {!$single_corner} {
   step lef
   write_abstract_lef -bloat_occupied_layers $views/$partition.lef
   puts "FLOW abstract $views/$partition.lef"
+
+  # Build a provisional clock tree on a placed database
+  # Without one, the view's clock pin carries the load of every register
+  # and its insertion delay is that of one unbuffered net, several ns. The
+  # tree is built as in the partition's clock tree stage, without the
+  # SRAM clock lead, and lives only in this level's build.
+  if {$stage eq "place"} {
+    step clock_tree
+    set ::clock_tree_built 0
+    read_constraints
+    set_wire_rc -clock -layer M5
+    clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+      -sink_clustering_enable -repair_clock_nets
+    set database $views/${partition}_tree.odb
+    write_db $database
+  }
+
   step views
   foreach corner {SS FF TT} {
     set ::env(FLOW_CORNERS) $corner
@@ -56,28 +77,25 @@ if {!$single_corner} {
 # Parasitics of the stage
 step parasitics
 set corner [lindex $corners 0]
-source $platform/setRC.tcl
 set spef build/$partition/$partition.spef
 if {$stage in {route finish final} && [file exists $spef] && [file mtime $spef] >= [file mtime $database]} {
   read_spef -corner $corner $spef
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
 # Read the constraints without driving cells
 # write_timing_model would count the clock port's driver into every arc.
-# Before the tree, the clock is ideal and the view has no insertion delay.
 step view
 set ::timing_model_view 1
-set ::clock_tree_built [expr {$stage ni {floorplan place}}]
+set ::clock_tree_built 1
 read_constraints
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
+set_propagated_clock [all_clocks]
 
 # Leave the source latency to the top
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name ${partition}_$corner -cell_name $partition \
   $views/${partition}_$corner.lib
-puts "FLOW timing view $views/${partition}_$corner.lib from $stage"
+puts "FLOW timing view $views/${partition}_$corner.lib from $database"
 step done
