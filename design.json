@@ -77,7 +77,6 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/clock.sdc",
       "constraints/rau.sdc"
     ]
   },

@@ -73,7 +73,6 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/clock.sdc",
       "constraints/rau_lane.sdc"
     ]
   },

@@ -76,7 +76,6 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/clock.sdc",
       "constraints/rau_seq.sdc"
     ]
   },
