@@ -300,3 +300,157 @@ The macros have a typical Liberty view only, so their timing carries a 10%
 derate and every figure that rests on them is an estimate. Their read data
 appears about 220 ps after the clock edge, and their inputs need 50 ps of
 setup and of hold.
+
+Size
+----
+
+The requirement's cell counts are estimates: the sequencer about 18,000
+cells, the lane 21,000 and the top's own logic 13,000. The lane's in-flight
+table depth ``INFLIGHT_DEPTH`` moves the lane's size most, and is accepted from
+12 to 24. The project's synthesis (``make synth-rau_lane``) counted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``INFLIGHT_DEPTH``
+     - Lane cells
+     - Flops
+   * - 12
+     - 20,482
+     - 4,415
+   * - 13
+     - 20,970
+     - 4,503
+   * - 14
+     - 21,632
+     - 4,591
+   * - 16
+     - 22,387
+     - 4,767
+
+The depth is set to 13, which comes nearest 21,000. These counts were taken
+before the lane slot of the release window was added, which adds about 270
+cells at every depth (21,236 at 13). The table holds more entries than the
+lane's read-to-write-back depth of four, so same-word throughput is kept.
+
+The sequencer comes to about 40,000 cells, more than twice its estimate. Its
+flops drive only an inverted output in ASAP7 (DFFHQN and SDFH), so every
+stored bit that logic reads costs a flop and an inverter, and the sequencer
+stores 1,024 two-bit history slot states, 256 expected low bytes, the release
+window and 12 dispatch entries of 176 bits in flops. Its area (about 6,000 um2
+of cells beside 10,112 um2 of macros) sets its outline. The top's own logic
+comes to about 9,400 cells.
+
+Floorplan
+---------
+
+Each partition's core is sized by its floorplan stage from the synthesised
+cell area (with scan flops) and the macro area, at the starting utilisation
+and aspect ratio below. Taps, scan, the clock tree and repair then add a few
+points of utilisation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 26 26
+
+   * - Level
+     - Utilisation
+     - Aspect
+     - Content (um2)
+     - Core (um)
+   * - ``rau_seq``
+     - 52%
+     - 1 : 2
+     - 6,998 cells, 10,112 macros
+     - 128.30 x 257.04
+   * - ``rau_lane``
+     - 54%
+     - 1.2 : 1
+     - 3,192 cells, 1,404 macros
+     - 101.09 x 84.24
+
+Every fakeram pin is on one long side, on M4, and M1 to M4 are obstructed
+over the macro. The macros therefore stand upright, R0 (pins west) or MY
+(pins east), and face each other in pairs across a shared channel. In the
+sequencer, a row 84 um deep at the north end holds the operand bank
+(``fakeram_256x128``, MY) and control bank (``fakeram7_256x32``, R0) of reorder
+banks 0 and 1, each pair facing a channel of 13.824 um, and two history banks
+stacked two high facing a channel of 11.232 um. The south row holds banks 2
+and 3 in the same way. A pair channel takes 340 pins from both sides, and
+every channel is held to a low cell density so that its mouth does not
+overflow. The state register file (MY) stands at the west end of the middle
+band, where arrivals enter, and the state pipeline and dispatch buffer fill
+the band. Arrival pins are on the west edge, op-bus pins on the east edge on
+M4 and M6 grouped by lane from north to south, and history pins on the east
+edge at mid-height.
+
+In each lane the two window banks stand at the north edge on either side of
+the centre line, the west one MY and the east one R0, so their pins face the
+channel in which the in-flight table and the bypass sit. Operation pins are on
+the west edge and result pins on the east edge. About 40 spare gates stand
+next to the bypass from the first placement, for the ECO.
+
+The top stands the sequencer at the west, centred on the column of four lanes
+east of it, ``u_lane0`` at the north. Channels between partitions are at most
+12 um wide. The die is 277.776 x 397.440 um (``make floorplan-rau``). The
+op-bus stations stand in the sequencer-lane channel and in the top area north
+and south of the sequencer, and the history bus runs west through the channel
+between lanes 1 and 2.
+
+Partitions route signals on M1 to M6 and put their supply pins on M6. The top
+routes signals on M1 to M7 and its grid uses M7 to M9. Over a partition the
+top has only M7, which runs vertically, so every horizontal top wire runs in a
+channel or in a top-only area.
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``, and no asynchronous crossing. The clock tree
+targets are an insertion delay of at most 250 ps inside a partition and
+400 ps at the top, and at most 40 ps of skew between registers that talk to
+each other, measured flat. The fakeram inputs need about 50 ps of hold, so
+each macro's clock pin is hung on its own buffer and clocked about 60 ps
+ahead of the registers that drive it. The paths into the macros start at
+nearby registers and can give up that time, and the read paths gain it.
+
+``rst_n`` is synchronous. The top registers it on the west edge and sends it
+to each partition through one station, and each partition registers it once
+more, so every part leaves reset on the same edge. In ``shift`` mode
+``scan_en`` is 1 and the clock runs at 100 MHz. Each level has 8 scan chains,
+stitched by placement, and the top joins its own segment of chain ``i`` with
+chain ``i`` of the sequencer and each lane.
+
+Timing budgets
+--------------
+
+At the top the west ports see 470 ps of the cycle outside and the east ports
+590 ps. Every partition port is registered inside the partition and gets 70%
+of the period (823 ps) outside in both directions. That leaves 318 ps (after
+35 ps of uncertainty) for the partition's own path between the port and its
+register, and the rest to the top for a station and about 150 um of repeated
+wire. Flat timing of both levels with extracted parasitics proves the budgets.
+SLVT is used only by timing repair, at most 25% of the cells of each level.
+
+Power
+-----
+
+The partitions' grids run M1 rails with straps up to M6, where their supply
+pins are. The top's grid adds M7 straps down to the partitions' M6 pins, and
+M8 and M9 straps fed from VDD and VSS bumps, each rail on a 50 um square array
+offset by 25 um from the other, with 16 um pads. The static drop limit of 3%
+per rail is shared as 2.25% at the top and 0.75% in each partition. SRAM power
+for the drop analysis is the requirement's estimate (2.5 mW per 256x128,
+1.5 mW per 256x64, 1.0 mW per 256x32 or two-port 128x64).
+
+Verification
+------------
+
+The executable specification is the Python reference model
+``model/rau_model.py``. The ordering and replay rules were model-checked with
+two Murphi models before the sequencer was written (``doc/model_checking.rst``).
+The top-level testbench ``tb/rau_tb.sv`` is self-checking and tests each
+partition where it stands. Its twelve runs are listed in ``design.json``, and
+``doc/design_review.rst`` names the run that covers each review finding. The
+workload run measures throughput and gives the activity for power. The latency
+run is the only one that prints the two latency figures.
