@@ -125,6 +125,15 @@ proc read_constraints {} {
   if {$unmatched} {
     flow_error "$unmatched constraint(s) in $file match nothing"
   }
+
+  # Drop setup from scan_en while repairing
+  # The SDC leaves scan_en free in the flow, so that shift paths get hold
+  # repair. Sign-off holds it at 0 in func and times it at 10 ns in shift,
+  # so its setup at the functional period never applies, and repairing it
+  # spends SLVT cells on the clock gates' SE pins. Timing views keep it.
+  if {![info exists ::timing_model_view] || !$::timing_model_view} {
+    set_false_path -setup -from [get_ports scan_en]
+  }
 }
 
 # Parasitics by layer, and cells the repairs must not pick

@@ -24,7 +24,6 @@ lassign $core core_x0 core_y0 core_x1 core_y1
 # (74) from both sides. The history channel has pins on one side only.
 set pair_channel 13.824
 set history_channel 11.232
-set channel_density 30
 set row_width [expr {2 * (16.72 + $pair_channel + 8.36) + $history_channel + 16.72}]
 if {$core_width < $row_width} {
   flow_error "core width $core_width um is under the $row_width um of a macro row"
@@ -37,9 +36,11 @@ if {$core_width < $row_width} {
 # stays for the op-bus registers along the east edge. The control banks,
 # half as tall, sit on the side of the row next to the middle band.
 #
-# Every channel is held to a low cell density. The placer would fill it
-# with logic, and the wires between the macro pins and the band then
-# overflow at the channel's mouth.
+# Every channel gets a soft blockage, which keeps the global placer's logic
+# out and lets the repairs and the legaliser put buffers there. Filled with
+# logic, a channel overflows at its mouth with the wires between the macro
+# pins and the band. A partial blockage would not serve, because the
+# legaliser treats it as a hard one.
 proc place_bank_row {banks y control_y} {
   set x [lindex $::core 0]
   set top [expr {$y + 84.0}]
@@ -49,13 +50,12 @@ proc place_bank_row {banks y control_y} {
     place_sram $operands [snap_up $x $::grid_x] $y MY
     set x [expr {[lindex [macro_box $operands] 2] + $::pair_channel}]
     place_sram $control [snap_up $x $::grid_x] $control_y R0
-    create_blockage -region [list [lindex [macro_box $operands] 2] $y [lindex [macro_box $control] 0] $top] \
-      -max_density $::channel_density
+    create_blockage -region [list [lindex [macro_box $operands] 2] $y [lindex [macro_box $control] 0] $top] -soft
     set x [lindex [macro_box $control] 2]
   }
   set channel_x $x
   set x [snap_up [expr {$x + $::history_channel}] $::grid_x]
-  create_blockage -region [list $channel_x $y $x $top] -max_density $::channel_density
+  create_blockage -region [list $channel_x $y $x $top] -soft
   set stack_y $y
   foreach bank $banks {
     set history [find_macro "u_history.g_bank\\\[$bank\\\].u_bank.u_macro"]
