@@ -66,7 +66,9 @@ module rau_tb;
 
   // Bench sizes
   localparam integer ENTRIES = 4096;
-  localparam integer VECTOR_WORDS = 1024;
+  localparam integer VECTOR_WORDS = 2048;
+  localparam integer LADDER_DEPTH = 16;
+  localparam integer PRESSURE_WORDS = 64;
 
   // A replay taken this soon after its result left may still find the slot awaiting,
   // because the history write is still on its way back to the sequencer.
@@ -1015,8 +1017,13 @@ module rau_tb;
   // Uncontended latency on every lane and bank
   task automatic measure(input [7:0] source, input [3:0] opcode, input [10:0] offset,
                          input [63:0] a);
+    measure_after(6, source, opcode, offset, a);
+  endtask
+
+  task automatic measure_after(input integer margin, input [7:0] source, input [3:0] opcode,
+                               input [10:0] offset, input [63:0] a);
     integer latency;
-    wait_quiet(6);
+    wait_quiet(margin);
     op(source, opcode, offset, a, random64());
     wait_quiet(0);
     latency = latency_of(sent_uid);
@@ -1024,6 +1031,33 @@ module rau_tb;
       fp_latency = (latency > fp_latency) ? latency : fp_latency;
     end else begin
       int_latency = (latency > int_latency) ? latency : int_latency;
+    end
+  endtask
+
+  function automatic [10:0] ladder_word(input integer lane, input integer depth);
+    return word_of(lane, 64 + 2 * depth + 256 * (depth % 2));
+  endfunction
+
+  // Sums on fresh bank 0 words hold the first entries, because their reads keep that bank from
+  // writing back. The chain on one more word then takes the next entry.
+  task automatic entry_ladder(input integer lane);
+    reg [10:0] chain_word;
+    for (integer depth = 0; depth < LADDER_DEPTH; depth = depth + 1) begin
+      chain_word = ladder_word(lane, depth);
+      wait_quiet(12);
+      for (integer j = 0; j < depth; j = j + 1) begin
+        op(8'(24 + lane), OP_FADD, word_of(lane, 2 * j), random_double(), 64'd0);
+      end
+      for (integer i = 0; i < 3; i = i + 1) begin
+        op(8'(28 + lane), OP_FADD, chain_word, random_double(), 64'd0);
+      end
+      op(8'(28 + lane), OP_FETCH_ADD, chain_word, 64'd1, 64'd0);
+      op(8'(28 + lane), OP_SWAP, chain_word, random_double(), 64'd0);
+      // Measure the first entries at four phases of a timer that may still run
+      for (integer i = 0; i < ((depth < 4) ? 4 : 2); i = i + 1) begin
+        measure_after(6 + 2 * i, 8'(28 + lane), (i % 2 == 0) ? OP_OR : OP_AND, chain_word,
+                      (i % 2 == 0) ? 64'd0 : 64'hFFFF_FFFF_FFFF_FFFF);
+      end
     end
   endtask
 
@@ -1045,6 +1079,18 @@ module rau_tb;
     end
     for (integer opcode = 0; opcode < 10; opcode = opcode + 1) begin
       measure(8'd9, 4'(opcode), word_of(opcode % 4, 1), random64());
+    end
+    wait_quiet(4);
+
+    phase("sum chains on every in-flight entry of every lane");
+    for (integer lane = 0; lane < 4; lane = lane + 1) begin
+      for (integer depth = 0; depth < LADDER_DEPTH; depth = depth + 1) begin
+        op(8'd254, OP_SWAP, word_of(lane, 2 * depth), random_double(), 64'd0);
+        op(8'd254, OP_SWAP, ladder_word(lane, depth), random_double(), 64'd0);
+      end
+    end
+    for (integer lane = 0; lane < 4; lane = lane + 1) begin
+      entry_ladder(lane);
     end
     wait_quiet(4);
     $display("FIGURE int_latency_cycles %0d", int_latency);
@@ -1130,7 +1176,64 @@ module rau_tb;
     end
     require_rate("lane_fadd_interleave_rate_pct", rate_pct(349, sent_cycle - start_cycle));
     wait_quiet(4);
+
+    phase("sum chains fill the input queue of every lane");
+    for (integer lane = 0; lane < 4; lane = lane + 1) begin
+      for (integer i = 0; i < 16; i = i + 1) begin
+        op(8'(13 + i % 3), OP_FADD, word_of(lane, 20), random_double(), 64'd0);
+      end
+    end
+    wait_quiet(4);
+
+    phase("integer updates 2 to 5 cycles apart on one word see no queueing");
+    worst = 0;
+    for (integer lane = 0; lane < 4; lane = lane + 1) begin
+      for (integer gap = 2; gap <= 5; gap = gap + 1) begin
+        wait_quiet(4);
+        first_uid = next_uid;
+        for (integer i = 0; i < 6; i = i + 1) begin
+          op(8'd16, 4'(random_below(10)), word_of(lane, 21), random64(), random64());
+          idle(gap - 1);
+        end
+        wait_quiet(0);
+        latency = worst_latency(first_uid);
+        worst = (latency > worst) ? latency : worst;
+      end
+    end
+    $display("FIGURE same_word_int_spaced_latency_cycles %0d", worst);
+    if (worst > INT_LATENCY_LIMIT) begin
+      fail($sformatf("integer updates spaced 2 to 5 cycles on one word took %0d cycles", worst));
+    end
+
+    phase("operations 1 to 8 cycles behind a sum on the same word");
+    for (integer lane = 0; lane < 4; lane = lane + 1) begin
+      offset = word_of(lane, 22);
+      for (integer gap = 1; gap <= 8; gap = gap + 1) begin
+        op(8'd17, OP_FADD, offset, random_double(), 64'd0);
+        idle(gap - 1);
+        if (gap % 2 == 0) begin
+          op(8'd17, OP_FADD, offset, random_double(), 64'd0);
+        end else begin
+          op(8'd17, 4'(random_below(10)), offset, random64(), random64());
+        end
+        op(8'd17, OP_SWAP, offset, random_double(), 64'd0);
+        idle(gap % 3);
+      end
+    end
+    wait_quiet(4);
   endtask
+
+  // Largest latency of the released requests from first_uid on
+  function automatic integer worst_latency(input integer first_uid);
+    integer worst;
+    worst = 0;
+    for (integer uid = first_uid; uid < next_uid; uid = uid + 1) begin
+      if (entry_kind[uid % ENTRIES] == KIND_RELEASED && latency_of(uid) > worst) begin
+        worst = latency_of(uid);
+      end
+    end
+    return worst;
+  endfunction
 
   // Reordered, duplicated, far-ahead, stale and replayed arrivals
   task automatic run_reorder();
@@ -1263,12 +1366,65 @@ module rau_tb;
     end
   endtask
 
+  // Every source through every slot state, with its expected low byte near 0 and near 255
+  task automatic cover_sources();
+    reg [15:0] base;
+    phase("replays of every source before its first release");
+    for (integer source = 0; source < 256; source = source + 1) begin
+      for (integer low = 0; low < 4; low = low + 1) begin
+        probe(8'(source), 16'(65532 + low));
+        require_outcome(sent_uid, ONLY_NO_RESULT, "replay before the first release");
+      end
+    end
+
+    // Neighbouring sources release different counts, so that no source can stand in for another
+    phase("four to six executed releases on every source, then replays of the last four");
+    for (integer source = 0; source < 256; source = source + 1) begin
+      for (integer i = 0; i < 4 + source % 3; i = i + 1) begin
+        op(8'(source), 4'((source + i) % 10), 11'(source * 4 + i), random64(), random64());
+      end
+    end
+    wait_quiet(RACE_CYCLES);
+    for (integer source = 0; source < 256; source = source + 1) begin
+      for (integer back = 1; back <= 4; back = back + 1) begin
+        probe(8'(source), next_seq[source] - 16'(back));
+        require_outcome(sent_uid, ONLY_REPLAY, "replay of an executed release");
+      end
+    end
+
+    phase("every source restarts just below a multiple of 256, releasing with the window off");
+    for (integer source = 0; source < 256; source = source + 1) begin
+      sequence_reset(8'(source), {8'(source) ^ 8'h5A, 8'hF8 + 8'(source % 4)});
+    end
+    set_window(1'b0);
+    for (integer source = 0; source < 256; source = source + 1) begin
+      base = next_seq[source];
+      probe(8'(source), base - 16'd1);
+      require_outcome(sent_uid, ONLY_NO_RESULT, "replay after a sequence reset");
+      for (integer i = 0; i < 4; i = i + 1) begin
+        op(8'(source), 4'(random_below(16)), 11'(random64()), random64(), random64());
+      end
+    end
+    set_window(1'b1);
+    wait_quiet(RACE_CYCLES);
+    for (integer source = 0; source < 256; source = source + 1) begin
+      base = next_seq[source];
+      for (integer back = 1; back <= 4; back = back + 1) begin
+        probe(8'(source), base - 16'(back));
+        require_outcome(sent_uid, ONLY_NOT_EXECUTED, "replay of a release with the window off");
+      end
+    end
+  endtask
+
   task automatic run_history();
     integer uid20;
     integer uid24;
     integer uid40;
     reg [10:0] slow_word;
     enable_all();
+    cover_sources();
+    sequence_reset(8'd5, 16'd0);
+    sequence_reset(8'd6, 16'd0);
     init_words(0, 32, 1);
     wait_quiet(4);
     slow_word = word_of(0, 1);
@@ -1711,7 +1867,11 @@ module rau_tb;
     end
     wait_quiet(4);
 
-    phase("FADD vectors from the reference model");
+    phase("carry chains and single-bit compares at every bit, on every lane");
+    operand_patterns();
+    wait_quiet(4);
+
+    phase("FADD vectors from the reference model, on every lane");
     $readmemh("tests/cases/fadd_vectors.hex", vectors);
     vector_count = integer'(vectors[0]);
     if (vector_count < 1 || 3 * vector_count + 1 > VECTOR_WORDS) begin
@@ -1724,11 +1884,13 @@ module rau_tb;
       end
     end
     for (integer i = 0; i < vector_count; i = i + 1) begin
-      offset = word_of(i % 4, 96 + (i / 4) % 4);
-      op(8'(16 + i % 4), OP_SWAP, offset, vectors[1 + 3 * i], 64'd0);
-      op(8'(16 + i % 4), OP_FADD, offset, vectors[2 + 3 * i], 64'd0);
-      if (word_value[offset] != vectors[3 + 3 * i]) begin
-        fail($sformatf("bench scenario: vector %0d not applied", i));
+      for (integer lane = 0; lane < 4; lane = lane + 1) begin
+        offset = word_of(lane, 96 + i % 4);
+        op(8'(16 + lane), OP_SWAP, offset, vectors[1 + 3 * i], 64'd0);
+        op(8'(16 + lane), OP_FADD, offset, vectors[2 + 3 * i], 64'd0);
+        if (word_value[offset] != vectors[3 + 3 * i]) begin
+          fail($sformatf("bench scenario: vector %0d not applied", i));
+        end
       end
     end
     for (integer i = 0; i < 16; i = i + 1) begin
@@ -1756,6 +1918,28 @@ module rau_tb;
     wait_quiet(4);
   endtask
 
+  // Compare words that differ in bit k alone, and add with a carry out of bit k
+  task automatic operand_patterns();
+    reg [10:0] offset;
+    reg [63:0] bit_k;
+    for (integer k = 0; k < 64; k = k + 1) begin
+      bit_k = 64'd1 << k;
+      for (integer lane = 0; lane < 4; lane = lane + 1) begin
+        offset = word_of(lane, 100 + k % 4);
+        op(8'(lane), OP_SWAP, offset, 64'd0, 64'd0);
+        op(8'(lane), OP_UMIN, offset, bit_k, 64'd0);
+        op(8'(lane), OP_SWAP, offset, 64'hFFFF_FFFF_FFFF_FFFF, 64'd0);
+        op(8'(lane), OP_SMAX, offset, ~bit_k, 64'd0);
+        op(8'(lane), OP_SWAP, offset, 64'h5555_5555_5555_5555, 64'd0);
+        op(8'(lane), (k % 2 == 0) ? OP_UMAX : OP_SMIN, offset, 64'h5555_5555_5555_5555 ^ bit_k, 64'd0);
+        op(8'(lane), OP_SWAP, offset, bit_k - 64'd1, 64'd0);
+        op(8'(lane), OP_FETCH_ADD, offset, 64'd1, 64'd0);
+        op(8'(lane), OP_SWAP, offset, 64'hFFFF_FFFF_FFFF_FFFF << k, 64'd0);
+        op(8'(lane), OP_FETCH_ADD, offset, bit_k, 64'd0);
+      end
+    end
+  endtask
+
   // Bursts of eight sums on one word, rotating over the lanes
   task automatic run_bursts();
     integer start_cycle;
@@ -1777,7 +1961,43 @@ module rau_tb;
       end
     end
     wait_quiet(4);
+
+    phase("operations on fresh words queue behind a full in-flight table");
+    for (integer lane = 0; lane < 4; lane = lane + 1) begin
+      for (integer round = 0; round < 2; round = round + 1) begin
+        queue_pressure(lane, round);
+      end
+    end
+    wait_quiet(4);
   endtask
+
+  // A stream of fresh bank 0 words keeps the in-flight table full, because each of their reads
+  // holds off the write-back of that bank, and the input queue deep. Operations that follow one of
+  // them on its word then wait in every queue slot while it leaves through lookup.
+  task automatic queue_pressure(input integer lane, input integer round);
+    reg [10:0] word;
+    for (integer i = 0; i < PRESSURE_WORDS; i = i + 1) begin
+      word = pressure_word(lane, round, i);
+      op(8'(40 + lane), OP_SWAP, word, random_double(), 64'd0);
+      if (i >= 20 && i % 11 == 9) begin
+        for (integer j = 0; j < 4; j = j + 1) begin
+          if (j == 1 && i % 2 == 1) begin
+            op(8'(40 + lane), OP_FADD, word, random_double(), 64'd0);
+          end else begin
+            op(8'(40 + lane), 4'(random_below(10)), word, random64(), random64());
+          end
+        end
+      end
+    end
+    wait_quiet(8);
+    for (integer i = 0; i < PRESSURE_WORDS; i = i + 1) begin
+      op(8'(44 + lane), OP_OR, pressure_word(lane, round, i), 64'd0, 64'd0);
+    end
+  endtask
+
+  function automatic [10:0] pressure_word(input integer lane, input integer round, input integer i);
+    return word_of(lane, 2 * i + 256 * ((i + round) % 2));
+  endfunction
 
   // Everything at random: reordering, duplicates, replays, packets, back-pressure
   task automatic run_random();
@@ -1948,7 +2168,7 @@ module rau_tb;
     for (integer i = 0; i < test_name.len(); i = i + 1) begin
       traffic_state = (traffic_state ^ 64'(test_name[i])) * 64'h0000_0100_0000_01B3;
     end
-    cycle_limit = 12000;
+    cycle_limit = 40000;
     $display("rau_tb: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
     fork
