@@ -1,0 +1,115 @@
+# Top placement
+
+source flow/rau/views.tcl
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source flow/lib/scan.tcl
+source flow/lib/nets.tcl
+source flow/rau/crossings.tcl
+step load
+load_stage floorplan
+
+# Check the floorplan
+step checks
+check_macros
+check_supply_pins
+
+# Remove the synthesis buffers
+# They were placed by the placer at the centre of their loads, and a tree
+# whose loads lie on both sides of a partition then crosses it back and
+# forth. Repair rebuilds the buffering from the placement.
+step remove_buffers
+remove_buffers
+
+# Guide the west port and the east logic into their strips
+# Placed by wire length alone, a gate that joins the two strips lands on
+# either side of the sequencer, and a path through several such gates
+# crosses it again and again. The strips guide global placement only: the
+# legaliser keeps every other cell out of a region, and the strips border
+# the partitions along their whole length.
+step strips
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set seq_box [[$block findInst u_seq] getBBox]
+set lane_box [[$block findInst u_lane0] getBBox]
+keep_in_strips [list [$core xMin] [$core yMin] [$seq_box xMin] [$core yMax]] \
+  [list [$lane_box xMax] [$core yMin] [$core xMax] [$core yMax]]
+
+# Place globally
+step global_place
+global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1 \
+  -keep_resize_below_overflow 0
+release_strips
+
+# Buffer the scan enable as a tree
+step scan_enable
+build_fanout_tree scan_en BUFx6f_ASAP7_75t_R 24
+
+# Stitch the top's segment of each scan chain
+# It runs from port scan_in[i] to the sequencer's scan_in[i], behind which
+# the netlist chains the sequencer and the lanes to port scan_out[i].
+step scan
+file mkdir $build/reports/place
+scan_stitch $build/reports/place/scan_chains.txt
+check_constraints
+
+# Lead the nets across the partitions around their ends
+# The cells must be legal first, because the placer leaves some over the
+# partitions' edges. Repair can string new buffers over a partition, so
+# its nets are led around once more.
+step detours
+set partitions [lmap name {u_seq u_lane0 u_lane1 u_lane2 u_lane3} {$block findInst $name}]
+detailed_placement
+detour_crossings $partitions BUFx4f_ASAP7_75t_R
+
+# Repair slew, capacitance and fanout
+step repair_design
+estimate_parasitics -placement
+repair_design
+detailed_placement
+detour_crossings $partitions BUFx4f_ASAP7_75t_R
+
+# Legalise
+step detailed_place
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+check_supply_pins
+
+# Save
+step save
+save_stage place
+estimate_parasitics -placement
+stage_reports place
+
+# Picture the placement
+# At the library's scale of 1,200 pixels a die the top's cells are too small
+# to be drawn.
+save_image -resolution 0.2 {*}$::image_quiet $build/reports/place/layout.png
+
+# Utilisation of the top-only area: cells and taps over the core outside
+# the partitions
+set free [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set used 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set free [expr {$free - $area}]
+  } else {
+    set used [expr {$used + $area}]
+  }
+}
+set top_only [format %.1f [expr {100 * $used / $free}]]
+set summary [open $build/reports/place/summary.txt a]
+puts $summary "top_only_area_um2 [format %.0f $free]"
+puts $summary "top_only_utilisation_pct $top_only"
+close $summary
+puts "FLOW top-only area [format %.0f $free] um2 at $top_only%"
+
+# Estimate congestion with the routing layers of the route stage
+set_routing_layers -signal M2-M7 -clock M4-M7
+report_congestion $build/reports/place
+step done
