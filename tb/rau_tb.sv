@@ -189,6 +189,7 @@ module rau_tb;
   real throughput_pct;
   integer int_latency;
   integer fp_latency;
+  integer measure_count;
 
   //--------------------------------------------------------------------------
   // Helpers
@@ -1014,16 +1015,13 @@ module rau_tb;
     require_rate("throughput_pct", throughput_pct);
   endtask
 
-  // Uncontended latency on every lane and bank
+  // Uncontended latency on every lane and bank. The margin before each request runs through
+  // eight values, so that a request meets a word's timer at every phase.
   task automatic measure(input [7:0] source, input [3:0] opcode, input [10:0] offset,
                          input [63:0] a);
-    measure_after(6, source, opcode, offset, a);
-  endtask
-
-  task automatic measure_after(input integer margin, input [7:0] source, input [3:0] opcode,
-                               input [10:0] offset, input [63:0] a);
     integer latency;
-    wait_quiet(margin);
+    wait_quiet(6 + measure_count % 8);
+    measure_count = measure_count + 1;
     op(source, opcode, offset, a, random64());
     wait_quiet(0);
     latency = latency_of(sent_uid);
@@ -1053,11 +1051,8 @@ module rau_tb;
       end
       op(8'(28 + lane), OP_FETCH_ADD, chain_word, 64'd1, 64'd0);
       op(8'(28 + lane), OP_SWAP, chain_word, random_double(), 64'd0);
-      // Measure the first entries at four phases of a timer that may still run
-      for (integer i = 0; i < ((depth < 4) ? 4 : 2); i = i + 1) begin
-        measure_after(6 + 2 * i, 8'(28 + lane), (i % 2 == 0) ? OP_OR : OP_AND, chain_word,
-                      (i % 2 == 0) ? 64'd0 : 64'hFFFF_FFFF_FFFF_FFFF);
-      end
+      measure(8'(28 + lane), OP_OR, chain_word, 64'd0);
+      measure(8'(28 + lane), OP_AND, chain_word, 64'hFFFF_FFFF_FFFF_FFFF);
     end
   endtask
 
@@ -2119,6 +2114,7 @@ module rau_tb;
     throughput_pct = 0.0;
     int_latency = 0;
     fp_latency = 0;
+    measure_count = 0;
     for (integer i = 0; i < 256; i = i + 1) begin
       next_seq[i] = 16'd0;
     end
