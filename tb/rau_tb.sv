@@ -1015,8 +1015,8 @@ module rau_tb;
     require_rate("throughput_pct", throughput_pct);
   endtask
 
-  // Uncontended latency on every lane and bank. The margin before each request runs through
-  // eight values, so that a request meets a word's timer at every phase.
+  // Uncontended latency on every lane and bank. The margin before each request steps through
+  // eight values, so that requests on one word arrive at every phase after its last operation.
   task automatic measure(input [7:0] source, input [3:0] opcode, input [10:0] offset,
                          input [63:0] a);
     integer latency;
