@@ -120,8 +120,9 @@ proc clock_tree_nets {corner} {
   return $nets
 }
 
-# The net that best delivers an arrival near a point: timing error plus 1 ps
-# for every um to the nearest pin of the net, so that no distant trunk wins
+# The net that best delivers an arrival near a point: timing error plus
+# 0.2 ps for every um to the nearest pin of the net, about what the wire
+# adds at the fast corner, so that of two nets on time the nearer one wins
 proc nearest_clock_net {nets time x y} {
   set best {}
   foreach candidate $nets {
@@ -129,7 +130,7 @@ proc nearest_clock_net {nets time x y} {
     set nearest [tcl::mathfunc::min {*}[lmap point $points {
       expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}
     }]]
-    set score [expr {abs($arrival - $time) + [ord::dbu_to_microns $nearest]}]
+    set score [expr {abs($arrival - $time) + 0.2 * [ord::dbu_to_microns $nearest]}]
     if {![llength $best] || $score < [lindex $best 0]} {
       set best [list $score $net $arrival]
     }
@@ -139,7 +140,7 @@ proc nearest_clock_net {nets time x y} {
 
 # Hang each SRAM clock pin, through a buffer of its own beside the pin, on
 # the ungated net of the register tree that clocks it lead ps before the
-# flops' mean. The first choice allows buffer_delay for the buffer; two
+# flops' mean. The first choice allows buffer_delay for the buffer; three
 # more passes measure the lead and move the buffer's input up or down the
 # tree by the error, which takes the wire to the buffer into account.
 proc attach_sram_clocks {detached lead corner buffer_master buffer_delay} {
@@ -170,7 +171,7 @@ proc attach_sram_clocks {detached lead corner buffer_master buffer_delay} {
   }
 
   # Correct by the measured lead
-  for {set pass 1} {$pass <= 2} {incr pass} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set target [expr {[register_arrival $corner] - $lead}]
