@@ -1174,6 +1174,11 @@ module rau_tb;
 
     phase("sum chains fill the input queue of every lane");
     for (integer lane = 0; lane < 4; lane = lane + 1) begin
+      for (integer index = 20; index <= 22; index = index + 1) begin
+        op(8'd255, OP_SWAP, word_of(lane, index), random_double(), 64'd0);
+      end
+    end
+    for (integer lane = 0; lane < 4; lane = lane + 1) begin
       for (integer i = 0; i < 16; i = i + 1) begin
         op(8'(13 + i % 3), OP_FADD, word_of(lane, 20), random_double(), 64'd0);
       end
