@@ -98,4 +98,14 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name ${partition}_$corner -cell_name $partition \
   $views/${partition}_$corner.lib
 puts "FLOW timing view $views/${partition}_$corner.lib from $database"
+
+# Record the registers' mean clock arrival
+# The partition's port budgets count from it, so the top's tree clocks the
+# partition's pin that much ahead of its own registers.
+source flow/lib/clock.tcl
+set arrival [register_arrival $corner]
+set file [open $views/${partition}_$corner.arrival w]
+puts $file [format %.1f $arrival]
+close $file
+puts [format "FLOW mean register clock arrival %.1f ps" $arrival]
 step done

@@ -8,8 +8,6 @@
 # over the block. Each such net is therefore split by buffers at the two
 # corners of the nearer end that has room, which leaves straight parts
 # along the west side, across the end and along the east side.
-set detour_count 0
-
 # Centre of a pin or a port, in database units
 proc term_point {term} {
   if {[string match *dbBTerm* $term]} {
@@ -70,6 +68,14 @@ proc detour_crossings {blocks buffer_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set buffers {}
+  if {![info exists ::detour_count]} {
+    set ::detour_count 0
+    foreach inst [$block getInsts] {
+      if {[regexp {^detour_(\d+)_} [$inst getName] -> number]} {
+        set ::detour_count [expr {max($::detour_count, $number + 1)}]
+      }
+    }
+  }
   foreach inst $blocks {
     set box [$inst getBBox]
     set x0 [$box xMin]
