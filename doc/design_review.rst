@@ -167,3 +167,40 @@ Second review
      - The sequencer returns an arrival's credit in the same cycle in which
        ``rel_count`` counts it, and never earlier.
      - ``test=overtake`` (fetch-add followed by a history change)
+
+Model checking
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MC-1
+     - A history write still in the top's stations arrives after a sequence
+       reset and fills a slot that the reset emptied, so a replay gets REPLAY
+       in place of NO_RESULT.
+     - serious
+     - A configuration change, a sequence reset included, is applied only
+       after the history writes of the drained responses.
+     - ``messages_reset_early`` (fails as expected); ``test=config``
+   * - MC-2
+     - With forwarding over two events only, a duplicate that arrives three
+       cycles after its original reads a stale expected number and is
+       released a second time.
+     - serious
+     - Forwarding covers the write stage and the last two completed writes,
+       because a read on the edge of a write returns the old word.
+     - ``pipeline_short_forward`` (fails as expected); ``test=reorder``
+   * - MC-3
+     - Same-word operations two cycles apart read a table value that is two
+       cycles old unless waiting operations take every table write for
+       their word.
+     - serious
+     - Operations in the bank-data stage or parked take every table write for
+       their word, and lookup stalls while the table is full.
+     - ``pipeline_no_refresh`` (fails as expected); ``test=same_word``
