@@ -14,19 +14,13 @@ proc fill_rows {} {
   check_placement -verbose
 }
 
-# Static drop on each supply, fed from the block's M6 pins
-proc report_supply_drop {dir} {
-  set file [open $dir/supply_drop.rpt w]
-  foreach net {VDD VSS} {
-    tee -variable log "analyze_power_grid -net $net -corner TT -voltage_file $dir/$net.voltage.csv"
-    puts $file $log
-    regexp -line {Worstcase IR drop:\s+(\S+)} $log -> drop
-    regexp -line {Percentage drop\s*:\s+(\S+)} $log -> percent
-    if {[info exists drop]} {
-      puts "FLOW supply drop $net: $drop V, $percent %"
-    }
-  }
-  close $file
+# Static drop on each supply at the typical corner, in a session of its own
+# With several corners loaded, the analysis takes the slow corner's 0.63 V
+# for the currents and the percentage.
+proc report_supply_drop {} {
+  set ::env(FLOW_CORNERS) TT
+  exec openroad -no_init -exit -threads $::env(THREADS) flow/lib/supply_drop.tcl >@ stdout 2>@ stderr
+  unset ::env(FLOW_CORNERS)
 }
 
 # Stream the layout with the platform's layer map and cells as instances

@@ -26,7 +26,7 @@ write_abstract_lef -bloat_occupied_layers $build/$level.lef
 step extract
 extract_route_parasitics
 stage_reports finish
-report_supply_drop $build/reports/finish
+report_supply_drop
 
 # Stream the layout
 step gds
