@@ -97,7 +97,7 @@ proc ungated_clock_net {net} {
 proc clock_tree_nets {corner} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clock_* [$inst getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clock_buffer_* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
@@ -157,11 +157,10 @@ proc attach_sram_clocks {detached lead corner buffer_master buffer_delay} {
     set term [[$block findInst $inst_name] findITerm $pin]
     lassign [$term getAvgXY] found x y
     lassign [nearest_clock_net $nets [expr {$target - $buffer_delay}] $x $y] net arrival
-    set name sram_clock_$index
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block $name]
+    set leaf [odb::dbNet_create $block sram_clock_$index]
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $leaf

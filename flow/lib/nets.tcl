@@ -45,11 +45,10 @@ proc build_fanout_tree {net_name master_name fanout} {
       set ys [lmap load $group {lindex $load 2}]
       set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
       set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-      set name ${net_name}_tree_${level}_$count
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master ${net_name}_tree_${level}_$count]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${net_name}_branch_${level}_$count]
       foreach load $group {
         set term [lindex $load 0]
         $term disconnect

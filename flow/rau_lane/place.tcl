@@ -30,6 +30,12 @@ file mkdir $build/reports/place
 scan_stitch $build/reports/place/scan_chains.txt
 check_constraints
 
+# Buffer every port
+# Sign-off wants a buffer between each switching port and the logic, and the
+# chain ends now drive scan_out straight from a flop.
+step buffer_ports
+buffer_ports
+
 # Repair slew, capacitance and fanout
 step repair_design
 estimate_parasitics -placement
