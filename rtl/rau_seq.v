@@ -46,6 +46,8 @@ module rau_seq (
   reg         hist_valid_q;
   reg         hist_not_executed_q;
   reg  [79:0] hist_data_q;
+  reg  [15:0] hist_high;
+  reg  [15:0] hist_low;
 
   wire reset = ~rst_n_q;
 
@@ -56,6 +58,13 @@ module rau_seq (
     hist_not_executed_q <= hist_not_executed;
     hist_data_q         <= hist_data;
     lane_slot           <= arr_lane_slot;
+  end
+
+  // Decode the source of the history write into one-hot halves, which
+  // select its slot marks in the next cycle
+  always @(posedge clk) begin
+    hist_high <= 16'd1 << hist_data[71:68];
+    hist_low  <= 16'd1 << hist_data[67:64];
   end
 
   always @(posedge clk) begin
@@ -107,15 +116,36 @@ module rau_seq (
   wire         queue_busy;
   wire         admit = head_valid & ~reset & ~walking & ~queue_busy & space_ok & window_open;
 
+  wire [15:0]  lookup_high;
+  wire [15:0]  lookup_low;
+  wire [7:0]   lookup_marks;
+  wire [7:0]   head_marks;
+  reg          update_valid;
+  reg  [7:0]   update_source;
+  wire [7:0]   update_marks;
+  wire         apply_valid;
+  wire [7:0]   apply_source;
+  wire [7:0]   apply_marks;
+
   rau_seq_arrival u_arrival (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .arr_valid  (arr_valid),
-    .arr_data   (arr_data),
-    .pop        (admit),
-    .head_valid (head_valid),
-    .head_data  (head_data)
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .arr_valid     (arr_valid),
+    .arr_data      (arr_data),
+    .pop           (admit),
+    .head_valid    (head_valid),
+    .head_data     (head_data),
+    .lookup_high   (lookup_high),
+    .lookup_low    (lookup_low),
+    .lookup_marks  (lookup_marks),
+    .update_valid  (update_valid),
+    .update_source (update_source),
+    .update_marks  (update_marks),
+    .apply_valid   (apply_valid),
+    .apply_source  (apply_source),
+    .apply_marks   (apply_marks),
+    .head_marks    (head_marks)
   );
 
   // Load the classify register
@@ -273,30 +303,19 @@ module rau_seq (
   );
 
   // Read the history slot of the request
-  // The marks of the source are looked up while the state RAM is read and
-  // registered with the request, taking over the writes that land on that
-  // edge. The slot update of the previous event lands at the end of the
-  // classify cycle, so a replay of a slot that it covers takes the new mark
-  // from it. A history write applied at the same edge is not seen yet,
-  // because its value reaches the write queue only then.
-  reg        update_valid;
+  // The arrival queue keeps the marks of each waiting source up to date,
+  // and the head's marks are registered with the request. The slot update
+  // of the previous event lands at the end of the classify cycle, so a
+  // replay of a slot that it covers takes the new mark from it. A history
+  // write applied at the same edge is not seen yet, so that replay gets
+  // RETRY.
   reg        update_pair;
-  reg  [7:0] update_source;
   reg  [3:0] update_mask;
   reg        update_awaiting;
   reg  [7:0] update_base;
   reg  [7:0] update_expected;
   reg  [7:0] c_marks;
-  wire [7:0] update_marks;
-  wire [7:0] lookup_marks;
-  wire       apply_valid;
-  wire [7:0] apply_source;
-  wire [7:0] apply_marks;
   wire       pending;
-  wire [7:0] head_source   = head_data[166:159];
-  wire       head_update   = update_valid & (update_source == head_source);
-  wire       head_apply    = apply_valid & (apply_source == head_source);
-  wire [7:0] head_marks    = head_update ? update_marks : (head_apply ? apply_marks : lookup_marks);
 
   always @(posedge clk) begin
     c_marks <= head_marks;
@@ -524,7 +543,6 @@ module rau_seq (
 
   // Keep the slot marks and expected bytes
   wire [15:0] check_word;
-  wire [7:0]  check_source;
 
   rau_seq_slots u_slots (
     .clk             (clk),
@@ -537,9 +555,11 @@ module rau_seq (
     .apply_valid     (apply_valid),
     .apply_source    (apply_source),
     .apply_marks     (apply_marks),
-    .lookup_source   (head_source),
+    .lookup_high     (lookup_high),
+    .lookup_low      (lookup_low),
     .lookup_marks    (lookup_marks),
-    .check_source    (check_source),
+    .check_high      (hist_high),
+    .check_low       (hist_low),
     .check_word      (check_word)
   );
 
@@ -557,7 +577,6 @@ module rau_seq (
     .update_marks      (update_marks),
     .update_expected   (update_expected),
     .check_word        (check_word),
-    .check_source      (check_source),
     .apply_valid       (apply_valid),
     .apply_source      (apply_source),
     .apply_marks       (apply_marks),

@@ -38,7 +38,7 @@ module rau_seq_dispatch (
   wire [11:0]   valid;
   wire [11:0]   free = ~valid;
   wire [2075:0] entry_op;
-  wire [23:0]   entry_lane;
+  wire [47:0]   entry_for;
   wire [11:0]   write;
   wire [3:0]    replay_write;
   wire [11:0]   depart;
@@ -115,13 +115,15 @@ module rau_seq_dispatch (
   // Hold the entries
   // Entries and op registers store their bits inverted. The flops of the
   // library drive only an inverted output, so no reader needs an inverter.
+  // The lane of a valid entry is kept one-hot, so that each lane's select
+  // starts from its own flops.
   genvar e;
   generate
     for (e = 0; e < 12; e = e + 1) begin : g_entry
       wire         entry_clk;
-      reg          entry_valid;
+      wire [1:0]   write_lane;
+      reg  [3:0]   entry_lanes;
       reg  [172:0] stored_op_n;
-      reg  [1:0]   stored_lane_n;
 
       rau_clock_gate u_gate (
         .clk       (clk),
@@ -131,13 +133,13 @@ module rau_seq_dispatch (
       );
 
       if (e < 4) begin : g_early
+        assign write_lane = replay_write[e] ? replay_lane : early_lane;
+
         always @(posedge entry_clk) begin
           if (replay_write[e]) begin
-            stored_op_n   <= ~{next_number, replay_op};
-            stored_lane_n <= ~replay_lane;
+            stored_op_n <= ~{next_number, replay_op};
           end else begin
-            stored_op_n   <= ~{early_number, early_op};
-            stored_lane_n <= ~early_lane;
+            stored_op_n <= ~{early_number, early_op};
           end
         end
       end else begin : g_late
@@ -145,23 +147,26 @@ module rau_seq_dispatch (
         wire [1:0] late_rank   = COLUMN - late_first;
         wire [6:0] late_number = next_number + {5'd0, late_ahead[2*late_rank +: 2]};
 
+        assign write_lane = late_lane[2*COLUMN+1:2*COLUMN];
+
         always @(posedge entry_clk) begin
-          stored_op_n   <= ~{late_number, late_op[166*COLUMN+165:166*COLUMN]};
-          stored_lane_n <= ~late_lane[2*COLUMN+1:2*COLUMN];
+          stored_op_n <= ~{late_number, late_op[166*COLUMN+165:166*COLUMN]};
         end
       end
 
       always @(posedge clk) begin
         if (reset) begin
-          entry_valid <= 1'b0;
-        end else begin
-          entry_valid <= write[e] | (entry_valid & ~depart[e]);
+          entry_lanes <= 4'd0;
+        end else if (write[e]) begin
+          entry_lanes <= 4'd1 << write_lane;
+        end else if (depart[e]) begin
+          entry_lanes <= 4'd0;
         end
       end
 
-      assign valid[e]                  = entry_valid;
+      assign valid[e]                  = |entry_lanes;
       assign entry_op[173*e+172:173*e] = ~stored_op_n;
-      assign entry_lane[2*e+1:2*e]     = ~stored_lane_n;
+      assign entry_for[4*e+3:4*e]      = entry_lanes;
     end
   endgenerate
 
@@ -235,6 +240,7 @@ module rau_seq_dispatch (
       reg  [15:0]  slot_taken;
       reg          lane_valid;
       reg  [169:0] lane_op_n;
+      reg  [6:0]   lane_number_n;
       reg  [172:0] selected;
       reg  [3:0]   free_slot;
       reg  [6:0]   slot_number;
@@ -244,10 +250,12 @@ module rau_seq_dispatch (
       wire [3:0]   done_slot  = lane_slot[4*lane+3:4*lane];
       wire [15:0]  slot_done  = (16'd1 << done_slot) & {16{lane_done[lane]}};
       integer      index;
+      integer      slot_index;
+      integer      table_index;
 
       // Find the oldest entry of this lane
       for (i = 0; i < 12; i = i + 1) begin : g_candidate
-        assign candidate[i] = valid[i] & (entry_lane[2*i+1:2*i] == lane);
+        assign candidate[i] = entry_for[4*i+lane];
       end
 
       for (i = 0; i < 12; i = i + 1) begin : g_first
@@ -281,18 +289,22 @@ module rau_seq_dispatch (
 
       // Load the op register
       always @(*) begin
-        selected  = 173'd0;
-        free_slot = 4'd0;
+        selected = 173'd0;
         for (index = 0; index < 12; index = index + 1) begin
           selected = selected | (entry_op[173*index +: 173] & {173{first[index]}});
         end
-        for (index = 0; index < 16; index = index + 1) begin
-          free_slot = free_slot | (index[3:0] & {4{slot_first[index]}});
+      end
+
+      always @(*) begin
+        free_slot = 4'd0;
+        for (slot_index = 0; slot_index < 16; slot_index = slot_index + 1) begin
+          free_slot = free_slot | (slot_index[3:0] & {4{slot_first[slot_index]}});
         end
       end
 
       always @(posedge clk) begin
-        lane_op_n <= ~{free_slot, selected[165:0]};
+        lane_op_n     <= ~{free_slot, selected[165:0]};
+        lane_number_n <= ~selected[172:166];
         if (reset) begin
           lane_valid <= 1'b0;
         end else begin
@@ -304,19 +316,23 @@ module rau_seq_dispatch (
       assign op_valid[lane]                 = lane_valid;
 
       // Keep the number of each slot's operation
+      // The table is written from the op register, a cycle after the send,
+      // because no response returns that soon.
+      wire [3:0] sent_slot = ~lane_op_n[169:166];
+
       for (s = 0; s < 16; s = s + 1) begin : g_slot
         wire       slot_clk;
         reg  [6:0] number_n;
 
         rau_clock_gate u_gate (
           .clk       (clk),
-          .enable    (send[lane] & slot_first[s]),
+          .enable    (lane_valid & (sent_slot == s)),
           .scan_en   (scan_en),
           .gated_clk (slot_clk)
         );
 
         always @(posedge slot_clk) begin
-          number_n <= ~selected[172:166];
+          number_n <= lane_number_n;
         end
 
         assign table_number[7*s+6:7*s] = ~number_n;
@@ -325,8 +341,8 @@ module rau_seq_dispatch (
       // Look up the number of a departed operation
       always @(*) begin
         slot_number = 7'd0;
-        for (index = 0; index < 16; index = index + 1) begin
-          slot_number = slot_number | (table_number[7*index +: 7] & {7{done_slot == index[3:0]}});
+        for (table_index = 0; table_index < 16; table_index = table_index + 1) begin
+          slot_number = slot_number | (table_number[7*table_index +: 7] & {7{done_slot == table_index[3:0]}});
         end
       end
 
@@ -352,12 +368,15 @@ module rau_seq_dispatch (
   // Mark the numbers that have left the east port
   // One response leaves per cycle, so the four lookups merge by OR. The head
   // passes up to two departed numbers per cycle and clears them for reuse.
+  // The head is also kept one-hot, which the departed bits are tested
+  // against without a decoder.
   reg  [127:0] departed;
   reg  [6:0]   head;
+  reg  [127:0] head_bit;
   wire [6:0]   left_number = done_number[6:0] | done_number[13:7] | done_number[20:14] | done_number[27:21];
   wire [127:0] left_bit    = {127'd0, |lane_done} << left_number;
-  wire [127:0] head_bit    = 128'd1 << head;
   wire [127:0] after_bit   = {head_bit[126:0], head_bit[127]};
+  wire [127:0] second_bit  = {head_bit[125:0], head_bit[127:126]};
   wire         step_one    = |(departed & head_bit);
   wire         step_two    = step_one & |(departed & after_bit);
 
@@ -365,9 +384,15 @@ module rau_seq_dispatch (
     if (reset) begin
       departed <= 128'd0;
       head     <= 7'd0;
+      head_bit <= 128'd1;
     end else begin
       departed <= (departed | left_bit) & ~(head_bit & {128{step_one}}) & ~(after_bit & {128{step_two}});
       head     <= head + {6'd0, step_one} + {6'd0, step_two};
+      if (step_two) begin
+        head_bit <= second_bit;
+      end else if (step_one) begin
+        head_bit <= after_bit;
+      end
     end
   end
 

@@ -13,10 +13,9 @@ module rau_seq_history (
   input  wire [7:0]   update_marks,
   input  wire [7:0]   update_expected,
   input  wire [15:0]  check_word,
-  output wire [7:0]   check_source,
-  output wire         apply_valid,
-  output wire [7:0]   apply_source,
-  output wire [7:0]   apply_marks,
+  output reg          apply_valid,
+  output reg  [7:0]   apply_source,
+  output reg  [7:0]   apply_marks,
   input  wire         read_valid,
   input  wire [7:0]   read_source,
   input  wire [1:0]   read_bank,
@@ -36,10 +35,9 @@ module rau_seq_history (
   reg  [79:0] test_data;
   reg  [15:0] test_word;
 
-  assign check_source = hist_data[71:64];
-
-  wire update_check = update_valid & (update_source == check_source);
-  wire apply_check  = apply_valid & (apply_source == check_source);
+  wire [7:0] check_source = hist_data[71:64];
+  wire       update_check = update_valid & (update_source == check_source);
+  wire       apply_check  = apply_valid & (apply_source == check_source);
 
   always @(posedge clk) begin
     if (reset) begin
@@ -58,27 +56,46 @@ module rau_seq_history (
     end
   end
 
+  // Take over the writes that land on the next edge
+  wire [7:0]  test_source  = test_data[71:64];
+  wire        update_test  = update_valid & (update_source == test_source);
+  wire        apply_test   = apply_valid & (apply_source == test_source);
+  wire [15:0] settled_word = update_test ? {update_expected, update_marks} : (apply_test ? {test_word[15:8], apply_marks} : test_word);
+
   // Test the write against the slot
   wire [63:0] value      = test_data[63:0];
   wire [7:0]  write_seq  = test_data[79:72];
   wire [1:0]  test_bank  = write_seq[1:0];
-  wire [7:0]  marks      = test_word[7:0];
-  wire [7:0]  behind     = test_word[15:8] - write_seq;
+  wire [7:0]  marks      = settled_word[7:0];
+  wire [7:0]  behind     = settled_word[15:8] - write_seq;
   wire        in_window  = (behind[7:3] == 5'd0) & (behind[2:0] != 3'd0) & (behind[2:0] <= 3'd4);
   wire        awaited    = (marks[{test_bank, 1'b0} +: 2] == 2'b01);
   wire        executed   = ~test_not_executed;
   wire [3:0]  bank_bit   = 4'd1 << test_bank;
-
-  assign apply_source = test_data[71:64];
-  assign apply_valid  = accept & test_valid & in_window & awaited;
+  wire        recorded   = accept & test_valid & in_window & awaited;
+  wire [7:0]  next_marks;
 
   // Mark the slot recorded, executed or not
   genvar k;
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_mark
-      assign apply_marks[2*k+1:2*k] = bank_bit[k] ? {1'b1, executed} : marks[2*k+1:2*k];
+      assign next_marks[2*k+1:2*k] = bank_bit[k] ? {1'b1, executed} : marks[2*k+1:2*k];
     end
   endgenerate
+
+  // Register the applied write
+  // The marks are written a cycle after the test, so that no slot flop
+  // waits for it. The value enters the queue at once, and a replay in
+  // between still sees the slot awaited and gets RETRY.
+  always @(posedge clk) begin
+    if (reset) begin
+      apply_valid <= 1'b0;
+    end else begin
+      apply_valid <= recorded;
+    end
+    apply_source <= test_source;
+    apply_marks  <= next_marks;
+  end
 
   // Queue the writes
   // The slot is marked recorded when the write is applied. Its value waits
@@ -90,7 +107,7 @@ module rau_seq_history (
   wire [295:0] entries;
   wire [3:0]   live;
   wire [3:0]   match;
-  wire         enqueue = apply_valid & executed;
+  wire         enqueue = recorded & executed;
 
   genvar i;
   generate
@@ -108,7 +125,7 @@ module rau_seq_history (
       );
 
       always @(posedge entry_clk) begin
-        entry_data <= {test_bank, apply_source, value};
+        entry_data <= {test_bank, test_source, value};
       end
 
       assign entries[74*i+73:74*i] = entry_data;

@@ -11,9 +11,11 @@ module rau_seq_slots (
   input  wire        apply_valid,
   input  wire [7:0]  apply_source,
   input  wire [7:0]  apply_marks,
-  input  wire [7:0]  lookup_source,
+  input  wire [15:0] lookup_high,
+  input  wire [15:0] lookup_low,
   output reg  [7:0]  lookup_marks,
-  input  wire [7:0]  check_source,
+  input  wire [15:0] check_high,
+  input  wire [15:0] check_low,
   output reg  [15:0] check_word
 );
 
@@ -66,14 +68,16 @@ module rau_seq_slots (
   endgenerate
 
   // Read one source per port
+  // Each port selects with the two halves of its source number, decoded
+  // into one-hot registers ahead of the lookup.
   integer i;
 
   always @(*) begin
     check_word   = 16'd0;
     lookup_marks = 8'd0;
     for (i = 0; i < 256; i = i + 1) begin
-      check_word   = check_word | (stored[16*i +: 16] & {16{check_source == i[7:0]}});
-      lookup_marks = lookup_marks | (stored[16*i +: 8] & {8{lookup_source == i[7:0]}});
+      check_word   = check_word | (stored[16*i +: 16] & {16{check_high[i / 16] & check_low[i % 16]}});
+      lookup_marks = lookup_marks | (stored[16*i +: 8] & {8{lookup_high[i / 16] & lookup_low[i % 16]}});
     end
   end
 
