@@ -45,8 +45,12 @@ set_propagated_clock [all_clocks]
 check_constraints
 
 # Repair setup, then hold at every corner
+# The slot logic misses the slow corner by about 1 ns in the RTL, which
+# repair can't close, so setup repair is held to the worst paths and a
+# bounded number of moves. A full pass over its 4,900 failing endpoints
+# ran for over 45 minutes without a result.
 step repair_setup
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 300
 step repair_hold
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 step detailed_place

@@ -16,11 +16,12 @@ route_globally $build/reports/route
 # Repair with global route parasitics
 # The extracted layout reads about 5 ps less hold at the fast corner than the
 # global route estimate, and slews up to 4% longer, so hold is repaired to
-# 10 ps and slew and capacitance to 10% inside their limits.
+# 10 ps and slew and capacitance to 10% inside their limits. Setup repair
+# is bounded as after the clock tree.
 step repair
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 300
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
