@@ -23,8 +23,8 @@ set_output_delay {*}$outside -max $budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Arrival link from the top
-set_input_delay {*}$outside -max $budget [get_ports {arr_valid arr_data* arr_window_enable arr_history_enable arr_lane_done*}]
-set_input_delay {*}$outside -min 0 [get_ports {arr_valid arr_data* arr_window_enable arr_history_enable arr_lane_done*}]
+set_input_delay {*}$outside -max $budget [get_ports {arr_valid arr_data* arr_window_enable arr_history_enable arr_lane_done* arr_lane_slot*}]
+set_input_delay {*}$outside -min 0 [get_ports {arr_valid arr_data* arr_window_enable arr_history_enable arr_lane_done* arr_lane_slot*}]
 set_output_delay {*}$outside -max $budget [get_ports {arr_credit rel_count*}]
 set_output_delay {*}$outside -min 0 [get_ports {arr_credit rel_count*}]
 

@@ -105,13 +105,25 @@ module rau (
   );
 
   // Operation bus stations
+  // Only the used fields are registered. The reserved bits (166 and 175:171
+  // of each lane's beat) are constant at the sequencer, so a station flop on
+  // them would hold a constant, and the lanes get zeros there instead.
   reg  [3:0]   op_valid_q;
-  reg  [703:0] op_data_q;
+  reg  [679:0] op_data_q;
+  wire [703:0] lane_op_data;
   wire [3:0]   lane_op_credit;
 
   always @(posedge clk) begin
-    op_data_q <= seq_op_data;
+    op_data_q[169:0] <= {seq_op_data[170:167], seq_op_data[165:0]};
+    op_data_q[339:170] <= {seq_op_data[346:343], seq_op_data[341:176]};
+    op_data_q[509:340] <= {seq_op_data[522:519], seq_op_data[517:352]};
+    op_data_q[679:510] <= {seq_op_data[698:695], seq_op_data[693:528]};
   end
+
+  assign lane_op_data[175:0] = {5'b0, op_data_q[169:166], 1'b0, op_data_q[165:0]};
+  assign lane_op_data[351:176] = {5'b0, op_data_q[339:336], 1'b0, op_data_q[335:170]};
+  assign lane_op_data[527:352] = {5'b0, op_data_q[509:506], 1'b0, op_data_q[505:340]};
+  assign lane_op_data[703:528] = {5'b0, op_data_q[679:676], 1'b0, op_data_q[675:510]};
 
   always @(posedge clk) begin
     if (!rst_top_q) begin
@@ -138,7 +150,7 @@ module rau (
     .scan_in    (seq_scan_out),
     .scan_out   (lane0_scan_out),
     .op_valid   (op_valid_q[0]),
-    .op_data    (op_data_q[175:0]),
+    .op_data    (lane_op_data[175:0]),
     .op_credit  (lane_op_credit[0]),
     .res_valid  (lane_res_valid[0]),
     .res_data   (lane_res_data[95:0]),
@@ -152,7 +164,7 @@ module rau (
     .scan_in    (lane0_scan_out),
     .scan_out   (lane1_scan_out),
     .op_valid   (op_valid_q[1]),
-    .op_data    (op_data_q[351:176]),
+    .op_data    (lane_op_data[351:176]),
     .op_credit  (lane_op_credit[1]),
     .res_valid  (lane_res_valid[1]),
     .res_data   (lane_res_data[191:96]),
@@ -166,7 +178,7 @@ module rau (
     .scan_in    (lane1_scan_out),
     .scan_out   (lane2_scan_out),
     .op_valid   (op_valid_q[2]),
-    .op_data    (op_data_q[527:352]),
+    .op_data    (lane_op_data[527:352]),
     .op_credit  (lane_op_credit[2]),
     .res_valid  (lane_res_valid[2]),
     .res_data   (lane_res_data[287:192]),
@@ -180,7 +192,7 @@ module rau (
     .scan_in    (lane2_scan_out),
     .scan_out   (scan_out),
     .op_valid   (op_valid_q[3]),
-    .op_data    (op_data_q[703:528]),
+    .op_data    (lane_op_data[703:528]),
     .op_credit  (lane_op_credit[3]),
     .res_valid  (lane_res_valid[3]),
     .res_data   (lane_res_data[383:288]),

@@ -177,6 +177,18 @@ module rau_top_east (
     end
   end
 
-  assign history_busy = station_valid | hist_valid | (history_tail != 2'd0);
+  // Register the busy flag before it crosses to the west strip. It then ends
+  // a cycle later, which only lengthens the wait.
+  reg history_busy_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      history_busy_q <= 1'b0;
+    end else begin
+      history_busy_q <= station_valid | hist_valid | (history_tail != 2'd0);
+    end
+  end
+
+  assign history_busy = history_busy_q;
 
 endmodule

@@ -125,10 +125,31 @@ module rau_top_west (
     end
   end
 
-  // acknowledge through the merge
-  assign ack_push = finish;
-  assign ack_source = beat_data[166:159];
-  assign ack_seq = beat_data[158:143];
-  assign ack_status = beat_known ? 4'd7 : 4'd6;
+  // Acknowledge through the merge
+  // The acknowledgement is registered here, because the merge sits in the
+  // east strip and the drain test already waits on a signal from there.
+  reg        ack_push_q;
+  reg [7:0]  ack_source_q;
+  reg [15:0] ack_seq_q;
+  reg [3:0]  ack_status_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ack_push_q <= 1'b0;
+    end else begin
+      ack_push_q <= finish;
+    end
+  end
+
+  always @(posedge clk) begin
+    ack_source_q <= beat_data[166:159];
+    ack_seq_q <= beat_data[158:143];
+    ack_status_q <= beat_known ? 4'd7 : 4'd6;
+  end
+
+  assign ack_push = ack_push_q;
+  assign ack_source = ack_source_q;
+  assign ack_seq = ack_seq_q;
+  assign ack_status = ack_status_q;
 
 endmodule
