@@ -8,29 +8,47 @@ compare-and-swap, bitwise operations, minimum and maximum, and IEEE binary64
 sum), and returns one response with the old value on a 128-bit east port. It
 is built in ASAP7 for 850 MHz as a top level `rau` with one sequencer
 partition `rau_seq`, four execute lane partitions `rau_lane` and 21 SRAM
-macros.
+macros. `doc/interface.rst` is the specification of what you see at the ports
+and `doc/plan.rst` says how it is built.
 
-![Top level after placement](runs/img/rau_place.png)
+![Top level after placement, run P3](runs/img/rau_place.png)
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow
-through placement exist at every level. Routing, the whole sign-off runs and
-the ECO are still to come. The table says which figure comes from which run.
+**Status: not signed off.** The RTL, the testbench, the constraints of both
+modes and the flow through placement exist at every level. Placed timing does
+not meet the clock yet, and routing, the whole sign-off runs and the ECO are
+still to come. Figures below come from the commit named in each row.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| throughput, traffic spread over the lanes | at least 99.5% | see `runs/runs.rst` | bench `test=workload` |
-| uncontended integer latency | at most 14 cycles | see `runs/runs.rst` | bench `test=latency` |
-| uncontended FP64 latency | at most 18 cycles | see `runs/runs.rst` | bench `test=latency` |
-| clock | 850 MHz at SS, 0.63 V, 100 C, OCV 5% | not closed | `runs/runs.rst` |
+| throughput, traffic spread over the lanes | at least 99.5% | 100.0% | bench `test=workload`, commit 2546733 |
+| uncontended integer latency | at most 14 cycles | 13 | bench `test=latency`, commit 2546733 |
+| uncontended FP64 latency | at most 18 cycles | 17 | bench `test=latency`, commit 2546733 |
+| same-word FP64 sum interval | the adder depth, 5 cycles | 5.00 | bench `test=same_word`, commit 2546733 |
+| clock, lane, placed | 1.176 ns at SS, WNS no worse than -59 ps | -242.7 ps | `runs/runs.rst` P2, commit 901b3bf |
+| clock, sequencer, placed | as above | -1010.8 ps | `runs/runs.rst` P1, commit aae7f11 |
+| clock, top, placed | as above | -395.3 ps | `runs/runs.rst` P3, commit 92088c3 |
 | SLVT share per level | at most 25% | not measured on a final netlist | |
 | static IR drop | 3% per rail | not run | |
+| lane cells (estimate 21,000) | `INFLIGHT_DEPTH` 12 to 24 | 21,236 at 13 | `make synth-rau_lane`, commit 901b3bf |
+
+The bench passes at every level, with coverage, and the mutation check passes
+at every level in CI (`make ci`). The open sign-off items stand in
+`signoff/pending` with their figures.
 
 ## What is closed and what is open
 
-See `runs/runs.rst` for every run and `signoff/pending` for the items that
-stand open with their figures.
+| Item | State |
+|---|---|
+| specification, review table, model checking | done (`doc/`) |
+| RTL of every level, reference model, testbench | done; bench, coverage and mutants pass |
+| constraints, both modes, every level | done; `signoff run --early` passes at every level |
+| flow through placement | done for every level; lane placement in CI |
+| placed timing within 5% of the period | open at every level (`runs/runs.rst`) |
+| clock trees, routing, GDS, whole sign-off runs | open |
+| flat timing across both levels, scan shift simulation | open, not written |
+| ECO (saturating unsigned fetch-add) | open |
 
 ## Tools
 
@@ -46,7 +64,7 @@ are on the build machine, and `rumur` (Debian package) for `make model`.
 | `make ci` | the checks that CI runs; this is the test command |
 | `make synth` | synthesis of every level |
 | `make place` | every level through placement |
-| `make signoff` | every level to GDS and the whole sign-off runs |
+| `make signoff` | every level to GDS and the whole sign-off runs; it stops at the top's routing, whose stages are not written yet |
 | `make model` | the Murphi models of the ordering and replay rules |
 
 `build/` holds every result and is never committed. A stage reruns when the
