@@ -209,3 +209,25 @@ proc ports_matching {pattern} {
   }
   return [lsort -dictionary $names]
 }
+
+# Every port placed on the die edge
+proc check_pins_placed {} {
+  set missing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set placed 0
+    foreach pin [$bterm getBPins] {
+      if {[$pin getPlacementStatus] ne "NONE"} {
+        set placed 1
+      }
+    }
+    if {!$placed} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing]} {
+    flow_error "[llength $missing] port(s) without a pin: [lrange $missing 0 9]"
+  }
+}

@@ -51,10 +51,11 @@ set edge_low [expr {$core_y0 + 1}]
 set edge_high [expr {$core_y1 - 1}]
 set control_top [expr {$core_y0 + 8}]
 place_pin_row [concat [ports_matching scan_in*] scan_en rst_n] west $edge_low $control_top {M4 M6}
-place_pin_row [concat op_credit op_valid [ports_matching op_data*]] west $control_top $edge_high {M4 M6}
+place_pin_row [ports_matching op_*] west $control_top $edge_high {M4 M6}
 place_pin_row [ports_matching scan_out*] east $edge_low $control_top {M4 M6}
-place_pin_row [concat res_credit res_valid [ports_matching res_data*]] east $control_top $edge_high {M4 M6}
+place_pin_row [ports_matching res_*] east $control_top $edge_high {M4 M6}
 place_pin_row clk south [expr {$centre - 1}] [expr {$centre + 1}] M5
+check_pins_placed
 
 # Save the floorplan
 step save

@@ -91,8 +91,7 @@ source flow/lib/pdn.tcl
 # Arrivals and the release count enter in the middle band, above and below
 # the state RAM, with the clock just above it and reset and scan below.
 step pins
-set arrival [concat arr_valid [ports_matching arr_data*] arr_window_enable arr_history_enable \
-  [ports_matching arr_lane_done*] arr_credit [ports_matching rel_count*]]
+set arrival [concat [ports_matching arr_*] [ports_matching rel_*]]
 set half [expr {[llength $arrival] / 2}]
 place_pin_row [lrange $arrival 0 [expr {$half - 1}]] west [expr {$band_low + 8}] [expr {$state_y0 - 2}] {M4 M6}
 place_pin_row [lrange $arrival $half end] west [expr {$state_y1 + 4}] [expr {$band_high - 1}] {M4 M6}
@@ -120,8 +119,9 @@ foreach lane {0 1 2 3} {from to} $lane_spans {
   }
   place_pin_row [concat "op_valid\[$lane\]" "op_credit\[$lane\]" $bits] east $from $to {M4 M6}
 }
-set history [concat hist_valid hist_not_executed [ports_matching hist_data*] [ports_matching scan_out*]]
+set history [concat [ports_matching hist_*] [ports_matching scan_out*]]
 place_pin_row $history east [expr {$history_low + 1}] [expr {$history_high - 1}] {M4 M6}
+check_pins_placed
 
 # Save the floorplan
 step save
