@@ -414,9 +414,10 @@ module rau_seq (
   endgenerate
 
   // Register the late entries
-  // Run members, discarded requests and a replayed result reach the dispatch
-  // buffer one cycle after their event, the first two from the bank of their
-  // slot.
+  // Run members and discarded requests reach the dispatch buffer one cycle
+  // after their event, from the bank of their slot. A replay reads its
+  // history bank a cycle after its event, from these registers, so that no
+  // compare of the RAM data drives the far banks.
   reg  [3:0]  late_mask;
   reg         late_replay;
   reg         late_discard;
@@ -492,9 +493,23 @@ module rau_seq (
   endgenerate
 
   // Form the replayed result
+  // It reaches the dispatch buffer two cycles after its event.
+  reg          replay_valid;
+  reg  [15:0]  replay_seq;
+  reg  [7:0]   replay_source;
   wire [255:0] history_read;
-  wire [63:0]  replay_value = history_read[64*late_base[1:0] +: 64];
-  wire [165:0] replay_op    = {late_source, late_base, 1'b1, STATUS_REPLAY, 9'd0, 64'd0, replay_value};
+  wire [63:0]  replay_value = history_read[64*replay_seq[1:0] +: 64];
+  wire [165:0] replay_op    = {replay_source, replay_seq, 1'b1, STATUS_REPLAY, 9'd0, 64'd0, replay_value};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      replay_valid <= 1'b0;
+    end else begin
+      replay_valid <= late_replay;
+    end
+    replay_seq    <= late_base;
+    replay_source <= late_source;
+  end
 
   // Reserve the late entries that this event may write
   // The run mask is taken as if the event released, so that the reservation
@@ -513,9 +528,10 @@ module rau_seq (
     .early_valid   (early_valid),
     .early_op      (early_op),
     .early_lane    (early_lane),
-    .replay_valid  (late_replay),
+    .replay_valid  (replay_valid),
     .replay_op     (replay_op),
     .replay_lane   (least_lane),
+    .replay_next   (late_replay),
     .late_mask     (late_mask),
     .late_first    (late_first),
     .late_op       (late_op),
@@ -580,9 +596,9 @@ module rau_seq (
     .apply_valid       (apply_valid),
     .apply_source      (apply_source),
     .apply_marks       (apply_marks),
-    .read_valid        (replay_read),
-    .read_source       (c_source),
-    .read_bank         (own),
+    .read_valid        (late_replay),
+    .read_source       (late_source),
+    .read_bank         (late_base[1:0]),
     .probe_source      (c_source),
     .probe_bank        (own),
     .probe_pending     (pending),

@@ -10,6 +10,7 @@ module rau_seq_dispatch (
   input  wire         replay_valid,
   input  wire [165:0] replay_op,
   input  wire [1:0]   replay_lane,
+  input  wire         replay_next,
   input  wire [3:0]   late_mask,
   input  wire [1:0]   late_first,
   input  wire [663:0] late_op,
@@ -32,7 +33,7 @@ module rau_seq_dispatch (
   localparam EVENT_ENTRIES = 5;
 
   // Entries 0 to 3 take the early entries, one per event, and the replayed
-  // results, which come a cycle after their event. Entries 4 to 11 form four
+  // results, which come two cycles after their event. Entries 4 to 11 form four
   // columns of two, and column c takes the late entries read from bank c, at
   // most one per event.
   wire [11:0]   valid;
@@ -60,7 +61,7 @@ module rau_seq_dispatch (
   // Count leaving entries as free for later writes
   wire [11:0] room = free | depart;
   wire [2:0] early_free = {2'd0, room[0]} + {2'd0, room[1]} + {2'd0, room[2]} + {2'd0, room[3]};
-  wire [2:0] early_need = {2'd0, replay_valid} + {2'd0, reserve_early} + {2'd0, next_early};
+  wire [2:0] early_need = {2'd0, replay_valid} + {2'd0, replay_next} + {2'd0, reserve_early} + {2'd0, next_early};
   wire [3:0] column_ok;
 
   genvar c;
@@ -89,8 +90,8 @@ module rau_seq_dispatch (
   assign space_ok = (early_free >= early_need) & (&column_ok);
 
   // Number the entries in entry order
-  // Late entries count from next_number in rank order, a replayed result
-  // takes next_number, and the early entry comes after both.
+  // A replayed result takes next_number, the late entries count on from it
+  // in rank order, and the early entry comes after both.
   reg  [6:0] next_number;
   wire [7:0] late_twice   = {late_mask, late_mask};
   wire [3:0] late_rotated = late_twice[{1'b0, late_first} +: 4];
@@ -145,7 +146,7 @@ module rau_seq_dispatch (
       end else begin : g_late
         localparam [1:0] COLUMN = (e - 4) / 2;
         wire [1:0] late_rank   = COLUMN - late_first;
-        wire [6:0] late_number = next_number + {5'd0, late_ahead[2*late_rank +: 2]};
+        wire [6:0] late_number = next_number + {6'd0, replay_valid} + {5'd0, late_ahead[2*late_rank +: 2]};
 
         assign write_lane = late_lane[2*COLUMN+1:2*COLUMN];
 
@@ -171,19 +172,19 @@ module rau_seq_dispatch (
   endgenerate
 
   // Rank the writes of one cycle
-  // Late entries go in sequence order from bank late_first on, a replayed
-  // result with them, and the early entry of the next event goes last.
+  // A replayed result goes first, the late entries follow in sequence order
+  // from bank late_first on, and the early entry of the next event goes last.
   wire [35:0] rank;
 
   generate
     for (e = 0; e < 12; e = e + 1) begin : g_rank
       if (e < 4) begin : g_early_rank
-        assign rank[3*e+2:3*e] = replay_write[e] ? 3'd0 : 3'd4;
+        assign rank[3*e+2:3*e] = replay_write[e] ? 3'd0 : 3'd5;
       end else begin : g_late_rank
         localparam [1:0] COLUMN = (e - 4) / 2;
         wire [1:0] late_rank = COLUMN - late_first;
 
-        assign rank[3*e+2:3*e] = {1'b0, late_rank};
+        assign rank[3*e+2:3*e] = {1'b0, late_rank} + 3'd1;
       end
     end
   endgenerate
@@ -398,11 +399,12 @@ module rau_seq_dispatch (
 
   // Admit an event only if the window still holds its entries
   // The event in classify may add an early entry now and late entries next
-  // cycle, so it is counted at its largest. The head can lag behind the
-  // departures, which only makes the test stricter.
+  // cycle, so it is counted at its largest. A replay read in this cycle
+  // takes its number in the next. The head can lag behind the departures,
+  // which only makes the test stricter.
   wire [6:0] distance    = next_number - head;
   wire [7:0] reserved    = event_valid ? 2 * EVENT_ENTRIES : EVENT_ENTRIES;
-  wire [7:0] window_need = {1'b0, distance} + {5'd0, batch_count} + reserved;
+  wire [7:0] window_need = {1'b0, distance} + {5'd0, batch_count} + {7'd0, replay_next} + reserved;
 
   assign window_open = (window_need <= WINDOW);
 

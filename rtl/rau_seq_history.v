@@ -102,24 +102,23 @@ module rau_seq_history (
   // here until its bank is free of replay reads, and a replay of a slot with
   // a queued write is answered RETRY, so no replay sees an old value.
   reg  [2:0]   count;
-  reg  [1:0]   read_pointer;
-  reg  [1:0]   write_pointer;
-  wire [295:0] entries;
-  wire [3:0]   live;
-  wire [3:0]   match;
+  reg  [4:0]   read_select;
+  reg  [4:0]   write_select;
+  reg  [4:0]   live;
+  wire [369:0] entries;
+  wire [4:0]   match;
   wire         enqueue = recorded & executed;
+  wire         land;
 
   genvar i;
   generate
-    for (i = 0; i < 4; i = i + 1) begin : g_entry
-      localparam [1:0] INDEX = i;
+    for (i = 0; i < 5; i = i + 1) begin : g_entry
       wire        entry_clk;
       reg  [73:0] entry_data;
-      wire [1:0]  age = INDEX - read_pointer;
 
       rau_clock_gate u_gate (
         .clk       (clk),
-        .enable    (enqueue & (write_pointer == i)),
+        .enable    (enqueue & write_select[i]),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
@@ -128,8 +127,17 @@ module rau_seq_history (
         entry_data <= {test_bank, test_source, value};
       end
 
+      always @(posedge clk) begin
+        if (reset) begin
+          live[i] <= 1'b0;
+        end else if (enqueue & write_select[i]) begin
+          live[i] <= 1'b1;
+        end else if (land & read_select[i]) begin
+          live[i] <= 1'b0;
+        end
+      end
+
       assign entries[74*i+73:74*i] = entry_data;
-      assign live[i]  = ({1'b0, age} < count);
       assign match[i] = live[i] & (entry_data[73:64] == {probe_bank, probe_source});
     end
   endgenerate
@@ -137,24 +145,39 @@ module rau_seq_history (
   assign probe_pending = |match;
 
   // Hold the arrivals while three writes wait
-  // Only the event already in classify can then block the queue once more,
-  // so four entries never overflow.
+  // A replay reads its bank a cycle after its event, so the read already
+  // registered and the event in classify can still block the queue twice,
+  // and five entries never overflow.
   assign queue_busy = (count >= 3'd3);
 
   // Land the oldest write unless a replay reads its bank
-  wire [73:0] head       = entries[74*read_pointer +: 74];
-  wire [1:0]  head_bank  = head[73:72];
-  wire        land       = (count != 3'd0) & ~(read_valid & (read_bank == head_bank));
+  reg [73:0] head;
+  integer    index;
+
+  always @(*) begin
+    head = 74'd0;
+    for (index = 0; index < 5; index = index + 1) begin
+      head = head | (entries[74*index +: 74] & {74{read_select[index]}});
+    end
+  end
+
+  wire [1:0] head_bank = head[73:72];
+
+  assign land = (count != 3'd0) & ~(read_valid & (read_bank == head_bank));
 
   always @(posedge clk) begin
     if (reset) begin
-      count         <= 3'd0;
-      read_pointer  <= 2'd0;
-      write_pointer <= 2'd0;
+      count        <= 3'd0;
+      read_select  <= 5'd1;
+      write_select <= 5'd1;
     end else begin
-      count         <= count + {2'd0, enqueue} - {2'd0, land};
-      read_pointer  <= read_pointer + {1'b0, land};
-      write_pointer <= write_pointer + {1'b0, enqueue};
+      count <= count + {2'd0, enqueue} - {2'd0, land};
+      if (land) begin
+        read_select <= {read_select[3:0], read_select[4]};
+      end
+      if (enqueue) begin
+        write_select <= {write_select[3:0], write_select[4]};
+      end
     end
   end
 
