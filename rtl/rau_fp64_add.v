@@ -101,17 +101,29 @@ module rau_fp64_add #(
 
   assign distance = x_larger ? x_ahead : y_ahead;
 
-  reg [63:0]         big1;
-  reg [63:0]         small1;
+  // Register the operands unordered
+  // The order is known late in the cycle, when the operand comes from a bank, so the swap waits
+  // for stage 2.
+  reg [63:0]         x1;
+  reg [63:0]         y1;
+  reg                x_larger1;
   reg [5:0]          shift1;
   reg [TAG_BITS-1:0] tag1;
 
   always @(posedge stage_clk) begin
-    big1 <= x_larger ? in_x : in_y;
-    small1 <= x_larger ? in_y : in_x;
+    x1 <= in_x;
+    y1 <= in_y;
+    x_larger1 <= x_larger;
     shift1 <= (|distance[10:6]) ? 6'd63 : distance[5:0];
     tag1 <= in_tag;
   end
+
+  // Order the operands
+  wire [63:0] big_operand;
+  wire [63:0] small_operand;
+
+  assign big_operand = x_larger1 ? x1 : y1;
+  assign small_operand = x_larger1 ? y1 : x1;
 
   // Classify and align the smaller operand
   wire [10:0] big_exponent;
@@ -130,19 +142,19 @@ module rau_fp64_add #(
   wire [55:0] lost_mask;
   wire        small_sticky;
 
-  assign big_exponent = big1[62:52];
-  assign small_exponent = small1[62:52];
+  assign big_exponent = big_operand[62:52];
+  assign small_exponent = small_operand[62:52];
   assign big_normal = |big_exponent;
   assign big_all_ones = &big_exponent;
   assign small_all_ones = &small_exponent;
-  assign big_fraction_zero = ~|big1[51:0];
-  assign small_fraction_zero = ~|small1[51:0];
+  assign big_fraction_zero = ~|big_operand[51:0];
+  assign small_fraction_zero = ~|small_operand[51:0];
   assign big_nan = big_all_ones & !big_fraction_zero;
   assign small_nan = small_all_ones & !small_fraction_zero;
   assign big_infinite = big_all_ones & big_fraction_zero;
   assign small_infinite = small_all_ones & small_fraction_zero;
 
-  assign small_extended = {|small_exponent, small1[51:0], 3'b000};
+  assign small_extended = {|small_exponent, small_operand[51:0], 3'b000};
   assign small_shifted = small_extended >> shift1;
   assign lost_mask = ~({56{1'b1}} << shift1);
   assign small_sticky = |(small_extended & lost_mask);
@@ -158,13 +170,13 @@ module rau_fp64_add #(
   reg [TAG_BITS-1:0] tag2;
 
   always @(posedge stage_clk) begin
-    big_mantissa2 <= {big_normal, big1[51:0]};
+    big_mantissa2 <= {big_normal, big_operand[51:0]};
     small_aligned2 <= {small_shifted[55:1], small_shifted[0] | small_sticky};
     scale2 <= {big_exponent[10:1], big_exponent[0] | !big_normal};
-    sign2 <= big1[63];
-    subtract2 <= big1[63] ^ small1[63];
-    both_negative2 <= big1[63] & small1[63];
-    nan2 <= big_nan | small_nan | (big_infinite & small_infinite & (big1[63] ^ small1[63]));
+    sign2 <= big_operand[63];
+    subtract2 <= big_operand[63] ^ small_operand[63];
+    both_negative2 <= big_operand[63] & small_operand[63];
+    nan2 <= big_nan | small_nan | (big_infinite & small_infinite & (big_operand[63] ^ small_operand[63]));
     infinite2 <= big_infinite;
     tag2 <= tag1;
   end

@@ -35,6 +35,7 @@ module rau_lane #(
   // Issue one operation per cycle
   wire         issue_enable;
   wire         issue_valid;
+  wire         issue_freed;
   wire [169:0] issue_op;
   wire         issue_execute;
   wire         issue_fadd;
@@ -46,13 +47,16 @@ module rau_lane #(
   wire [N-1:0]   entry_blocked;
   wire [N-1:0]   entry_release;
   wire [N-1:0]   free_entry;
+  wire           free_any;
 
   reg          lookup_valid;
   reg  [169:0] lookup_op;
   reg          lookup_hit;
   reg  [N-1:0] lookup_entry;
-  wire         lookup_execute;
-  wire         lookup_fadd;
+  reg          lookup_execute;
+  reg          lookup_fadd;
+  reg  [1:0]   bank_read;
+  wire         lookup_allocate;
 
   // The input register serves as one queue entry, because the credits never let more than
   // LANE_QUEUE_DEPTH operations into the lane. The lane slot moves down over the reserved
@@ -61,27 +65,30 @@ module rau_lane #(
     .INFLIGHT_DEPTH (N),
     .SLOTS          (LANE_QUEUE_DEPTH - 1)
   ) u_issue (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .op_valid      (op_valid),
-    .op_data       ({op_data[170:167], op_data[165:0]}),
-    .issue_enable  (issue_enable),
-    .entry_valid   (entry_valid),
-    .entry_word    (entry_word),
-    .entry_blocked (entry_blocked),
-    .entry_release (entry_release),
-    .free_entry    (free_entry),
-    .lookup_valid  (lookup_valid & lookup_execute),
-    .lookup_word   (lookup_op[136:128]),
-    .lookup_entry  (lookup_entry),
-    .lookup_fadd   (lookup_fadd),
-    .issue_valid   (issue_valid),
-    .issue_op      (issue_op),
-    .issue_execute (issue_execute),
-    .issue_fadd    (issue_fadd),
-    .issue_hit     (issue_hit),
-    .issue_entry   (issue_entry)
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .op_valid        (op_valid),
+    .op_data         ({op_data[170:167], op_data[165:0]}),
+    .issue_enable    (issue_enable),
+    .entry_valid     (entry_valid),
+    .entry_word      (entry_word),
+    .entry_blocked   (entry_blocked),
+    .entry_release   (entry_release),
+    .free_entry      (free_entry),
+    .table_room      (free_any),
+    .lookup_valid    (lookup_valid & lookup_execute),
+    .lookup_word     (lookup_op[136:128]),
+    .lookup_entry    (lookup_entry),
+    .lookup_allocate (lookup_allocate),
+    .lookup_fadd     (lookup_fadd),
+    .issue_valid     (issue_valid),
+    .issue_freed     (issue_freed),
+    .issue_op        (issue_op),
+    .issue_execute   (issue_execute),
+    .issue_fadd      (issue_fadd),
+    .issue_hit       (issue_hit),
+    .issue_entry     (issue_entry)
   );
 
   // Return a credit per issued operation
@@ -91,22 +98,29 @@ module rau_lane #(
     if (reset) begin
       credit_out <= 1'b0;
     end else begin
-      credit_out <= issue_valid;
+      credit_out <= issue_freed;
     end
   end
 
   assign op_credit = credit_out;
 
   // Register the issued operation for lookup
+  // The bank reads of a table miss are decided here, a cycle ahead, so that the bank ports and
+  // the write-back decision start from flops.
   always @(posedge clk) begin
     if (reset) begin
       lookup_valid <= 1'b0;
+      bank_read <= 2'b00;
     end else begin
       lookup_valid <= issue_valid;
+      bank_read[0] <= issue_valid & issue_execute & !issue_hit & !issue_op[128];
+      bank_read[1] <= issue_valid & issue_execute & !issue_hit & issue_op[128];
     end
     lookup_op <= issue_op;
     lookup_hit <= issue_hit;
     lookup_entry <= issue_entry;
+    lookup_execute <= issue_execute;
+    lookup_fadd <= issue_fadd;
   end
 
   // Decode the lookup operation
@@ -123,7 +137,7 @@ module rau_lane #(
   rau_lane_decode u_lookup_decode (
     .code           (lookup_op[140:137]),
     .pass           (lookup_op[141]),
-    .execute        (lookup_execute),
+    .execute        (),
     .fetch_add      (lookup_fetch_add),
     .swap           (lookup_swap),
     .compare_swap   (lookup_compare_swap),
@@ -133,7 +147,7 @@ module rau_lane #(
     .minimum        (lookup_minimum),
     .maximum        (lookup_maximum),
     .signed_compare (lookup_signed),
-    .float_add      (lookup_fadd)
+    .float_add      ()
   );
 
   // Encode the entry index
@@ -149,13 +163,11 @@ module rau_lane #(
     end
   end
 
-  // Read the bank on a table miss
-  wire       lookup_miss;
-  wire [1:0] bank_read;
+  // Find a table miss
+  wire lookup_miss;
 
   assign lookup_miss = lookup_execute & !lookup_hit;
-  assign bank_read[0] = lookup_valid & lookup_miss & !lookup_op[128];
-  assign bank_read[1] = lookup_valid & lookup_miss & lookup_op[128];
+  assign lookup_allocate = bank_read[0] | bank_read[1];
 
   // Hold in-flight words
   reg                   execute_valid;
@@ -164,7 +176,10 @@ module rau_lane #(
   reg  [INDEX_BITS-1:0] execute_index;
   reg                   update_valid;
   reg  [INDEX_BITS-1:0] update_index;
-  reg  [63:0]           update_value;
+  reg  [63:0]           update_result;
+  reg  [63:0]           update_operand;
+  reg                   update_take;
+  wire [63:0]           update_value;
   wire                  sum_next_valid;
   wire [INDEX_BITS+2:0] sum_next_tag;
   wire                  sum_valid;
@@ -186,13 +201,15 @@ module rau_lane #(
     .issue_hit         (issue_hit),
     .issue_fadd        (issue_fadd),
     .issue_entry       (issue_entry),
-    .issue_word        (issue_op[136:128]),
     .entry_valid       (entry_valid),
     .entry_word        (entry_word),
     .entry_blocked     (entry_blocked),
     .entry_release     (entry_release),
     .free_entry        (free_entry),
+    .free_any          (free_any),
     .read_entry        (lookup_entry),
+    .fill_valid        (lookup_allocate),
+    .fill_word         (lookup_op[136:128]),
     .read_value        (table_value),
     .int_valid         (update_valid),
     .int_entry         (update_index),
@@ -239,13 +256,20 @@ module rau_lane #(
   assign bypass_int = update_valid & (update_index == lookup_index);
   assign bypass_float = sum_valid & (sum_tag[INDEX_BITS-1:0] == lookup_index);
 
+  // Pick the old word where lookup already knows it
+  // The word (table, bypass or the pass-through operand) is registered with zeros otherwise,
+  // so that it needs no select in execute.
+  wire        table_hit;
+  wire [63:0] table_word;
+
+  assign table_hit = lookup_execute & lookup_hit & !chain_int & !chain_float;
+  assign table_word = bypass_int ? update_value : (bypass_float ? sum_value : table_value);
+
   // Register decode and forward selects
   reg        forward_bank0;
   reg        forward_bank1;
-  reg        forward_table;
   reg        forward_int;
   reg        forward_float;
-  reg        forward_operand;
   reg        execute_fetch_add;
   reg        execute_swap;
   reg        execute_compare_swap;
@@ -255,9 +279,9 @@ module rau_lane #(
   reg        execute_minimum;
   reg        execute_maximum;
   reg        execute_signed;
-  reg [63:0] execute_table;
+  reg [63:0] execute_known;
   reg [63:0] execute_a;
-  reg [63:0] execute_b;
+  reg [63:0] execute_replacement;
   reg [3:0]  execute_status;
   reg [27:0] execute_tag;
 
@@ -272,10 +296,8 @@ module rau_lane #(
     execute_index <= lookup_index;
     forward_bank0 <= lookup_miss & !lookup_op[128];
     forward_bank1 <= lookup_miss & lookup_op[128];
-    forward_table <= lookup_execute & lookup_hit & !chain_int & !chain_float;
     forward_int <= lookup_execute & lookup_hit & chain_int;
     forward_float <= lookup_execute & lookup_hit & chain_float;
-    forward_operand <= lookup_op[141];
     execute_fetch_add <= lookup_fetch_add;
     execute_swap <= lookup_swap;
     execute_compare_swap <= lookup_compare_swap;
@@ -285,29 +307,35 @@ module rau_lane #(
     execute_minimum <= lookup_minimum;
     execute_maximum <= lookup_maximum;
     execute_signed <= lookup_signed;
-    execute_table <= bypass_int ? update_value : (bypass_float ? sum_value : table_value);
+    execute_known <= lookup_op[141] ? lookup_op[63:0] : ({64{table_hit}} & table_word);
     execute_a <= lookup_op[63:0];
-    execute_b <= lookup_op[127:64];
+    execute_replacement <= lookup_compare_swap ? lookup_op[127:64] : lookup_op[63:0];
     execute_status <= lookup_op[141] ? lookup_op[140:137] : (lookup_execute ? 4'd0 : 4'd6);
     execute_tag <= lookup_op[169:142];
   end
 
   // Select the old word
+  // The integer forward picks between the two result registers itself, rather than wait for
+  // their select to settle.
+  wire        forward_result;
+  wire        forward_operand;
   wire [63:0] old_value;
 
+  assign forward_result = forward_int & !update_take;
+  assign forward_operand = forward_int & update_take;
   assign old_value = ({64{forward_bank0}} & bank0_data)
                    | ({64{forward_bank1}} & bank1_data)
-                   | ({64{forward_table}} & execute_table)
-                   | ({64{forward_int}} & update_value)
+                   | ({64{forward_result}} & update_result)
+                   | ({64{forward_operand}} & update_operand)
                    | ({64{forward_float}} & sum_value)
-                   | ({64{forward_operand}} & execute_a);
+                   | execute_known;
 
   wire [63:0] new_value;
+  wire        take_operand;
 
   rau_lane_alu u_alu (
     .old_value      (old_value),
     .operand_a      (execute_a),
-    .operand_b      (execute_b),
     .fetch_add      (execute_fetch_add),
     .swap           (execute_swap),
     .compare_swap   (execute_compare_swap),
@@ -317,10 +345,14 @@ module rau_lane #(
     .minimum        (execute_minimum),
     .maximum        (execute_maximum),
     .signed_compare (execute_signed),
-    .new_value      (new_value)
+    .new_value      (new_value),
+    .take_operand   (take_operand)
   );
 
   // Register the integer result for the table and the next operation
+  // Compare-and-swap, minimum and maximum pick between the kept word and the replacing operand
+  // behind the register, where the forward paths and the table write have time to spare.
+
   always @(posedge clk) begin
     if (reset) begin
       update_valid <= 1'b0;
@@ -328,8 +360,12 @@ module rau_lane #(
       update_valid <= execute_valid & execute_write;
     end
     update_index <= execute_index;
-    update_value <= new_value;
+    update_result <= new_value;
+    update_operand <= execute_replacement;
+    update_take <= take_operand;
   end
+
+  assign update_value = update_take ? update_operand : update_result;
 
   // Add binary64 values
   wire [2:0] append_slot;

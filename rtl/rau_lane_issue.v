@@ -15,11 +15,14 @@ module rau_lane_issue #(
   input  wire [INFLIGHT_DEPTH-1:0]   entry_blocked,
   input  wire [INFLIGHT_DEPTH-1:0]   entry_release,
   input  wire [INFLIGHT_DEPTH-1:0]   free_entry,
+  input  wire                        table_room,
   input  wire                        lookup_valid,
   input  wire [8:0]                  lookup_word,
   input  wire [INFLIGHT_DEPTH-1:0]   lookup_entry,
+  input  wire                        lookup_allocate,
   input  wire                        lookup_fadd,
   output wire                        issue_valid,
+  output wire                        issue_freed,
   output wire [169:0]                issue_op,
   output wire                        issue_execute,
   output wire                        issue_fadd,
@@ -29,10 +32,6 @@ module rau_lane_issue #(
 
   localparam N = INFLIGHT_DEPTH;
   localparam W = 170;
-
-  wire table_room;
-
-  assign table_room = |free_entry;
 
   // Register the input, the youngest operation
   wire         input_clk;
@@ -52,6 +51,15 @@ module rau_lane_issue #(
     input_op <= op_data;
   end
 
+  // Keep an inverted copy of the word for the table match
+  // The copy takes the match's fanout off the word bits that feed the slots and the issue
+  // select. It is stored inverted, so that synthesis keeps it apart from them.
+  reg [8:0] input_word_inverted;
+
+  always @(posedge input_clk) begin
+    input_word_inverted <= ~op_data[136:128];
+  end
+
   rau_lane_decode u_input_decode (
     .code           (input_op[140:137]),
     .pass           (input_op[141]),
@@ -69,20 +77,29 @@ module rau_lane_issue #(
   );
 
   // Look up the input word
+  // An entry allocated by the operation in lookup gets its word at the end of this cycle, so
+  // the input takes that entry from the lookup word instead, as the slots do.
+  wire         input_same_as_lookup;
+  wire [N-1:0] fresh_entry;
   wire [N-1:0] input_match;
+  wire [N-1:0] input_entry;
   wire         input_hit;
   wire         input_blocked;
   wire         input_ready;
 
+  assign input_same_as_lookup = lookup_valid & (lookup_word == ~input_word_inverted);
+  assign fresh_entry = {N{lookup_allocate}} & lookup_entry;
+
   genvar e;
   generate
     for (e = 0; e < N; e = e + 1) begin : match
-      assign input_match[e] = entry_valid[e] & (entry_word[e*9 +: 9] == input_op[136:128]);
+      assign input_match[e] = entry_valid[e] & !fresh_entry[e] & (entry_word[e*9 +: 9] == ~input_word_inverted);
     end
   endgenerate
 
-  assign input_hit = |input_match;
-  assign input_blocked = |(input_match & entry_blocked);
+  assign input_entry = input_same_as_lookup ? lookup_entry : input_match;
+  assign input_hit = input_same_as_lookup | (|input_match);
+  assign input_blocked = input_same_as_lookup ? lookup_fadd : |(input_match & entry_blocked);
   assign input_ready = input_valid & issue_enable & (!input_execute | (input_hit ? !input_blocked : table_room));
 
   // Queue slots
@@ -133,7 +150,7 @@ module rau_lane_issue #(
 
       always @(posedge clk) begin
         if (slot_load[i]) begin
-          known_entry <= input_match & ~entry_release;
+          known_entry <= input_entry & ~entry_release;
           older <= slot_valid & ~slot_select;
         end else begin
           known_entry <= current_entry & ~entry_release;
@@ -153,9 +170,22 @@ module rau_lane_issue #(
 
   // Pick the oldest ready operation, the input register last. Readiness depends only on the
   // word, never on the opcode, so operations on one word always leave in arrival order.
-  assign input_select = input_ready & ~|slot_ready;
-  assign issue_valid = input_select | (|slot_select);
+  // Exactly one ready slot is the oldest, so any ready slot means a slot issues.
+  wire slot_issue;
 
+  assign slot_issue = |slot_ready;
+  assign input_select = input_ready & !slot_issue;
+  assign issue_valid = input_select | slot_issue;
+
+  // Count a freed queue entry from the selects themselves
+  // The same count from slot_issue would let synthesis merge the credit register into the
+  // lookup valid, which would then drive the port's wire.
+  assign issue_freed = input_select | (|slot_select);
+
+  // Pass the input register whenever no slot issues
+  // The issued fields are ignored in a cycle without issue, so the input register's readiness
+  // stays off the wide select.
+  wire        input_pass;
   reg [W-1:0] chosen_op;
   reg         chosen_execute;
   reg         chosen_fadd;
@@ -163,12 +193,14 @@ module rau_lane_issue #(
   reg [N-1:0] chosen_entry;
   integer k;
 
+  assign input_pass = !slot_issue;
+
   always @* begin
-    chosen_op = {W{input_select}} & input_op;
-    chosen_execute = input_select & input_execute;
-    chosen_fadd = input_select & input_fadd;
-    chosen_hit = input_select & input_hit;
-    chosen_entry = {N{input_select}} & input_match;
+    chosen_op = {W{input_pass}} & input_op;
+    chosen_execute = input_pass & input_execute;
+    chosen_fadd = input_pass & input_fadd;
+    chosen_hit = input_pass & input_hit;
+    chosen_entry = {N{input_pass}} & input_entry;
     for (k = 0; k < SLOTS; k = k + 1) begin
       chosen_op = chosen_op | ({W{slot_select[k]}} & slot_op[k*W +: W]);
       chosen_execute = chosen_execute | (slot_select[k] & slot_execute[k]);
@@ -197,10 +229,12 @@ module rau_lane_issue #(
     end
   end
 
-  wire input_move;
+  // The slot loads whether or not the input issues, so that its registers never wait for the
+  // select. It only turns valid when the input stays.
+  wire input_copy;
 
-  assign input_move = input_valid & !input_select & (|free_slot);
-  assign slot_load = {SLOTS{input_move}} & free_slot;
+  assign input_copy = input_valid & (|free_slot);
+  assign slot_load = {SLOTS{input_copy}} & free_slot;
 
   // Hold the input register while every slot is taken
   always @(posedge clk) begin
@@ -208,8 +242,8 @@ module rau_lane_issue #(
       input_valid <= 1'b0;
       slot_valid <= {SLOTS{1'b0}};
     end else begin
-      input_valid <= op_valid | (input_valid & !input_select & !input_move);
-      slot_valid <= (slot_valid & ~slot_select) | slot_load;
+      input_valid <= op_valid | (input_valid & !input_select & !input_copy);
+      slot_valid <= (slot_valid & ~slot_select) | (slot_load & {SLOTS{!input_select}});
     end
   end
 

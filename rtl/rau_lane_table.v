@@ -11,13 +11,15 @@ module rau_lane_table #(
   input  wire                  issue_hit,
   input  wire                  issue_fadd,
   input  wire [DEPTH-1:0]      issue_entry,
-  input  wire [8:0]            issue_word,
   output wire [DEPTH-1:0]      entry_valid,
   output wire [DEPTH*9-1:0]    entry_word,
   output wire [DEPTH-1:0]      entry_blocked,
   output wire [DEPTH-1:0]      entry_release,
   output wire [DEPTH-1:0]      free_entry,
+  output wire                  free_any,
   input  wire [DEPTH-1:0]      read_entry,
+  input  wire                  fill_valid,
+  input  wire [8:0]            fill_word,
   output wire [63:0]           read_value,
   input  wire                  int_valid,
   input  wire [INDEX_BITS-1:0] int_entry,
@@ -33,6 +35,7 @@ module rau_lane_table #(
 
   wire [DEPTH-1:0]    entry_dirty;
   wire [DEPTH-1:0]    entry_idle;
+  wire [DEPTH-1:0]    even_words;
   wire [DEPTH*64-1:0] entry_value;
   wire [DEPTH-1:0]    writeback_entry;
 
@@ -66,7 +69,7 @@ module rau_lane_table #(
       wire       value_clk;
 
       assign issued = issue_valid & issue_entry[e];
-      assign allocate = issued & !issue_hit;
+      assign allocate = issue_valid & !issue_hit & free_entry[e];
       assign int_commit = int_valid & (int_entry == e);
       assign float_commit = float_valid & (float_entry == e);
 
@@ -96,9 +99,12 @@ module rau_lane_table #(
         end
       end
 
+      // Take the word from the lookup register a cycle after the allocation, when it is a
+      // register of its own and no longer a branch of the issue select. The issue logic does
+      // not match an entry by its word in that cycle.
       always @(posedge clk) begin
-        if (allocate) begin
-          word <= issue_word;
+        if (fill_valid & read_entry[e]) begin
+          word <= fill_word;
         end
       end
 
@@ -118,48 +124,75 @@ module rau_lane_table #(
       assign entry_idle[e] = timer == 3'd0;
       assign entry_blocked[e] = timer[2];
       assign entry_word[e*9 +: 9] = word;
+      assign even_words[e] = !word[0];
       assign entry_value[e*64 +: 64] = value;
     end
   endgenerate
 
-  assign free_entry = lowest(~entry_valid);
+  // Register the lowest free entry for the next cycle
+  // The entry that an allocation takes now is skipped. Entries released now count as free,
+  // unless an operation on the word issues in the same cycle and keeps one valid. That is only
+  // known late, so a second register holds the choice without this cycle's releases, and the
+  // next cycle takes it when the first choice turns out valid.
+  wire             allocating;
+  wire [DEPTH-1:0] vacant;
+  wire [DEPTH-1:0] vacant_or_released;
+  reg  [DEPTH-1:0] free_released;
+  reg  [DEPTH-1:0] free_vacant;
+  reg              room_released;
+  reg              room_vacant;
+  wire             release_kept;
 
-  // Read the lookup entry and the write-back entry
-  reg [63:0] read_mux;
-  reg [63:0] writeback_mux;
-  reg [7:0]  address_mux;
-  reg [DEPTH-1:0] even_words;
-  integer k;
-
-  always @* begin
-    read_mux = 64'd0;
-    writeback_mux = 64'd0;
-    address_mux = 8'd0;
-    for (k = 0; k < DEPTH; k = k + 1) begin
-      read_mux = read_mux | ({64{read_entry[k]}} & entry_value[k*64 +: 64]);
-      writeback_mux = writeback_mux | ({64{writeback_entry[k]}} & entry_value[k*64 +: 64]);
-      address_mux = address_mux | ({8{writeback_entry[k]}} & entry_word[k*9+1 +: 8]);
-      even_words[k] = !entry_word[k*9];
-    end
-  end
-
-  assign read_value = read_mux;
-
-  // Choose a write-back candidate per bank for the next cycle. An idle entry keeps its value
-  // for at least three more cycles, so the write never carries a stale word.
-  wire [DEPTH-1:0] eligible;
-  reg  [DEPTH-1:0] candidate0;
-  reg  [DEPTH-1:0] candidate1;
-
-  assign eligible = entry_valid & entry_dirty & entry_idle & ~writeback_entry;
+  assign allocating = issue_valid & !issue_hit;
+  assign vacant = ~entry_valid;
+  assign vacant_or_released = vacant | entry_release;
 
   always @(posedge clk) begin
     if (reset) begin
-      candidate0 <= {DEPTH{1'b0}};
-      candidate1 <= {DEPTH{1'b0}};
+      free_released <= {{(DEPTH-1){1'b0}}, 1'b1};
+      free_vacant <= {{(DEPTH-1){1'b0}}, 1'b1};
+      room_released <= 1'b1;
+      room_vacant <= 1'b1;
+    end else if (allocating) begin
+      free_released <= lowest(vacant_or_released & ~free_entry);
+      free_vacant <= lowest(vacant & ~free_entry);
+      room_released <= |(vacant_or_released & ~free_entry);
+      room_vacant <= |(vacant & ~free_entry);
     end else begin
-      candidate0 <= lowest(eligible & even_words);
-      candidate1 <= lowest(eligible & ~even_words);
+      free_released <= lowest(vacant_or_released);
+      free_vacant <= lowest(vacant);
+      room_released <= |vacant_or_released;
+      room_vacant <= |vacant;
+    end
+  end
+
+  assign release_kept = |(free_released & entry_valid);
+  assign free_entry = release_kept ? free_vacant : free_released;
+  assign free_any = release_kept ? room_vacant : room_released;
+
+  // Choose the write-back candidate for the next cycle. An idle entry keeps its value for at
+  // least three more cycles, so the write never carries a stale word. The candidate drives the
+  // write-back select straight from flops, and it writes only while the lookup leaves its bank
+  // free.
+  wire [DEPTH-1:0] eligible;
+  wire [DEPTH-1:0] first_eligible;
+  reg  [DEPTH-1:0] candidate;
+  reg              waiting;
+  reg              odd_word;
+  integer k;
+
+  assign eligible = entry_valid & entry_dirty & entry_idle & ~writeback_entry;
+  assign first_eligible = lowest(eligible);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      candidate <= {DEPTH{1'b0}};
+      waiting <= 1'b0;
+      odd_word <= 1'b0;
+    end else begin
+      candidate <= first_eligible;
+      waiting <= |eligible;
+      odd_word <= |(first_eligible & ~even_words);
     end
   end
 
@@ -167,9 +200,27 @@ module rau_lane_table #(
   wire write0;
   wire write1;
 
-  assign write0 = (|candidate0) & !bank_busy[0];
-  assign write1 = (|candidate1) & !bank_busy[1] & !write0;
-  assign writeback_entry = ({DEPTH{write0}} & candidate0) | ({DEPTH{write1}} & candidate1);
+  assign write0 = waiting & !odd_word & !bank_busy[0];
+  assign write1 = waiting & odd_word & !bank_busy[1];
+  assign writeback_entry = {DEPTH{write0 | write1}} & candidate;
+
+  // Read the lookup entry and the write-back entry
+  reg [63:0] read_mux;
+  reg [63:0] writeback_mux;
+  reg [7:0]  address_mux;
+
+  always @* begin
+    read_mux = 64'd0;
+    writeback_mux = 64'd0;
+    address_mux = 8'd0;
+    for (k = 0; k < DEPTH; k = k + 1) begin
+      read_mux = read_mux | ({64{read_entry[k]}} & entry_value[k*64 +: 64]);
+      writeback_mux = writeback_mux | ({64{candidate[k]}} & entry_value[k*64 +: 64]);
+      address_mux = address_mux | ({8{candidate[k]}} & entry_word[k*9+1 +: 8]);
+    end
+  end
+
+  assign read_value = read_mux;
   assign writeback_bank = {write1, write0};
   assign writeback_address = address_mux;
   assign writeback_data = writeback_mux;
