@@ -158,6 +158,7 @@ module rau_seq (
   reg  [13:0]  c_high_minus_one;
   reg  [13:0]  c_high_plus_one;
   reg  [13:0]  c_high_plus_two;
+  reg          c_upper;
   wire         c_clk;
   wire [13:0]  head_high = head_data[158:145];
 
@@ -169,9 +170,11 @@ module rau_seq (
   );
 
   // The request is stored inverted, which the flops of the library read
-  // out without an inverter.
+  // out without an inverter. The low source bit is also kept true, and
+  // that copy alone picks the half of the state word.
   always @(posedge c_clk) begin
     c_data_n         <= ~head_data;
+    c_upper          <= head_data[159];
     c_high_minus_two <= head_high - 14'd2;
     c_high_minus_one <= head_high - 14'd1;
     c_high_plus_one  <= head_high + 14'd1;
@@ -202,7 +205,7 @@ module rau_seq (
   // Read the source state
   wire [63:0] state_read;
   reg  [19:0] forward_state;
-  wire [19:0] stored_state = c_source[0] ? state_read[51:32] : state_read[19:0];
+  wire [19:0] stored_state = c_upper ? state_read[51:32] : state_read[19:0];
   wire [19:0] state        = c_forward ? forward_state : stored_state;
   wire [15:0] expected     = state[15:0];
   wire [3:0]  waiting      = state[19:16];
@@ -424,6 +427,8 @@ module rau_seq (
   reg         late_window;
   reg  [15:0] late_base;
   reg  [7:0]  late_source;
+  reg  [7:0]  late_ranks;
+  wire [15:0] base        = c_config ? expected : c_seq;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -442,9 +447,20 @@ module rau_seq (
     end
     late_discard <= c_config;
     late_window  <= window_enable;
-    late_base    <= c_config ? expected : c_seq;
+    late_base    <= base;
     late_source  <= c_source;
   end
+
+  // Rank the banks in sequence order from the one after the base
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_rank
+      localparam [1:0] BANK = c;
+
+      always @(posedge clk) begin
+        late_ranks[2*c+1:2*c] <= BANK - base[1:0] - 2'd1;
+      end
+    end
+  endgenerate
 
   // Register the slot update
   always @(posedge clk) begin
@@ -519,7 +535,6 @@ module rau_seq (
 
   // Dispatch to the lanes
   wire [679:0] dispatch_op;
-  wire [1:0]   late_first = late_base[1:0] + 2'd1;
 
   rau_seq_dispatch u_dispatch (
     .clk           (clk),
@@ -533,7 +548,7 @@ module rau_seq (
     .replay_lane   (least_lane),
     .replay_next   (late_replay),
     .late_mask     (late_mask),
-    .late_first    (late_first),
+    .late_ranks    (late_ranks),
     .late_op       (late_op),
     .late_lane     (late_lane),
     .reserve_late  (reserve_late),

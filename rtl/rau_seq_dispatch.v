@@ -12,7 +12,7 @@ module rau_seq_dispatch (
   input  wire [1:0]   replay_lane,
   input  wire         replay_next,
   input  wire [3:0]   late_mask,
-  input  wire [1:0]   late_first,
+  input  wire [7:0]   late_ranks,
   input  wire [663:0] late_op,
   input  wire [7:0]   late_lane,
   input  wire [3:0]   reserve_late,
@@ -41,11 +41,16 @@ module rau_seq_dispatch (
   wire [2075:0] entry_op;
   wire [47:0]   entry_for;
   wire [11:0]   write;
+  wire [47:0]   write_for;
   wire [3:0]    replay_write;
+  wire [3:0]    early_write;
   wire [11:0]   depart;
 
   // Write a replayed result to the lowest free entry, an early entry to the
   // lowest one left
+  // Every atomic event writes its early entry, and only an early_valid one
+  // makes it valid, so that the entry's clock gate and age bits wait for no
+  // compare of the RAM data.
   assign replay_write[0] = replay_valid & free[0];
   assign replay_write[1] = replay_valid & ~free[0] & free[1];
   assign replay_write[2] = replay_valid & ~free[0] & ~free[1] & free[2];
@@ -53,10 +58,12 @@ module rau_seq_dispatch (
 
   wire [3:0] early_free_left = free[3:0] & ~replay_write;
 
-  assign write[0] = replay_write[0] | (early_valid & early_free_left[0]);
-  assign write[1] = replay_write[1] | (early_valid & ~early_free_left[0] & early_free_left[1]);
-  assign write[2] = replay_write[2] | (early_valid & ~early_free_left[0] & ~early_free_left[1] & early_free_left[2]);
-  assign write[3] = replay_write[3] | (early_valid & ~early_free_left[0] & ~early_free_left[1] & ~early_free_left[2] & early_free_left[3]);
+  assign early_write[0] = reserve_early & early_free_left[0];
+  assign early_write[1] = reserve_early & ~early_free_left[0] & early_free_left[1];
+  assign early_write[2] = reserve_early & ~early_free_left[0] & ~early_free_left[1] & early_free_left[2];
+  assign early_write[3] = reserve_early & ~early_free_left[0] & ~early_free_left[1] & ~early_free_left[2] & early_free_left[3];
+
+  assign write[3:0] = replay_write | early_write;
 
   // Count leaving entries as free for later writes
   wire [11:0] room = free | depart;
@@ -65,6 +72,8 @@ module rau_seq_dispatch (
   wire [3:0] column_ok;
 
   genvar c;
+  genvar i;
+  genvar j;
   generate
     for (c = 0; c < 4; c = c + 1) begin : g_column
       wire       free0 = free[4+2*c];
@@ -75,6 +84,9 @@ module rau_seq_dispatch (
       // Write a late entry to the lower free row
       assign write[4+2*c] = late_mask[c] & free0;
       assign write[5+2*c] = late_mask[c] & ~free0 & free1;
+
+      assign write_for[4*(4+2*c)+3:4*(4+2*c)] = (4'd1 << late_lane[2*c+1:2*c]) & {4{write[4+2*c]}};
+      assign write_for[4*(5+2*c)+3:4*(5+2*c)] = (4'd1 << late_lane[2*c+1:2*c]) & {4{write[5+2*c]}};
 
       // Keep a row for each event in flight and one for the next
       // The reservation of the event in classify arrives late, so it only
@@ -93,23 +105,33 @@ module rau_seq_dispatch (
   // A replayed result takes next_number, the late entries count on from it
   // in rank order, and the early entry comes after both.
   reg  [6:0] next_number;
-  wire [7:0] late_twice   = {late_mask, late_mask};
-  wire [3:0] late_rotated = late_twice[{1'b0, late_first} +: 4];
-  wire [7:0] late_ahead;
+  reg  [6:0] after_number;
   wire [2:0] batch_count  = {2'd0, late_mask[0]} + {2'd0, late_mask[1]} + {2'd0, late_mask[2]} + {2'd0, late_mask[3]} + {2'd0, replay_valid};
   wire [6:0] early_number = next_number + {4'd0, batch_count};
   wire [6:0] entering     = {4'd0, batch_count} + {6'd0, early_valid};
+  wire [6:0] late_start   = replay_valid ? after_number : next_number;
+  wire [7:0] late_ahead;
 
-  assign late_ahead[1:0] = 2'd0;
-  assign late_ahead[3:2] = {1'b0, late_rotated[0]};
-  assign late_ahead[5:4] = {1'b0, late_rotated[0]} + {1'b0, late_rotated[1]};
-  assign late_ahead[7:6] = late_ahead[5:4] + {1'b0, late_rotated[2]};
+  // Count the late entries ranked ahead of each column
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_ahead
+      wire [3:0] ahead;
+
+      for (j = 0; j < 4; j = j + 1) begin : g_column
+        assign ahead[j] = late_mask[j] & (late_ranks[2*j+1:2*j] < late_ranks[2*c+1:2*c]);
+      end
+
+      assign late_ahead[2*c+1:2*c] = {1'b0, ahead[0]} + {1'b0, ahead[1]} + {1'b0, ahead[2]} + {1'b0, ahead[3]};
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (reset) begin
-      next_number <= 7'd0;
+      next_number  <= 7'd0;
+      after_number <= 7'd1;
     end else begin
-      next_number <= next_number + entering;
+      next_number  <= next_number + entering;
+      after_number <= next_number + entering + 7'd1;
     end
   end
 
@@ -122,7 +144,6 @@ module rau_seq_dispatch (
   generate
     for (e = 0; e < 12; e = e + 1) begin : g_entry
       wire         entry_clk;
-      wire [1:0]   write_lane;
       reg  [3:0]   entry_lanes;
       reg  [172:0] stored_op_n;
 
@@ -134,7 +155,10 @@ module rau_seq_dispatch (
       );
 
       if (e < 4) begin : g_early
-        assign write_lane = replay_write[e] ? replay_lane : early_lane;
+        wire [3:0] replay_for = (4'd1 << replay_lane) & {4{replay_write[e]}};
+        wire [3:0] early_for  = (4'd1 << early_lane) & {4{early_write[e] & early_valid}};
+
+        assign write_for[4*e+3:4*e] = replay_for | early_for;
 
         always @(posedge entry_clk) begin
           if (replay_write[e]) begin
@@ -145,10 +169,7 @@ module rau_seq_dispatch (
         end
       end else begin : g_late
         localparam [1:0] COLUMN = (e - 4) / 2;
-        wire [1:0] late_rank   = COLUMN - late_first;
-        wire [6:0] late_number = next_number + {6'd0, replay_valid} + {5'd0, late_ahead[2*late_rank +: 2]};
-
-        assign write_lane = late_lane[2*COLUMN+1:2*COLUMN];
+        wire [6:0] late_number = late_start + {5'd0, late_ahead[2*COLUMN+1:2*COLUMN]};
 
         always @(posedge entry_clk) begin
           stored_op_n <= ~{late_number, late_op[166*COLUMN+165:166*COLUMN]};
@@ -159,7 +180,7 @@ module rau_seq_dispatch (
         if (reset) begin
           entry_lanes <= 4'd0;
         end else if (write[e]) begin
-          entry_lanes <= 4'd1 << write_lane;
+          entry_lanes <= write_for[4*e+3:4*e];
         end else if (depart[e]) begin
           entry_lanes <= 4'd0;
         end
@@ -173,7 +194,8 @@ module rau_seq_dispatch (
 
   // Rank the writes of one cycle
   // A replayed result goes first, the late entries follow in sequence order
-  // from bank late_first on, and the early entry of the next event goes last.
+  // from the bank after the base, and the early entry of the next event goes
+  // last.
   wire [35:0] rank;
 
   generate
@@ -182,9 +204,8 @@ module rau_seq_dispatch (
         assign rank[3*e+2:3*e] = replay_write[e] ? 3'd0 : 3'd5;
       end else begin : g_late_rank
         localparam [1:0] COLUMN = (e - 4) / 2;
-        wire [1:0] late_rank = COLUMN - late_first;
 
-        assign rank[3*e+2:3*e] = {1'b0, late_rank} + 3'd1;
+        assign rank[3*e+2:3*e] = {1'b0, late_ranks[2*COLUMN+1:2*COLUMN]} + 3'd1;
       end
     end
   endgenerate
@@ -193,8 +214,6 @@ module rau_seq_dispatch (
   // older[12*i+j] is set when entry i was written before entry j.
   wire [143:0] older;
 
-  genvar i;
-  genvar j;
   generate
     for (i = 0; i < 12; i = i + 1) begin : g_age_row
       for (j = 0; j < 12; j = j + 1) begin : g_age
@@ -220,12 +239,24 @@ module rau_seq_dispatch (
     end
   endgenerate
 
+  // Order the writes of one cycle
+  // earlier[12*j+i] is set when a write to entry j ranks before one to
+  // entry i.
+  wire [143:0] earlier;
+
+  generate
+    for (i = 0; i < 12; i = i + 1) begin : g_earlier_row
+      for (j = 0; j < 12; j = j + 1) begin : g_earlier
+        assign earlier[12*j+i] = (rank[3*j+2:3*j] < rank[3*i+2:3*i]);
+      end
+    end
+  endgenerate
+
   // Count credits, slots and operations on their way
   // Every operation takes a free slot of its lane, which comes back with the
   // departure of its response. The slot table keeps the operation's number
   // until then.
   wire [19:0] outstanding;
-  wire [3:0]  ready;
   wire [3:0]  send;
   wire [47:0] pick;
   wire [27:0] done_number;
@@ -235,7 +266,12 @@ module rau_seq_dispatch (
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
       wire [11:0]  candidate;
-      wire [11:0]  first;
+      wire [11:0]  remaining;
+      wire [11:0]  entering;
+      wire [11:0]  oldest;
+      wire [11:0]  newest_first;
+      reg  [11:0]  first;
+      reg          ready;
       reg  [3:0]   lane_credits;
       reg  [4:0]   lane_outstanding;
       reg  [15:0]  slot_taken;
@@ -254,35 +290,51 @@ module rau_seq_dispatch (
       integer      slot_index;
       integer      table_index;
 
-      // Find the oldest entry of this lane
+      // Send the oldest entry of this lane
+      // The oldest entry and the readiness of the lane are registered from
+      // the cycle before, so that the op select starts from flops.
       for (i = 0; i < 12; i = i + 1) begin : g_candidate
         assign candidate[i] = entry_for[4*i+lane];
+        assign entering[i]  = write_for[4*i+lane];
       end
 
+      assign send[lane] = ready & |candidate;
+      assign pick[12*lane+11:12*lane] = first & {12{ready}};
+      assign remaining = candidate & ~pick[12*lane+11:12*lane];
+
+      // Find the oldest entry of the next cycle
+      // Entries written now are younger than every entry that stays, and
+      // among themselves they go by rank.
       for (i = 0; i < 12; i = i + 1) begin : g_first
         wire [11:0] ahead_of;
+        wire [11:0] ranked_ahead;
 
         for (j = 0; j < 12; j = j + 1) begin : g_before
-          assign ahead_of[j] = older[12*j+i];
+          assign ahead_of[j]     = older[12*j+i];
+          assign ranked_ahead[j] = earlier[12*j+i];
         end
 
-        assign first[i] = candidate[i] & ~|(candidate & ahead_of);
+        assign oldest[i]       = remaining[i] & ~|(remaining & ahead_of);
+        assign newest_first[i] = entering[i] & ~|(entering & ranked_ahead);
       end
 
-      // Send only with a lane credit and a free slot
-      assign ready[lane] = (lane_credits != 4'd0) & |slot_free;
-      assign send[lane]  = ready[lane] & |candidate;
-      assign pick[12*lane+11:12*lane] = first & {12{ready[lane]}};
+      // Count credits and slots
+      wire [3:0]  credits_next = lane_credits - {3'd0, send[lane]} + {3'd0, lane_credit[lane]};
+      wire [15:0] taken_next   = (slot_taken | (slot_first & {16{send[lane]}})) & ~slot_done;
 
       always @(posedge clk) begin
         if (reset) begin
+          first            <= 12'd0;
+          ready            <= 1'b1;
           lane_credits     <= 4'd8;
           lane_outstanding <= 5'd0;
           slot_taken       <= 16'd0;
         end else begin
-          lane_credits     <= lane_credits - {3'd0, send[lane]} + {3'd0, lane_credit[lane]};
+          first            <= (|remaining) ? oldest : newest_first;
+          ready            <= (credits_next != 4'd0) & ~&taken_next;
+          lane_credits     <= credits_next;
           lane_outstanding <= lane_outstanding + {4'd0, send[lane]} - {4'd0, lane_done[lane]};
-          slot_taken       <= (slot_taken | (slot_first & {16{send[lane]}})) & ~slot_done;
+          slot_taken       <= taken_next;
         end
       end
 
@@ -367,28 +419,33 @@ module rau_seq_dispatch (
   assign least_lane = less_high ? {1'b1, less23} : {1'b0, less01};
 
   // Mark the numbers that have left the east port
-  // One response leaves per cycle, so the four lookups merge by OR. The head
-  // passes up to two departed numbers per cycle and clears them for reuse.
-  // The head is also kept one-hot, which the departed bits are tested
-  // against without a decoder.
+  // One response leaves per cycle, so the four lookups merge by OR. The
+  // number is registered before it sets its bit, which only delays the
+  // head. The head passes up to two departed numbers per cycle and clears
+  // them for reuse. It is also kept one-hot, so that the departed bits are
+  // tested without a decoder.
   reg  [127:0] departed;
   reg  [6:0]   head;
   reg  [127:0] head_bit;
-  wire [6:0]   left_number = done_number[6:0] | done_number[13:7] | done_number[20:14] | done_number[27:21];
-  wire [127:0] left_bit    = {127'd0, |lane_done} << left_number;
+  reg          left_valid;
+  reg  [6:0]   left_number;
+  wire [127:0] left_bit    = {127'd0, left_valid} << left_number;
   wire [127:0] after_bit   = {head_bit[126:0], head_bit[127]};
   wire [127:0] second_bit  = {head_bit[125:0], head_bit[127:126]};
   wire         step_one    = |(departed & head_bit);
   wire         step_two    = step_one & |(departed & after_bit);
 
   always @(posedge clk) begin
+    left_number <= done_number[6:0] | done_number[13:7] | done_number[20:14] | done_number[27:21];
     if (reset) begin
-      departed <= 128'd0;
-      head     <= 7'd0;
-      head_bit <= 128'd1;
+      left_valid <= 1'b0;
+      departed   <= 128'd0;
+      head       <= 7'd0;
+      head_bit   <= 128'd1;
     end else begin
-      departed <= (departed | left_bit) & ~(head_bit & {128{step_one}}) & ~(after_bit & {128{step_two}});
-      head     <= head + {6'd0, step_one} + {6'd0, step_two};
+      left_valid <= |lane_done;
+      departed   <= (departed | left_bit) & ~(head_bit & {128{step_one}}) & ~(after_bit & {128{step_two}});
+      head       <= head + {6'd0, step_one} + {6'd0, step_two};
       if (step_two) begin
         head_bit <= second_bit;
       end else if (step_one) begin
