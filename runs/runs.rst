@@ -51,6 +51,16 @@ over the core.
      - not run
      - not run
      - 71.0%
+   * - P4
+     - rau_lane
+     - 615ef85
+     - place
+     - -65.6
+     - not kept
+     - 3.9
+     - not run
+     - not run
+     - 54.1%
 
 The records below give the cause and the next step of each.
 
@@ -109,3 +119,12 @@ acknowledgement in the west strip, and lengthen the drain's history allowance
 by the added cycle. Hold at the fast corner (-45 ps at the op-bus stations)
 is left to the clock tree stage, which hangs the partitions ahead of the
 registers and repairs hold.
+
+P4, lane, placement after the write-back fix
+--------------------------------------------
+
+The bank ports, the write-back choice and the issue decisions now start from
+flops (commit 615ef85), as P2 called for. The lane's placement in a clean CI
+run (``make ci``) then missed by 65.6 ps at SS, against 242.7 ps in P2, with
+hold at FF met by 3.9 ps before the clock tree. That is just short of the 5%
+target (-59 ps). The TNS of this run was not kept.

@@ -26,7 +26,7 @@ still to come. Figures below come from the commit named in each row.
 | uncontended integer latency | at most 14 cycles | 13 | bench `test=latency`, commit 2546733 |
 | uncontended FP64 latency | at most 18 cycles | 17 | bench `test=latency`, commit 2546733 |
 | same-word FP64 sum interval | the adder depth, 5 cycles | 5.00 | bench `test=same_word`, commit 2546733 |
-| clock, lane, placed | 1.176 ns at SS, WNS no worse than -59 ps | -242.7 ps | `runs/runs.rst` P2, commit 901b3bf |
+| clock, lane, placed | 1.176 ns at SS, WNS no worse than -59 ps | -65.6 ps | `runs/runs.rst` P4, commit 615ef85 |
 | clock, sequencer, placed | as above | -1010.8 ps | `runs/runs.rst` P1, commit aae7f11 |
 | clock, top, placed | as above | -395.3 ps | `runs/runs.rst` P3, commit 92088c3 |
 | SLVT share per level | at most 25% | not measured on a final netlist | |
@@ -34,7 +34,8 @@ still to come. Figures below come from the commit named in each row.
 | lane cells (estimate 21,000) | `INFLIGHT_DEPTH` 12 to 24 | 21,236 at 13 | `make synth-rau_lane`, commit 901b3bf |
 
 The bench passes at every level, with coverage, and the mutation check passes
-at every level in CI (`make ci`). The open sign-off items stand in
+at every level: 28 of 30 mutants caught in the lane, 28 of 30 in the
+sequencer and 29 of 30 at the top (`make ci` at commit 615ef85). The open sign-off items stand in
 `signoff/pending` with their figures.
 
 ## What is closed and what is open
