@@ -36,6 +36,8 @@ module rau_seq (
 
   assign scan_out = 8'd0;
 
+  genvar c;
+
   // Register the inputs
   reg         rst_n_q;
   reg         window_enable;
@@ -265,9 +267,29 @@ module rau_seq (
 
   // Form the next state
   // The number after a run is the request's own number plus 1 to 5, so only
-  // the low three bits wait for the run length. The carry into bit 3 takes
-  // seq[15:3] + 1, which is the upper part of c_high_plus_two.
-  wire [3:0]  low_sum           = {1'b0, c_seq[2:0]} + {1'b0, run_length} + 4'd1;
+  // the low three bits wait for the run. Their five sums are formed from
+  // the register, and the end of the run picks one. The carry into bit 3
+  // takes seq[15:3] + 1, which is the upper part of c_high_plus_two.
+  wire [4:0]  run_end = {run_prefix[3], run_prefix[2] & ~run_prefix[3], run_prefix[1] & ~run_prefix[2], run_prefix[0] & ~run_prefix[1], ~run_prefix[0]};
+  wire [19:0] sums;
+  reg  [3:0]  low_sum;
+  integer     length;
+
+  generate
+    for (c = 0; c < 5; c = c + 1) begin : g_sum
+      localparam [3:0] STEP = c + 1;
+
+      assign sums[4*c+3:4*c] = {1'b0, c_seq[2:0]} + STEP;
+    end
+  endgenerate
+
+  always @(*) begin
+    low_sum = 4'd0;
+    for (length = 0; length < 5; length = length + 1) begin
+      low_sum = low_sum | (sums[4*length +: 4] & {4{run_end[length]}});
+    end
+  end
+
   wire [15:0] released_expected = {low_sum[3] ? c_high_plus_two[13:1] : c_seq[15:3], low_sum[2:0]};
   reg  [15:0] next_expected;
   reg  [3:0]  next_waiting;
@@ -290,9 +312,15 @@ module rau_seq (
     forward_state <= {next_waiting, next_expected};
   end
 
+  // Write the state of the source
+  // Only the 20 state bits of a half are written, and the rest of the word
+  // is never read. Each half's mask comes from its own flop, which keeps
+  // the nets along the RAM's pins short of loads.
   wire        state_write = walking | sequence_reset | release_now | store;
   wire [31:0] state_half  = walking ? 32'd0 : {12'd0, next_waiting, next_expected};
-  wire [63:0] state_mask  = walking ? {64{1'b1}} : (c_source[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}});
+  wire        write_lower = walking | ~c_source[0];
+  wire        write_upper = walking | c_upper;
+  wire [63:0] state_mask  = {12'd0, {20{write_upper}}, 12'd0, {20{write_lower}}};
 
   rau_regfile_128x64 u_state (
     .clk           (clk),
@@ -312,7 +340,6 @@ module rau_seq (
   // replay of a slot that it covers takes the new mark from it. A history
   // write applied at the same edge is not seen yet, so that replay gets
   // RETRY.
-  reg        update_pair;
   reg  [3:0] update_mask;
   reg        update_awaiting;
   reg  [7:0] update_base;
@@ -356,8 +383,7 @@ module rau_seq (
     end
   end
 
-  wire [63:0]  early_a    = window_op ? c_a : 64'd0;
-  wire [165:0] early_op   = {c_source, c_seq, ~window_op, early_code, c_offset[10:2], c_b, early_a};
+  wire [165:0] early_op   = {c_source, c_seq, ~window_op, early_code, c_offset[10:2], c_b, c_a};
   wire [1:0]   early_lane = window_op ? c_offset[1:0] : least_lane;
 
   // Count the outcome and return the credit
@@ -390,7 +416,6 @@ module rau_seq (
   wire [511:0] reorder_operands;
   wire [127:0] reorder_control;
 
-  genvar c;
   generate
     for (c = 0; c < 4; c = c + 1) begin : g_reorder
       wire enable = atomic & (own_bit[c] | run_mask[c]);
@@ -463,14 +488,24 @@ module rau_seq (
   endgenerate
 
   // Register the slot update
+  // Its source is also decoded into one-hot halves for the slot flops. The
+  // high half is zero unless the update is valid, and the low half covers
+  // both sources of a pair in the clearing walk.
+  wire       update_next   = walking | release_now | sequence_reset;
+  wire [7:0] update_target = walking ? {walk_index, 1'b0} : c_source;
+  reg [15:0] update_high;
+  reg [15:0] update_low;
+
   always @(posedge clk) begin
     if (reset) begin
       update_valid <= 1'b0;
+      update_high  <= 16'd0;
     end else begin
-      update_valid <= walking | release_now | sequence_reset;
+      update_valid <= update_next;
+      update_high  <= (16'd1 << update_target[7:4]) & {16{update_next}};
     end
-    update_pair     <= walking;
-    update_source   <= walking ? {walk_index, 1'b0} : c_source;
+    update_low      <= (16'd1 << update_target[3:0]) | ((16'd1 << {update_target[3:1], 1'b1}) & {16{walking}});
+    update_source   <= update_target;
     update_mask     <= (walking | c_config) ? 4'hF : (own_bit | run_mask);
     update_awaiting <= ~walking & ~c_config & history_enable;
     update_base     <= settled_marks;
@@ -543,6 +578,7 @@ module rau_seq (
     .early_valid   (early_valid),
     .early_op      (early_op),
     .early_lane    (early_lane),
+    .early_answer  (~window_op),
     .replay_valid  (replay_valid),
     .replay_op     (replay_op),
     .replay_lane   (least_lane),
@@ -575,16 +611,18 @@ module rau_seq (
   // Keep the slot marks and expected bytes
   wire [15:0] check_word;
 
+  wire [15:0] apply_high;
+  wire [15:0] apply_low;
+
   rau_seq_slots u_slots (
     .clk             (clk),
     .scan_en         (scan_en),
-    .update_valid    (update_valid),
-    .update_pair     (update_pair),
-    .update_source   (update_source),
+    .update_high     (update_high),
+    .update_low      (update_low),
     .update_marks    (update_marks),
     .update_expected (update_expected),
-    .apply_valid     (apply_valid),
-    .apply_source    (apply_source),
+    .apply_high      (apply_high),
+    .apply_low       (apply_low),
     .apply_marks     (apply_marks),
     .lookup_high     (lookup_high),
     .lookup_low      (lookup_low),
@@ -611,6 +649,8 @@ module rau_seq (
     .apply_valid       (apply_valid),
     .apply_source      (apply_source),
     .apply_marks       (apply_marks),
+    .apply_high        (apply_high),
+    .apply_low         (apply_low),
     .read_valid        (late_replay),
     .read_source       (late_source),
     .read_bank         (late_base[1:0]),

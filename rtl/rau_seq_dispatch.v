@@ -7,6 +7,7 @@ module rau_seq_dispatch (
   input  wire         early_valid,
   input  wire [165:0] early_op,
   input  wire [1:0]   early_lane,
+  input  wire         early_answer,
   input  wire         replay_valid,
   input  wire [165:0] replay_op,
   input  wire [1:0]   replay_lane,
@@ -24,7 +25,7 @@ module rau_seq_dispatch (
   input  wire [3:0]   lane_done,
   input  wire [15:0]  lane_slot,
   input  wire [3:0]   lane_credit,
-  output wire [1:0]   least_lane,
+  output reg  [1:0]   least_lane,
   output wire [3:0]   op_valid,
   output wire [679:0] op_data
 );
@@ -154,19 +155,27 @@ module rau_seq_dispatch (
         .gated_clk (entry_clk)
       );
 
+      // An answer of the sequencer carries a zero value. The early entry
+      // stores the operand as it came and clears it on the way out, so that
+      // the late outcome of the classification meets one flop, not 64.
       if (e < 4) begin : g_early
         wire [3:0] replay_for = (4'd1 << replay_lane) & {4{replay_write[e]}};
         wire [3:0] early_for  = (4'd1 << early_lane) & {4{early_write[e] & early_valid}};
+        reg        clear_a;
 
         assign write_for[4*e+3:4*e] = replay_for | early_for;
 
         always @(posedge entry_clk) begin
           if (replay_write[e]) begin
             stored_op_n <= ~{next_number, replay_op};
+            clear_a     <= 1'b0;
           end else begin
             stored_op_n <= ~{early_number, early_op};
+            clear_a     <= early_answer;
           end
         end
+
+        assign entry_op[173*e+172:173*e] = ~stored_op_n & {{109{1'b1}}, {64{~clear_a}}};
       end else begin : g_late
         localparam [1:0] COLUMN = (e - 4) / 2;
         wire [6:0] late_number = late_start + {5'd0, late_ahead[2*COLUMN+1:2*COLUMN]};
@@ -174,6 +183,8 @@ module rau_seq_dispatch (
         always @(posedge entry_clk) begin
           stored_op_n <= ~{late_number, late_op[166*COLUMN+165:166*COLUMN]};
         end
+
+        assign entry_op[173*e+172:173*e] = ~stored_op_n;
       end
 
       always @(posedge clk) begin
@@ -186,9 +197,8 @@ module rau_seq_dispatch (
         end
       end
 
-      assign valid[e]                  = |entry_lanes;
-      assign entry_op[173*e+172:173*e] = ~stored_op_n;
-      assign entry_for[4*e+3:4*e]      = entry_lanes;
+      assign valid[e]             = |entry_lanes;
+      assign entry_for[4*e+3:4*e] = entry_lanes;
     end
   endgenerate
 
@@ -256,7 +266,7 @@ module rau_seq_dispatch (
   // Every operation takes a free slot of its lane, which comes back with the
   // departure of its response. The slot table keeps the operation's number
   // until then.
-  wire [19:0] outstanding;
+  wire [19:0] outstanding_next;
   wire [3:0]  send;
   wire [47:0] pick;
   wire [27:0] done_number;
@@ -270,12 +280,17 @@ module rau_seq_dispatch (
       wire [11:0]  entering;
       wire [11:0]  oldest;
       wire [11:0]  newest_first;
+      wire [11:0]  first_next;
       reg  [11:0]  first;
+      reg  [11:0]  first_n;
+      reg  [11:0]  first_copy;
+      reg  [11:0]  first_copy_n;
       reg          ready;
       reg  [3:0]   lane_credits;
       reg  [4:0]   lane_outstanding;
       reg  [15:0]  slot_taken;
       reg          lane_valid;
+      reg          sent_n;
       reg  [169:0] lane_op_n;
       reg  [6:0]   lane_number_n;
       reg  [172:0] selected;
@@ -318,6 +333,22 @@ module rau_seq_dispatch (
         assign newest_first[i] = entering[i] & ~|(entering & ranked_ahead);
       end
 
+      assign first_next = (|remaining) ? oldest : newest_first;
+
+      // Copy the select for each quarter of the op
+      // Each copy is stored in its own way, with or without reset and true
+      // or inverted, so that synthesis keeps it and no flop drives more than
+      // a quarter of the op register.
+      always @(posedge clk) begin
+        first_copy   <= first_next;
+        first_copy_n <= ~first_next;
+        if (reset) begin
+          first_n <= 12'hFFF;
+        end else begin
+          first_n <= ~first_next;
+        end
+      end
+
       // Count credits and slots
       wire [3:0]  credits_next = lane_credits - {3'd0, send[lane]} + {3'd0, lane_credit[lane]};
       wire [15:0] taken_next   = (slot_taken | (slot_first & {16{send[lane]}})) & ~slot_done;
@@ -330,21 +361,24 @@ module rau_seq_dispatch (
           lane_outstanding <= 5'd0;
           slot_taken       <= 16'd0;
         end else begin
-          first            <= (|remaining) ? oldest : newest_first;
+          first            <= first_next;
           ready            <= (credits_next != 4'd0) & ~&taken_next;
           lane_credits     <= credits_next;
-          lane_outstanding <= lane_outstanding + {4'd0, send[lane]} - {4'd0, lane_done[lane]};
+          lane_outstanding <= outstanding_next[5*lane+4:5*lane];
           slot_taken       <= taken_next;
         end
       end
 
-      assign outstanding[5*lane+4:5*lane] = lane_outstanding;
+      assign outstanding_next[5*lane+4:5*lane] = lane_outstanding + {4'd0, send[lane]} - {4'd0, lane_done[lane]};
 
       // Load the op register
       always @(*) begin
         selected = 173'd0;
         for (index = 0; index < 12; index = index + 1) begin
-          selected = selected | (entry_op[173*index +: 173] & {173{first[index]}});
+          selected[42:0]    = selected[42:0] | (entry_op[173*index +: 43] & {43{first[index]}});
+          selected[85:43]   = selected[85:43] | (entry_op[173*index+43 +: 43] & {43{~first_n[index]}});
+          selected[128:86]  = selected[128:86] | (entry_op[173*index+86 +: 43] & {43{first_copy[index]}});
+          selected[172:129] = selected[172:129] | (entry_op[173*index+129 +: 44] & {44{~first_copy_n[index]}});
         end
       end
 
@@ -360,8 +394,10 @@ module rau_seq_dispatch (
         lane_number_n <= ~selected[172:166];
         if (reset) begin
           lane_valid <= 1'b0;
+          sent_n     <= 1'b1;
         end else begin
           lane_valid <= send[lane];
+          sent_n     <= ~send[lane];
         end
       end
 
@@ -370,7 +406,8 @@ module rau_seq_dispatch (
 
       // Keep the number of each slot's operation
       // The table is written from the op register, a cycle after the send,
-      // because no response returns that soon.
+      // because no response returns that soon. Its enable has a flop of its
+      // own, stored inverted, and op_valid drives only its pin.
       wire [3:0] sent_slot = ~lane_op_n[169:166];
 
       for (s = 0; s < 16; s = s + 1) begin : g_slot
@@ -379,7 +416,7 @@ module rau_seq_dispatch (
 
         rau_clock_gate u_gate (
           .clk       (clk),
-          .enable    (lane_valid & (sent_slot == s)),
+          .enable    (~sent_n & (sent_slot == s)),
           .scan_en   (scan_en),
           .gated_clk (slot_clk)
         );
@@ -406,17 +443,25 @@ module rau_seq_dispatch (
   assign depart = pick[11:0] | pick[23:12] | pick[35:24] | pick[47:36];
 
   // Pick the lane with the fewest operations on their way
-  wire [4:0] load0     = outstanding[4:0];
-  wire [4:0] load1     = outstanding[9:5];
-  wire [4:0] load2     = outstanding[14:10];
-  wire [4:0] load3     = outstanding[19:15];
+  // The pick is registered from the counts that the lanes load at the same
+  // edge, so that it always matches the registered counts.
+  wire [4:0] load0     = outstanding_next[4:0];
+  wire [4:0] load1     = outstanding_next[9:5];
+  wire [4:0] load2     = outstanding_next[14:10];
+  wire [4:0] load3     = outstanding_next[19:15];
   wire       less01    = (load1 < load0);
   wire       less23    = (load3 < load2);
   wire [4:0] load01    = less01 ? load1 : load0;
   wire [4:0] load23    = less23 ? load3 : load2;
   wire       less_high = (load23 < load01);
 
-  assign least_lane = less_high ? {1'b1, less23} : {1'b0, less01};
+  always @(posedge clk) begin
+    if (reset) begin
+      least_lane <= 2'd0;
+    end else begin
+      least_lane <= less_high ? {1'b1, less23} : {1'b0, less01};
+    end
+  end
 
   // Mark the numbers that have left the east port
   // One response leaves per cycle, so the four lookups merge by OR. The

@@ -16,6 +16,8 @@ module rau_seq_history (
   output reg          apply_valid,
   output reg  [7:0]   apply_source,
   output reg  [7:0]   apply_marks,
+  output reg  [15:0]  apply_high,
+  output reg  [15:0]  apply_low,
   input  wire         read_valid,
   input  wire [7:0]   read_source,
   input  wire [1:0]   read_bank,
@@ -56,23 +58,30 @@ module rau_seq_history (
     end
   end
 
-  // Take over the writes that land on the next edge
-  wire [7:0]  test_source  = test_data[71:64];
-  wire        update_test  = update_valid & (update_source == test_source);
-  wire        apply_test   = apply_valid & (apply_source == test_source);
-  wire [15:0] settled_word = update_test ? {update_expected, update_marks} : (apply_test ? {test_word[15:8], apply_marks} : test_word);
-
   // Test the write against the slot
-  wire [63:0] value      = test_data[63:0];
-  wire [7:0]  write_seq  = test_data[79:72];
-  wire [1:0]  test_bank  = write_seq[1:0];
-  wire [7:0]  marks      = settled_word[7:0];
-  wire [7:0]  behind     = settled_word[15:8] - write_seq;
-  wire        in_window  = (behind[7:3] == 5'd0) & (behind[2:0] != 3'd0) & (behind[2:0] <= 3'd4);
-  wire        awaited    = (marks[{test_bank, 1'b0} +: 2] == 2'b01);
-  wire        executed   = ~test_not_executed;
-  wire [3:0]  bank_bit   = 4'd1 << test_bank;
-  wire        recorded   = accept & test_valid & in_window & awaited;
+  // A write that lands on the same source at the next edge is taken over.
+  // The window and the mark are tested against the register and against
+  // that write side by side, and the result is picked last.
+  wire [63:0] value         = test_data[63:0];
+  wire [7:0]  test_source   = test_data[71:64];
+  wire [7:0]  write_seq     = test_data[79:72];
+  wire [1:0]  test_bank     = write_seq[1:0];
+  wire        update_test   = update_valid & (update_source == test_source);
+  wire        apply_test    = apply_valid & (apply_source == test_source);
+  wire [7:0]  stored_behind = test_word[15:8] - write_seq;
+  wire [7:0]  update_behind = update_expected - write_seq;
+  wire        stored_window = (stored_behind[7:3] == 5'd0) & (stored_behind[2:0] != 3'd0) & (stored_behind[2:0] <= 3'd4);
+  wire        update_window = (update_behind[7:3] == 5'd0) & (update_behind[2:0] != 3'd0) & (update_behind[2:0] <= 3'd4);
+  wire [1:0]  stored_mark   = test_word[{test_bank, 1'b0} +: 2];
+  wire [1:0]  update_mark   = update_marks[{test_bank, 1'b0} +: 2];
+  wire [1:0]  apply_mark    = apply_marks[{test_bank, 1'b0} +: 2];
+  wire [1:0]  mark          = update_test ? update_mark : (apply_test ? apply_mark : stored_mark);
+  wire [7:0]  marks         = update_test ? update_marks : (apply_test ? apply_marks : test_word[7:0]);
+  wire        in_window     = update_test ? update_window : stored_window;
+  wire        awaited       = (mark == 2'b01);
+  wire        executed      = ~test_not_executed;
+  wire [3:0]  bank_bit      = 4'd1 << test_bank;
+  wire        recorded      = accept & test_valid & in_window & awaited;
   wire [7:0]  next_marks;
 
   // Mark the slot recorded, executed or not
@@ -86,15 +95,20 @@ module rau_seq_history (
   // Register the applied write
   // The marks are written a cycle after the test, so that no slot flop
   // waits for it. The value enters the queue at once, and a replay in
-  // between still sees the slot awaited and gets RETRY.
+  // between still sees the slot awaited and gets RETRY. The source is also
+  // decoded into one-hot halves for the slot flops, the high half zero
+  // unless the write is applied.
   always @(posedge clk) begin
     if (reset) begin
       apply_valid <= 1'b0;
+      apply_high  <= 16'd0;
     end else begin
       apply_valid <= recorded;
+      apply_high  <= (16'd1 << test_source[7:4]) & {16{recorded}};
     end
     apply_source <= test_source;
     apply_marks  <= next_marks;
+    apply_low    <= 16'd1 << test_source[3:0];
   end
 
   // Queue the writes

@@ -3,13 +3,12 @@
 module rau_seq_slots (
   input  wire        clk,
   input  wire        scan_en,
-  input  wire        update_valid,
-  input  wire        update_pair,
-  input  wire [7:0]  update_source,
+  input  wire [15:0] update_high,
+  input  wire [15:0] update_low,
   input  wire [7:0]  update_marks,
   input  wire [7:0]  update_expected,
-  input  wire        apply_valid,
-  input  wire [7:0]  apply_source,
+  input  wire [15:0] apply_high,
+  input  wire [15:0] apply_low,
   input  wire [7:0]  apply_marks,
   input  wire [15:0] lookup_high,
   input  wire [15:0] lookup_low,
@@ -34,8 +33,8 @@ module rau_seq_slots (
   generate
     for (s = 0; s < 256; s = s + 1) begin : g_source
       localparam [7:0] SOURCE = s;
-      wire       update_hit = update_valid & (update_source[7:1] == SOURCE[7:1]) & (update_pair | (update_source[0] == SOURCE[0]));
-      wire       apply_hit  = apply_valid & (apply_source == SOURCE);
+      wire       update_hit = update_high[SOURCE[7:4]] & update_low[SOURCE[3:0]];
+      wire       apply_hit  = apply_high[SOURCE[7:4]] & apply_low[SOURCE[3:0]];
       wire       marks_clk;
       wire       expected_clk;
       reg  [7:0] marks_n;
