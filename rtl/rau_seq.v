@@ -160,6 +160,7 @@ module rau_seq (
   reg  [13:0]  c_high_minus_one;
   reg  [13:0]  c_high_plus_one;
   reg  [13:0]  c_high_plus_two;
+  reg  [7:0]   c_address;
   reg          c_upper;
   wire         c_clk;
   wire [13:0]  head_high = head_data[158:145];
@@ -172,11 +173,18 @@ module rau_seq (
   );
 
   // The request is stored inverted, which the flops of the library read
-  // out without an inverter. The low source bit is also kept true, and
-  // that copy alone picks the half of the state word.
+  // out without an inverter. The source is also kept true, and that copy
+  // addresses the macros, so that the compares of the source see no long
+  // nets. The low source bit has one more flop, which picks the half of
+  // the state word. It loads on every edge and differs from the others
+  // only while no event is classified.
+  always @(posedge clk) begin
+    c_upper <= head_data[159];
+  end
+
   always @(posedge c_clk) begin
     c_data_n         <= ~head_data;
-    c_upper          <= head_data[159];
+    c_address        <= head_data[166:159];
     c_high_minus_two <= head_high - 14'd2;
     c_high_minus_one <= head_high - 14'd1;
     c_high_plus_one  <= head_high + 14'd1;
@@ -328,7 +336,7 @@ module rau_seq (
     .read_address  (head_data[166:160]),
     .read_data     (state_read),
     .write_enable  (state_write),
-    .write_address (walking ? walk_index : c_source[7:1]),
+    .write_address (walking ? walk_index : c_address[7:1]),
     .write_data    ({state_half, state_half}),
     .write_mask    (state_mask)
   );
@@ -425,7 +433,7 @@ module rau_seq (
         .clk        (clk),
         .enable     (enable),
         .write      (write),
-        .address    (c_source),
+        .address    (c_address),
         .write_data ({c_b, c_a}),
         .read_data  (reorder_operands[128*c+127:128*c])
       );
@@ -434,7 +442,7 @@ module rau_seq (
         .clk        (clk),
         .enable     (enable),
         .write      (write),
-        .address    (c_source),
+        .address    (c_address),
         .write_data ({17'd0, c_offset, c_opcode}),
         .read_data  (reorder_control[32*c+31:32*c])
       );

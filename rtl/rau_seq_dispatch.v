@@ -109,7 +109,6 @@ module rau_seq_dispatch (
   reg  [6:0] after_number;
   wire [2:0] batch_count  = {2'd0, late_mask[0]} + {2'd0, late_mask[1]} + {2'd0, late_mask[2]} + {2'd0, late_mask[3]} + {2'd0, replay_valid};
   wire [6:0] early_number = next_number + {4'd0, batch_count};
-  wire [6:0] entering     = {4'd0, batch_count} + {6'd0, early_valid};
   wire [6:0] late_start   = replay_valid ? after_number : next_number;
   wire [7:0] late_ahead;
 
@@ -131,8 +130,8 @@ module rau_seq_dispatch (
       next_number  <= 7'd0;
       after_number <= 7'd1;
     end else begin
-      next_number  <= next_number + entering;
-      after_number <= next_number + entering + 7'd1;
+      next_number  <= early_valid ? early_number + 7'd1 : early_number;
+      after_number <= early_valid ? early_number + 7'd2 : early_number + 7'd1;
     end
   end
 
@@ -266,7 +265,7 @@ module rau_seq_dispatch (
   // Every operation takes a free slot of its lane, which comes back with the
   // departure of its response. The slot table keeps the operation's number
   // until then.
-  wire [19:0] outstanding_next;
+  wire [19:0] outstanding;
   wire [3:0]  send;
   wire [47:0] pick;
   wire [27:0] done_number;
@@ -350,8 +349,16 @@ module rau_seq_dispatch (
       end
 
       // Count credits and slots
+      // The next readiness is formed for both outcomes of the send, which
+      // then picks one.
       wire [3:0]  credits_next = lane_credits - {3'd0, send[lane]} + {3'd0, lane_credit[lane]};
       wire [15:0] taken_next   = (slot_taken | (slot_first & {16{send[lane]}})) & ~slot_done;
+      wire [3:0]  credits_kept = lane_credits + {3'd0, lane_credit[lane]};
+      wire [3:0]  credits_used = credits_kept - 4'd1;
+      wire [15:0] taken_kept   = slot_taken & ~slot_done;
+      wire [15:0] taken_used   = (slot_taken | slot_first) & ~slot_done;
+      wire        ready_kept   = (credits_kept != 4'd0) & ~&taken_kept;
+      wire        ready_used   = (credits_used != 4'd0) & ~&taken_used;
 
       always @(posedge clk) begin
         if (reset) begin
@@ -362,14 +369,14 @@ module rau_seq_dispatch (
           slot_taken       <= 16'd0;
         end else begin
           first            <= first_next;
-          ready            <= (credits_next != 4'd0) & ~&taken_next;
+          ready            <= send[lane] ? ready_used : ready_kept;
           lane_credits     <= credits_next;
-          lane_outstanding <= outstanding_next[5*lane+4:5*lane];
+          lane_outstanding <= lane_outstanding + {4'd0, send[lane]} - {4'd0, lane_done[lane]};
           slot_taken       <= taken_next;
         end
       end
 
-      assign outstanding_next[5*lane+4:5*lane] = lane_outstanding + {4'd0, send[lane]} - {4'd0, lane_done[lane]};
+      assign outstanding[5*lane+4:5*lane] = lane_outstanding;
 
       // Load the op register
       always @(*) begin
@@ -443,12 +450,12 @@ module rau_seq_dispatch (
   assign depart = pick[11:0] | pick[23:12] | pick[35:24] | pick[47:36];
 
   // Pick the lane with the fewest operations on their way
-  // The pick is registered from the counts that the lanes load at the same
-  // edge, so that it always matches the registered counts.
-  wire [4:0] load0     = outstanding_next[4:0];
-  wire [4:0] load1     = outstanding_next[9:5];
-  wire [4:0] load2     = outstanding_next[14:10];
-  wire [4:0] load3     = outstanding_next[19:15];
+  // The pick is registered, so it follows the counts a cycle late. Any lane
+  // can take an answer, and the pick only spreads the load.
+  wire [4:0] load0     = outstanding[4:0];
+  wire [4:0] load1     = outstanding[9:5];
+  wire [4:0] load2     = outstanding[14:10];
+  wire [4:0] load3     = outstanding[19:15];
   wire       less01    = (load1 < load0);
   wire       less23    = (load3 < load2);
   wire [4:0] load01    = less01 ? load1 : load0;
