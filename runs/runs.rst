@@ -128,3 +128,14 @@ flops (commit 615ef85), as P2 called for. The lane's placement in a clean CI
 run (``make ci``) then missed by 65.6 ps at SS, against 242.7 ps in P2, with
 hold at FF met by 3.9 ps before the clock tree. That is just short of the 5%
 target (-59 ps). The TNS of this run was not kept.
+
+The lane's own logic is no longer the limit: its worst register path in the
+same flow is -17.0 ps. The worst endpoints are the ``scan_out`` ports, at -60
+to -70 ps against their 823 ps output budget. The flow's port buffering
+chose the delay cell HB3xp67 (about 220 ps) for 286 of the 287 port buffers,
+and the scan chain tails are flops far from the east-edge pins::
+
+  slot[2].op[74] (164 ps) -> HB3xp67 (223 ps) -> scan_out[1]   -70.0 ps
+
+The fix is in the flow: keep the delay cells out of port buffering and end
+each chain near its output pin.
