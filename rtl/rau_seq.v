@@ -221,31 +221,15 @@ module rau_seq (
   wire [3:0]  waiting      = state[19:16];
 
   // Compare the upper bits against the neighbours
-  // Each half of the RAM word and the forwarded state are compared on their
-  // own, and the results are picked as the state is, so that the RAM data
-  // meets the compares before any mux.
-  wire [69:0] neighbours = {c_high_plus_two, c_high_plus_one, c_seq[15:2], c_high_minus_one, c_high_minus_two};
-  wire [4:0]  equal_lower;
-  wire [4:0]  equal_upper;
-  wire [4:0]  equal_forward;
-
-  generate
-    for (c = 0; c < 5; c = c + 1) begin : g_equal
-      assign equal_lower[c]   = (state_read[15:2] == neighbours[14*c+13:14*c]);
-      assign equal_upper[c]   = (state_read[47:34] == neighbours[14*c+13:14*c]);
-      assign equal_forward[c] = (forward_state[15:2] == neighbours[14*c+13:14*c]);
-    end
-  endgenerate
-
-  wire [4:0]  equal           = c_forward ? equal_forward : (c_upper ? equal_upper : equal_lower);
+  wire [13:0] expected_high   = expected[15:2];
   wire [1:0]  seq_low         = c_seq[1:0];
   wire        low_first       = (seq_low == 2'd0);
   wire        low_last        = (seq_low == 2'd3);
-  wire        equal_minus_two = equal[0];
-  wire        equal_minus_one = equal[1];
-  wire        equal_high      = equal[2];
-  wire        equal_plus_one  = equal[3];
-  wire        equal_plus_two  = equal[4];
+  wire        equal_minus_two = (expected_high == c_high_minus_two);
+  wire        equal_minus_one = (expected_high == c_high_minus_one);
+  wire        equal_high      = (expected_high == c_seq[15:2]);
+  wire        equal_plus_one  = (expected_high == c_high_plus_one);
+  wire        equal_plus_two  = (expected_high == c_high_plus_two);
 
   // Find a request 1 to 4 ahead
   // Then expected[15:2] equals (seq - 1)[15:2], or (seq - 5)[15:2] when the
@@ -643,9 +627,7 @@ module rau_seq (
     .scan_en         (scan_en),
     .update_high     (update_high),
     .update_low      (update_low),
-    .update_mask     (update_mask),
-    .update_awaiting (update_awaiting),
-    .update_base     (update_base),
+    .update_marks    (update_marks),
     .update_expected (update_expected),
     .apply_high      (apply_high),
     .apply_low       (apply_low),

@@ -36,7 +36,6 @@ module rau_seq_history (
   reg         test_not_executed;
   reg  [79:0] test_data;
   reg  [15:0] test_word;
-  reg  [3:0]  test_bank_bit;
 
   wire [7:0] check_source = hist_data[71:64];
   wire       update_check = update_valid & (update_source == check_source);
@@ -50,7 +49,6 @@ module rau_seq_history (
     end
     test_not_executed <= hist_not_executed;
     test_data         <= hist_data;
-    test_bank_bit     <= 4'd1 << hist_data[73:72];
     if (update_check) begin
       test_word <= {update_expected, update_marks};
     end else if (apply_check) begin
@@ -62,9 +60,8 @@ module rau_seq_history (
 
   // Test the write against the slot
   // A write that lands on the same source at the next edge is taken over.
-  // The window and the marks are tested against the register and against
-  // that write side by side, and the result is picked last. The bank of
-  // the write is registered one-hot to pick the mark.
+  // The window and the mark are tested against the register and against
+  // that write side by side, and the result is picked last.
   wire [63:0] value         = test_data[63:0];
   wire [7:0]  test_source   = test_data[71:64];
   wire [7:0]  write_seq     = test_data[79:72];
@@ -75,25 +72,22 @@ module rau_seq_history (
   wire [7:0]  update_behind = update_expected - write_seq;
   wire        stored_window = (stored_behind[7:3] == 5'd0) & (stored_behind[2:0] != 3'd0) & (stored_behind[2:0] <= 3'd4);
   wire        update_window = (update_behind[7:3] == 5'd0) & (update_behind[2:0] != 3'd0) & (update_behind[2:0] <= 3'd4);
-  wire [3:0]  stored_wait;
-  wire [3:0]  update_wait;
-  wire [3:0]  apply_wait;
-  wire [3:0]  waits         = update_test ? update_wait : (apply_test ? apply_wait : stored_wait);
+  wire [1:0]  stored_mark   = test_word[{test_bank, 1'b0} +: 2];
+  wire [1:0]  update_mark   = update_marks[{test_bank, 1'b0} +: 2];
+  wire [1:0]  apply_mark    = apply_marks[{test_bank, 1'b0} +: 2];
+  wire [1:0]  mark          = update_test ? update_mark : (apply_test ? apply_mark : stored_mark);
   wire [7:0]  marks         = update_test ? update_marks : (apply_test ? apply_marks : test_word[7:0]);
   wire        in_window     = update_test ? update_window : stored_window;
-  wire        awaited       = |(waits & test_bank_bit);
+  wire        awaited       = (mark == 2'b01);
   wire        executed      = ~test_not_executed;
-  wire [3:0]  bank_bit      = test_bank_bit;
+  wire [3:0]  bank_bit      = 4'd1 << test_bank;
   wire        recorded      = accept & test_valid & in_window & awaited;
   wire [7:0]  next_marks;
 
-  // Find the awaited slots and mark the slot recorded, executed or not
+  // Mark the slot recorded, executed or not
   genvar k;
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_mark
-      assign stored_wait[k]        = (test_word[2*k+1:2*k] == 2'b01);
-      assign update_wait[k]        = (update_marks[2*k+1:2*k] == 2'b01);
-      assign apply_wait[k]         = (apply_marks[2*k+1:2*k] == 2'b01);
       assign next_marks[2*k+1:2*k] = bank_bit[k] ? {1'b1, executed} : marks[2*k+1:2*k];
     end
   endgenerate

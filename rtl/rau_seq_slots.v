@@ -5,9 +5,7 @@ module rau_seq_slots (
   input  wire        scan_en,
   input  wire [15:0] update_high,
   input  wire [15:0] update_low,
-  input  wire [3:0]  update_mask,
-  input  wire        update_awaiting,
-  input  wire [7:0]  update_base,
+  input  wire [7:0]  update_marks,
   input  wire [7:0]  update_expected,
   input  wire [15:0] apply_high,
   input  wire [15:0] apply_low,
@@ -22,19 +20,16 @@ module rau_seq_slots (
 
   // Each source keeps four slot marks (slot k at bits 2k+1:2k) and the low
   // byte of its expected number. The update port writes both, the applied
-  // history write only the marks. Each port writes all marks of one source.
-  // When both hit the same source, the update is taken, and the slots that
-  // it leaves keep the applied marks. Each source merges the two itself, so
-  // that the shared nets come straight from registers. These flops are not
-  // reset, because the clearing walk writes every source before the first
-  // arrival.
+  // history write only the marks. Each port writes all marks of one source,
+  // and when both hit the same source, the update already carries the
+  // applied write and is taken. These flops are not reset, because the
+  // clearing walk writes every source before the first arrival.
   wire [4095:0] stored;
 
   // Hold each source under its own clock gates
   // The bits are stored inverted. The flops of the library drive only an
   // inverted output, so the read ports then take it without an inverter.
   genvar s;
-  genvar k;
   generate
     for (s = 0; s < 256; s = s + 1) begin : g_source
       localparam [7:0] SOURCE = s;
@@ -59,15 +54,8 @@ module rau_seq_slots (
         .gated_clk (expected_clk)
       );
 
-      wire [7:0] under  = apply_hit ? apply_marks : update_base;
-      wire [7:0] merged;
-
-      for (k = 0; k < 4; k = k + 1) begin : g_slot
-        assign merged[2*k+1:2*k] = update_mask[k] ? {1'b0, update_awaiting} : under[2*k+1:2*k];
-      end
-
       always @(posedge marks_clk) begin
-        marks_n <= update_hit ? ~merged : ~apply_marks;
+        marks_n <= update_hit ? ~update_marks : ~apply_marks;
       end
 
       always @(posedge expected_clk) begin
