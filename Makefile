@@ -62,6 +62,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # database as PNR_OUTPUTS_<level>_<stage>. Without a list, a stage depends on
 # every script of the flow library and of its level.
 -include flow/pnr.mk
+stage_threads = $(or $(THREADS_$(1)_$(2)),$(THREADS))
 stage_inputs = $(or $(PNR_INPUTS_$(1)_$(2)),$(sort $(wildcard flow/lib/*.tcl flow/$(1)/*.tcl)))
 SDC_rau_lane := constraints/clock.sdc constraints/rau_lane.sdc /opt/signoff/sdc.tcl
 SDC_rau_seq := constraints/clock.sdc constraints/rau_seq.sdc /opt/signoff/sdc.tcl
@@ -72,12 +73,12 @@ SDC_rau := constraints/clock.sdc constraints/rau.sdc /opt/signoff/sdc.tcl
 # database (floorplan reads the netlist).
 define stage_rules
 build/$(1)/$(2).stamp: $(call stage_inputs,$(1),$(2)) $$(SDC_$(1)) $(3) FORCE
-	@scripts/stamp.sh $$@ "openroad=$$(OPENROAD_VERSION)" "threads=$$(THREADS)" -- $$(filter-out FORCE,$$^)
+	@scripts/stamp.sh $$@ "openroad=$$(OPENROAD_VERSION)" "threads=$$(call stage_threads,$(1),$(2))" -- $$(filter-out FORCE,$$^)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).stamp
 	@echo "$(2)-$(1): log in build/$(1)/$(2).log"
-	@FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) THREADS=$$(THREADS) \
-	  openroad -no_init -exit -threads $$(THREADS) flow/$(1)/$(2).tcl >build/$(1)/$(2).log 2>&1 \
+	@FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) THREADS=$$(call stage_threads,$(1),$(2)) \
+	  openroad -no_init -exit -threads $$(call stage_threads,$(1),$(2)) flow/$(1)/$(2).tcl >build/$(1)/$(2).log 2>&1 \
 	  || { tail -n 30 build/$(1)/$(2).log; exit 1; }
 	@test -f $$@ || { echo "$(2)-$(1): flow/$(1)/$(2).tcl wrote no $$@"; exit 1; }
 

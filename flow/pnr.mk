@@ -16,6 +16,11 @@ PNR_INPUTS_$(1)_$(2) := $(PNR_COMMON) $(PNR_STAGE_$(2)) flow/$(1)/$(2).tcl
 endef
 $(foreach level,rau_lane rau_seq,$(foreach stage,floorplan place cts route postroute finish,$(eval $(call pnr_lists,$(level),$(stage)))))
 
+# Thread counts fixed for a stage
+# A result repeats exactly only at one thread count. The sequencer's
+# detailed route takes about twice the lane's time per thread.
+THREADS_rau_seq_route := 8
+
 # Levels whose finish starts from the post-route repair
 PREVIOUS_rau_lane_finish := postroute
 PREVIOUS_rau_seq_finish := postroute

@@ -145,8 +145,9 @@ proc scan_serpentine {flops head tail} {
 # partition, or the sequencer's scan_in[i] at the top, behind which the RTL
 # already joins the partitions' chains. Each chain takes the region of flops
 # nearest its head and tail. SDFH has only QN, so every stage inverts.
-proc scan_stitch {report {group_limit 0}} {
+proc scan_stitch {report {group_limit 0} {span_limit 0}} {
   set block [ord::get_db_block]
+  set span_dbu [expr {$span_limit * [$block getDbUnitsPerMicron]}]
   set sequencer [$block findInst u_seq]
 
   # Collect the scan flops
@@ -154,7 +155,8 @@ proc scan_stitch {report {group_limit 0}} {
   # the group. Their shift paths then share a leaf of the clock tree, where
   # a step between two gated branches takes the branches' skew as hold and
   # needed a delay cell nearly every time. Gates with more flops than a
-  # given limit have them taken one by one.
+  # given limit, or whose flops spread wider than a given span, have them
+  # taken one by one.
   set groups [dict create]
   set flops {}
   foreach inst [lsort -command scan_by_name [$block getInsts]] {
@@ -171,15 +173,18 @@ proc scan_stitch {report {group_limit 0}} {
     }
   }
   dict for {gate members} $groups {
-    if {$group_limit > 0 && [llength $members] > $group_limit} {
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {($group_limit > 0 && [llength $members] > $group_limit)
+        || ($span_dbu > 0 && $span > $span_dbu)} {
       foreach member $members {
         lappend flops [list [list $member] {*}[lrange $member 1 2]]
       }
       dict unset groups $gate
       continue
     }
-    set xs [lmap member $members {lindex $member 1}]
-    set ys [lmap member $members {lindex $member 2}]
     set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
     set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
     lappend flops [list $members $x $y]

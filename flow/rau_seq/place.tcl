@@ -28,9 +28,12 @@ build_fanout_tree scan_en BUFx6f_ASAP7_75t_R 24
 # Stitch the scan chains
 # The wide clock gates here spread their flops over about 200 um, and kept
 # together they took the chains from 42,560 to 54,715 um of wire (runs C5).
+# The expected bytes of one history source spread over about 48 um, and
+# kept together they tripled the routing overflow in the slot stripe (runs
+# P43), so only gates whose flops lie within 20 um stay together.
 step scan
 file mkdir $build/reports/place
-scan_stitch $build/reports/place/scan_chains.txt 16
+scan_stitch $build/reports/place/scan_chains.txt 16 20
 check_constraints
 
 # Buffer every port
