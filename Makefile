@@ -96,6 +96,13 @@ previous_stage = $(or $(PREVIOUS_$(1)_$(2)),$(PREVIOUS_$(2)))
 previous = $(if $(call previous_stage,$(1),$(2)),build/$(1)/$(call previous_stage,$(1),$(2)).odb,build/$(1)/synth/$(1).v)
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage),$(call previous,$(level),$(stage))))))
 
+# Post-route repair and finish of the routed top on the partitions' current
+# views, with build/rau/route.odb held as it stands
+.PHONY: eco-rau
+eco-rau:
+	@test -f build/rau/route.odb || { echo "eco-rau: no build/rau/route.odb"; exit 1; }
+	$(MAKE) finish-rau -o build/rau/route.odb
+
 # Protocol models
 # Checks that CI runs on every landing
 ci:

@@ -30,8 +30,8 @@ $(foreach level,rau_lane rau_seq,$(eval $(call pnr_outputs,$(level))))
 # Scripts of each top stage
 PNR_TOP_floorplan := flow/lib/floorplan.tcl flow/lib/scan.tcl flow/rau/floorplan.tcl
 PNR_TOP_place := flow/lib/scan.tcl flow/lib/nets.tcl flow/rau/crossings.tcl flow/rau/place.tcl
-PNR_TOP_cts := flow/rau/crossings.tcl flow/rau/cts.tcl
-PNR_TOP_route := flow/lib/route.tcl flow/rau/crossings.tcl flow/rau/route.tcl
+PNR_TOP_cts := flow/rau/crossings.tcl flow/rau/hold.tcl flow/rau/cts.tcl
+PNR_TOP_route := flow/lib/route.tcl flow/rau/crossings.tcl flow/rau/hold.tcl flow/rau/route.tcl
 PNR_TOP_postroute := flow/lib/route.tcl flow/lib/eco.tcl flow/lib/spef.tcl flow/rau/spef.tcl flow/rau/postroute.tcl
 PNR_TOP_finish := flow/lib/route.tcl flow/lib/finish.tcl flow/lib/timing_view.tcl flow/lib/supply_drop.tcl \
   flow/rau/supply_drop.tcl flow/rau/finish.tcl
@@ -44,18 +44,26 @@ $(foreach stage,floorplan place cts route postroute finish,$(eval PNR_INPUTS_rau
 # partition's finish views where they exist, and otherwise abstracts that
 # flow/rau/abstracts.tcl writes from the partition's database of that
 # stage. Their content is hashed in the recipe, so that make never rebuilds
-# a partition for them.
+# a partition for them. The post-route repair depends on the views too, so
+# that with the route database held (make eco-rau) new views rerun only
+# the repair and the finish.
 PARTITION_STAGE ?= finish
 TOP_ABSTRACT_INPUTS := flow/rau/abstracts.tcl flow/lib/setup.tcl flow/lib/clock.tcl
 define partition_views
 ifeq ($(PARTITION_STAGE),finish)
 PNR_INPUTS_rau_floorplan += $(addprefix build/$(1)/,$(1).lef $(1)_SS.lib $(1)_FF.lib $(1)_TT.lib)
+PNR_INPUTS_rau_postroute += $(addprefix build/$(1)/,$(1).lef $(1)_SS.lib $(1)_FF.lib $(1)_TT.lib)
 else ifneq ($(wildcard build/$(1)/$(1).lef),)
 PNR_INPUTS_rau_floorplan += build/rau/views/$(1).stamp
+PNR_INPUTS_rau_postroute += build/rau/views/$(1).stamp
 build/rau/views/$(1).stamp: FORCE
 	@scripts/stamp.sh $$@ -- $(addprefix build/$(1)/,$(1).lef $(1)_SS.lib $(1)_FF.lib $(1)_TT.lib)
 else
 PNR_INPUTS_rau_floorplan += build/rau/abstracts/$(1).lef
+PNR_INPUTS_rau_postroute += $(addprefix build/rau/abstracts/$(1),.lef _SS.lib _FF.lib _TT.lib)
+$(addprefix build/rau/abstracts/$(1),_SS.lib _FF.lib _TT.lib): build/rau/abstracts/$(1).lef
+	@test -f $$@ || { echo "abstracts-$(1): no $$@"; exit 1; }
+
 build/rau/abstracts/$(1).stamp: FORCE
 	@scripts/stamp.sh $$@ "openroad=$$(OPENROAD_VERSION)" -- build/$(1)/$(PARTITION_STAGE).odb \
 	  constraints/$(1).sdc $(TOP_ABSTRACT_INPUTS)

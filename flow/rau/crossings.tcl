@@ -146,9 +146,22 @@ proc detour_crossings {blocks buffer_master} {
         set corners [list $east_x $west_x]
         set far $west
       }
+
+      # Buffer the leg across the end every 70 um
+      # Across the sequencer's north end (138 um) a BUFx4f alone left
+      # 334.4 ps of slew at SS on two far corner buffers after routing,
+      # against 320 ps (runs T8).
+      set cross [expr {abs([lindex $corners 1] - [lindex $corners 0])}]
+      set legs [expr {max(1, int(ceil(double($cross) / [ord::microns_to_dbu 70.0])))}]
+      set points {}
+      for {set leg 0} {$leg <= $legs} {incr leg} {
+        lappend points [expr {[lindex $corners 0] + ([lindex $corners 1] - [lindex $corners 0]) * $leg / $legs}]
+      }
       set input $net
-      foreach x $corners part {0 1} {
+      set part 0
+      foreach x $points {
         set name detour_${::detour_count}_$part
+        incr part
         set buffer [odb::dbInst_create $block $master $name]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED

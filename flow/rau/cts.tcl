@@ -5,6 +5,7 @@ source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 source flow/rau/crossings.tcl
+source flow/rau/hold.tcl
 step load
 load_stage place
 set block [ord::get_db_block]
@@ -431,10 +432,14 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
 # Hold repair may not spend setup slack. Allowed to, it puts its delay cell
 # on the first driver of a short path, and so on the read pointer ahead of
 # the merge select and on the raw rst_n and rsp_ready ahead of their long
-# paths (runs T2: -95.1 ps at SS, from +3.4 after setup repair). Kept to
-# setup slack, it moves on to the branch that has the hold miss.
+# paths (runs T2: -95.1 ps at SS, from +3.4 after setup repair). Even kept
+# to setup slack it weighs that slack against the fast corner's hold miss,
+# so its cells on shared nets are taken out again and the misses mended on
+# their own branches, with 30 ps of setup kept for routing.
 step repair_hold
 repair_timing -hold -hold_margin 5
+puts "FLOW hold cells short of setup: [remove_tight_hold_cells 30]"
+puts "FLOW hold cells on branches, misses left: [mend_hold_on_branches 5 30]"
 
 # Lead new nets across the partitions around their ends, and legalise
 step detailed_place

@@ -6,6 +6,7 @@ source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 source flow/lib/route.tcl
 source flow/rau/crossings.tcl
+source flow/rau/hold.tcl
 step load
 load_stage cts
 set block [ord::get_db_block]
@@ -24,12 +25,16 @@ route_globally $build/reports/route
 # fast corner and longer slews than the global route estimate. Hold repair
 # keeps to setup slack, as in the clock tree stage, because allowed to
 # spend it, it put a 95 ps delay cell on the merge select's read pointer
-# (runs P13).
+# (runs P13). Its cells that leave less than 20 ps of setup are then taken
+# out and the misses mended on their own branches, because one on the
+# rsp_ready input buffer missed setup by 11.4 ps after routing (runs T8).
 step repair
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin 10
+puts "FLOW hold cells short of setup: [remove_tight_hold_cells 20]"
+puts "FLOW hold cells on branches, misses left: [mend_hold_on_branches 10 20]"
 
 # Lead new nets across the partitions around their ends, and legalise
 global_route -start_incremental
