@@ -44,23 +44,28 @@ $(foreach stage,floorplan place cts route postroute finish,$(eval PNR_INPUTS_rau
 # partition's finish views where they exist, and otherwise abstracts that
 # flow/rau/abstracts.tcl writes from the partition's database of that
 # stage. Their content is hashed in the recipe, so that make never rebuilds
-# a partition for them. The post-route repair depends on the views too, so
-# that with the route database held (make eco-rau) new views rerun only
-# the repair and the finish.
+# a partition for them. The post-route repair and the finish depend on the
+# views too, and the finish on a partition's layout, so that with the route
+# database held (make eco-rau) new views rerun only those two stages. The
+# finish needs the dependency of its own, because new views can leave the
+# post-route database unchanged to the byte (run T11).
 PARTITION_STAGE ?= finish
 TOP_ABSTRACT_INPUTS := flow/rau/abstracts.tcl flow/lib/setup.tcl flow/lib/clock.tcl
 define partition_views
 ifeq ($(PARTITION_STAGE),finish)
 PNR_INPUTS_rau_floorplan += $(addprefix build/$(1)/,$(1).lef $(1)_SS.lib $(1)_FF.lib $(1)_TT.lib)
 PNR_INPUTS_rau_postroute += $(addprefix build/$(1)/,$(1).lef $(1)_SS.lib $(1)_FF.lib $(1)_TT.lib)
+PNR_INPUTS_rau_finish += $(addprefix build/$(1)/,$(1).lef $(1)_SS.lib $(1)_FF.lib $(1)_TT.lib final.gds)
 else ifneq ($(wildcard build/$(1)/$(1).lef),)
 PNR_INPUTS_rau_floorplan += build/rau/views/$(1).stamp
 PNR_INPUTS_rau_postroute += build/rau/views/$(1).stamp
+PNR_INPUTS_rau_finish += build/rau/views/$(1).stamp $(wildcard build/$(1)/final.gds)
 build/rau/views/$(1).stamp: FORCE
 	@scripts/stamp.sh $$@ -- $(addprefix build/$(1)/,$(1).lef $(1)_SS.lib $(1)_FF.lib $(1)_TT.lib)
 else
 PNR_INPUTS_rau_floorplan += build/rau/abstracts/$(1).lef
 PNR_INPUTS_rau_postroute += $(addprefix build/rau/abstracts/$(1),.lef _SS.lib _FF.lib _TT.lib)
+PNR_INPUTS_rau_finish += $(addprefix build/rau/abstracts/$(1),.lef _SS.lib _FF.lib _TT.lib)
 $(addprefix build/rau/abstracts/$(1),_SS.lib _FF.lib _TT.lib): build/rau/abstracts/$(1).lef
 	@test -f $$@ || { echo "abstracts-$(1): no $$@"; exit 1; }
 
