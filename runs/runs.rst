@@ -611,6 +611,46 @@ over the core.
      - 0
      - 0
      - 57.5%
+   * - T9
+     - rau
+     - 5b91bea
+     - finish
+     - 8.1
+     - 0.0
+     - 4.9
+     - 0
+     - 0
+     - 70.9%
+   * - T10
+     - rau
+     - 5b91bea, layout of T9
+     - sign-off timing
+     - 8.1
+     - 0.0
+     - 4.9
+     - 0
+     - not run
+     - 70.9%
+   * - T11
+     - rau
+     - 5b91bea, bd4ca5a, route of T9
+     - postroute, finish (ECO)
+     - 8.1
+     - 0.0
+     - 4.9
+     - 0
+     - 0
+     - 70.9%
+   * - T12
+     - rau
+     - bd4ca5a, layout of T11
+     - sign-off timing
+     - 8.1
+     - 0.0
+     - 4.9
+     - 0
+     - not run
+     - 70.9%
 
 The records below give the cause and the next step of each. Records from P31
 on stand in files of their own beside this one (``P31_rau_seq_place.rst``,
@@ -623,7 +663,8 @@ on stand in files of their own beside this one (``P31_rau_seq_place.rst``,
 ``T5_rau_route_postroute.rst``, ``T7_rau_signoff_timing.rst``,
 ``L1_rau_lane_cts_stitch.rst``, ``L2_rau_lane_cts_trials.rst``,
 ``L3_rau_lane_route_finish.rst``, ``L4_rau_lane_signoff.rst``,
-``L5_rau_lane_leaf_buffers.rst``, ``L6_rau_lane_signoff.rst``).
+``L5_rau_lane_leaf_buffers.rst``, ``L6_rau_lane_signoff.rst``,
+``T9_rau_hold_branches.rst``).
 
 P1, sequencer, first placement
 ------------------------------

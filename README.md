@@ -11,7 +11,7 @@ partition `rau_seq`, four execute lane partitions `rau_lane` and 21 SRAM
 macros. `doc/interface.rst` is the specification of what you see at the ports
 and `doc/plan.rst` says how it is built.
 
-![Top level after routing, run T8](runs/img/rau_finish_t8.png)
+![Top level after routing, run T9](runs/img/rau_finish_t9.png)
 
 **Status: not signed off.** Every level has been placed within 5% of the
 clock. The lane and the top have been routed and streamed to GDS. The
@@ -20,8 +20,9 @@ SIGNOFF PASS, though the plan's clock insertion and skew targets, which
 sign-off does not measure, still miss behind three detoured gate nets of
 its table. The
 top, built on the lane's current views and the sequencer's clock tree
-abstracts (T8), misses setup by 11.4 ps at SS on one input behind a hold
-delay cell, meets hold, and misses the slew limit on two detour legs. The
+abstracts (T9), passes sign-off's timing checks (T10), with setup met by
+8.1 ps at SS and hold by 4.9 ps at FF, but misses the plan's clock
+insertion and skew targets. The
 sequencer meets timing after its clock tree (C8), but its global route
 overflows in a stripe across the middle of its band, where the history
 slots are read (runs R3, R4, C5), so it has no layout yet, and the top's
@@ -39,13 +40,13 @@ commit that gave them.
 | same-word FP64 sum interval | the adder depth, 5 cycles | 5 | bench `test=same_word`, as above |
 | clock, lane, placed | 1.176 ns at SS, WNS no worse than -59 ps | -18.5 ps | `runs/runs.rst` L1, commit f98241c |
 | clock, sequencer, placed | as above | +26.3 ps | `runs/runs.rst` P42, commit 901d482 |
-| clock, top, placed | as above | +2.8 ps | `runs/runs.rst` T8, commit 0120af7 (T1 at d763bf0: +0.2 ps) |
+| clock, top, placed | as above | +4.3 ps | `runs/runs.rst` T9, commit 5b91bea (T8 at 0120af7: +2.8 ps) |
 | clock, lane, routed | setup at SS and hold at FF met | setup +14.6 ps, hold +6.1 ps | sign-off S5 on the L5 layout, commit 308fbbc |
-| clock, top, routed | as above | setup -11.4 ps at SS on 39 endpoints, hold met at every corner (+4.4 ps at FF) | `signoff run signoff/rau.toml --only timing` on the T8 layout, commit 0120af7; on the lane's earlier views +2.2 ps (T7, commit 593b3f9) |
+| clock, top, routed | as above | setup +8.1 ps at SS, hold +4.9 ps at FF | `signoff run signoff/rau.toml --only timing` on the T9 layout (T10), commit 5b91bea; T8 at 0120af7 missed setup by 11.4 ps |
 | clock insertion, lane | at most 250 ps | 252.9 ps at SS, 211.9 at TT | `make check-clock-rau_lane` on L5's layout, commit 308fbbc |
 | clock skew between registers that talk, lane | at most 40 ps | 65.9 ps at SS, 75.7 at FF | as above |
-| clock insertion and skew, top | at most 400 ps, 40 ps | 485.9 ps mean at SS, 82.7 ps | run T7 |
-| SLVT share per level | at most 25% | lane 3.0%, top 1.2%; sequencer not routed | `make check-slvt-rau_lane` on L5's layout; `make check-slvt-rau` on T6's (138 of 11,673 cells) |
+| clock insertion and skew, top | at most 400 ps, 40 ps | 517.2 ps mean at SS, 72.9 ps | sign-off's clocks figures of the top's own registers, run T10 |
+| SLVT share per level | at most 25% | lane 3.0%, top 0.6%; sequencer not routed | `make check-slvt-rau_lane` on L5's layout; `make check-slvt-rau` on T11's (78 of 12,421 cells) |
 | starting utilisation | sequencer 52%, lane 54% | 52.0%, 53.2% | `make check-utilisation-rau_seq check-utilisation-rau_lane`, commit 8f99f78 |
 | channels between partitions | at most 12 um | 12.000 um | `make check-channels` on S1's layout |
 | static IR drop | 3% per rail, 0.75% in a partition | lane 0.31%; top VDD 4.99%, VSS 3.00% in the flow's own analysis | sign-off L6; `make finish-rau PARTITION_STAGE=cts` (run T6), commit 593b3f9 |
@@ -69,7 +70,7 @@ did not settle in its time. The open sign-off items stand in
 | specification, review table, model checking | done (`doc/`) |
 | RTL of every level, reference model, testbench | frozen at e2d0012; bench, coverage and mutants pass |
 | constraints, both modes, every level | done; `signoff run --early` passes at every level |
-| placed timing within 5% of the period | met by the lane (L1), the sequencer (P42) and the top (T1, T8) |
+| placed timing within 5% of the period | met by the lane (L1), the sequencer (P42) and the top (T1, T8, T9) |
 | clock trees, routing, GDS | lane and top routed and streamed; the sequencer's clock tree meets timing (C8), its global route overflows (R3, R4, C8) |
 | whole sign-off runs | lane SIGNOFF PASS (S5, recorded in `runs/signoff.csv`); top (S3, on earlier views) on record; sequencer open |
 | scan shift simulation | passes on the lane (8 chains); the sequencer and the top wait for their final netlists |
@@ -93,6 +94,7 @@ are on the build machine, and `rumur` (Debian package) for `make model`.
 | `make place PARTITION_STAGE=place` | every level through placement, the top on abstracts of the partitions' placements; without the setting the top's floorplan waits for the partitions' finish views |
 | `make signoff` | every level to GDS and the whole sign-off runs |
 | `make finish-rau PARTITION_STAGE=cts` | the top to GDS without building the partitions: it reads a partition's finish views where they exist, and otherwise abstracts of its database of the named stage |
+| `make eco-rau` | the top's post-route repair and finish again on its routed database, with the partitions' current views (add `PARTITION_STAGE=cts` as above) |
 | `make model` | the Murphi models of the ordering and replay rules |
 | `make checks` | the project's own checks of the final layouts: scan shift, SLVT share, utilisation, clock tree, channels and flat timing |
 | `make checks-bad` | each of those checks on a bad input, which it must fail |
