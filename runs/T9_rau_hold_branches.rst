@@ -17,7 +17,7 @@ Cause
 -----
 
 In T8 the route stage's hold repair put a 145 ps HB4xp67 right behind the
-``rsp_ready`` input buffer. Every branch of the port shared it, so the long
+``rsp_ready`` input buffer. It fed every branch of the port, so the long
 paths into the east skid register missed setup by 11.4 ps at SS after
 routing. ``repair_timing -hold`` places its cell on the first driver of a
 failing path whose loads have more setup slack than the hold miss at the

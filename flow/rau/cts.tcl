@@ -434,8 +434,9 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
 # the merge select and on the raw rst_n and rsp_ready ahead of their long
 # paths (runs T2: -95.1 ps at SS, from +3.4 after setup repair). Even kept
 # to setup slack it weighs that slack against the fast corner's hold miss,
-# so its cells on shared nets are taken out again and the misses mended on
-# their own branches, with 30 ps of setup kept for routing.
+# so its cells on nets that long paths also cross are taken out again, and
+# the misses mended on their own branches with 30 ps of setup kept for
+# routing.
 step repair_hold
 repair_timing -hold -hold_margin 5
 puts "FLOW hold cells short of setup: [remove_tight_hold_cells 30]"
