@@ -42,14 +42,29 @@ on the leg across the end. The sequencer's end is 138 um wide, and its
 single BUFx4f leg gave the two slew misses of T8.
 
 In T9 neither stage found a stock hold cell short of its margin (the tree
-stage's 296 cells and the route stage's two all had more). The route stage
-mended five endpoints still under its 10 ps margin with two cells, and
-``rsp_ready``'s input buffer now drives the NOR2 of its long paths directly,
-with its own delay cell on the other branch::
+stage's 296 cells and the route stage's two all had more), so the removal
+did not act in this run. The route stage mended five endpoints still under
+its 10 ps margin with two cells, and ``rsp_ready``'s input buffer now
+drives the NOR2 of its long paths directly, with its own delay cell on
+the other branch::
 
   BUFx4f_ASAP7_75t_L input1277 (.A(rsp_ready), .Y(net1277));
   NOR2x2_ASAP7_75t_SL _10355_ (.A(net1277), ...
   HB1xp67_ASAP7_75t_R hold_branch_3241 (.A(net1277), ...
+
+``make hold-probe-rau`` shows the removal on T9's tree stage. It plants an
+HB4xp67 in front of both loads of that input buffer, which takes the
+stage's setup WNS from -68.5 to -121.3 ps, and passes only if the audit
+takes the cell out and the slack comes back::
+
+  hold probe: hold_probe_2198 on 2 loads of input1277/Y, setup WNS -121.3 ps
+  hold probe: 1 cell(s) removed, setup WNS -68.5 ps
+  PASS hold probe: the planted cell hold_probe_2198 was taken out
+
+With the audit made to remove nothing, in a scratch copy, the probe
+failed as it must (``FAIL hold probe: the planted cell hold_probe_2198
+stayed``). The probe reads the tree stage with the stage's own clock wire
+estimate, since the library's default one puts hold at -179 ps there.
 
 Results
 -------

@@ -57,6 +57,12 @@ check-channels-bad:
 check-flat-timing-bad:
 	bash scripts/flat_timing_bad.sh
 
+# Hold cell audit of the top's tree stage on a planted delay cell
+.PHONY: hold-probe-rau
+hold-probe-rau:
+	FLOW_LEVEL=rau FLOW_BUILD=build/rau THREADS=$(THREADS) \
+	  openroad -no_init -exit -threads $(THREADS) scripts/hold_probe.tcl
+
 # Every check, and every bad input, going on past a miss
 .PHONY: checks checks-bad
 checks checks-bad:
