@@ -120,9 +120,10 @@ After the tree the worst path ran from the raw ``rst_n`` into
 ``u_east.rsp_valid`` through ``detour_53_1``. Repair had removed the near
 and far buffers of that detour, so its middle buffer drove the whole far
 leg (56 fF). The route stage's repair took the path to -10.7 ps at global
-route, and it ends with 5.39 ns of slack in shift mode and off the top ten
-in func mode. The detour step does not lead such a net round the
-partition again, because its driver then stands over the partition's end.
+route, and in the finish it is not among the twenty worst endpoints that
+the stage reports at SS. The detour step does not lead such a net round
+the partition again, because its driver then stands beyond the
+partition's end, neither west nor east of it.
 
 The margins are thin: 8.1 ps of setup, 4.9 ps of hold, 4.8 ps under the
 slew limit and 18.8 ps under the port skew limit. The flow's own supply
@@ -202,7 +203,8 @@ early at FF and 19 ps late at SS against the east. That and each tap's
 own spread (70 ps on the station tap at SS) give the 72.9 ps of skew.
 
 The 400 ps target cannot be met by balancing alone, since the gated
-registers sit at about 520 ps at SS with no delay buffer of their own. It
+registers sit at about 520 ps at SS behind a single delay buffer, which
+also drives the feed from the station channel's corner to their tap. It
 needs a shorter path to the east strip than the trunk round the
 sequencer's end, and a gated tree of fewer levels. The skew needs delay
 elements that scale like the trunk, such as a wire leg of the trunk
