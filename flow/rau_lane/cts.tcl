@@ -302,6 +302,88 @@ puts [format "FLOW leaf buffers moved to their flops: %d, up to %.1f um" $moved 
 detailed_placement
 estimate_parasitics -placement
 
+# Give a gate's leaves beyond a bank a root buffer of their own
+# Each table gate and its root buffer stand at one edge of bank 1, and the
+# table's leaf buffers sit on both sides of it. Only M6 runs across the bank,
+# where signals between the table's halves already take most of the tracks,
+# and the tree's double-spaced root nets need two of them in global route.
+# The router took three root nets round the bank's south end (156 to 196 um
+# over spans of 69 to 77 um, run L5). A second root buffer, at the centre of
+# the leaves that need the crossing, leaves the gate's output net as the only
+# net across, and that net takes the default rule. With the double spacing
+# kept, global route still sent two of those nets and one root net up to 75
+# um out of their way (run L7).
+step split_roots
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend banks [$inst getBBox]
+  }
+}
+set split 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  foreach feed [$gated getITerms] {
+    set root [$feed getInst]
+    if {$root eq $gate || ![string match BUF* [[$root getMaster] getName]]} {
+      continue
+    }
+    set output [$root findITerm Y]
+    set net [$output getNet]
+    lassign [$output getAvgXY] found root_x root_y
+    foreach bank $banks {
+      set far {}
+      foreach term [$net getITerms] {
+        if {$term eq $output || ![string match BUF* [[[$term getInst] getMaster] getName]]} {
+          continue
+        }
+        lassign [$term getAvgXY] found x y
+        set across [expr {($root_x < [$bank xMin] && $x > [$bank xMax]) || ($root_x > [$bank xMax] && $x < [$bank xMin])}]
+        set beside [expr {$root_y > [$bank yMin] && $root_y < [$bank yMax] && $y > [$bank yMin] && $y < [$bank yMax]}]
+        if {$across && $beside} {
+          lappend far $term
+        }
+      }
+      if {![llength $far]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach term $far {
+        lassign [$term getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set buffer [odb::dbInst_create $block [$root getMaster] clock_split_$split]
+      set box [$buffer getBBox]
+      $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$box getDX] / 2}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$box getDY] / 2}]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block clock_split_net_$split]
+      $branch setSigType CLOCK
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $branch setNonDefaultRule [$net getNonDefaultRule]
+      }
+      [$buffer findITerm A] connect $gated
+      $gated setNonDefaultRule NULL
+      [$buffer findITerm Y] connect $branch
+      foreach term $far {
+        $term disconnect
+        $term connect $branch
+      }
+      puts [format "FLOW clock root %s split: %d of its leaves beyond a bank take clock_split_%d" \
+        [$root getName] [llength $far] $split]
+      incr split
+    }
+  }
+}
+puts "FLOW clock roots split at a bank: $split"
+detailed_placement
+estimate_parasitics -placement
+
 # Feed the latest gated branches from the root
 # A gate whose flops end more than 25 ps after the median of the tree's
 # leaves skips the buffer in front of it. This is the FP64 adder's gate,
