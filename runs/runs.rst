@@ -611,6 +611,26 @@ over the core.
      - 0
      - 0
      - 57.5%
+   * - L7
+     - rau_lane
+     - bfcd179 without the default rule on gate nets
+     - cts, global route
+     - -101.0 before repair
+     - -2,794.6 before repair
+     - -6.0 before repair
+     - 0
+     - not run
+     - 57.0%
+   * - L8
+     - rau_lane
+     - bfcd179
+     - finish
+     - 32.2
+     - 0.0
+     - 6.4
+     - 0
+     - 0
+     - 57.3%
 
 The records below give the cause and the next step of each. Records from P31
 on stand in files of their own beside this one (``P31_rau_seq_place.rst``,
@@ -623,7 +643,8 @@ on stand in files of their own beside this one (``P31_rau_seq_place.rst``,
 ``T5_rau_route_postroute.rst``, ``T7_rau_signoff_timing.rst``,
 ``L1_rau_lane_cts_stitch.rst``, ``L2_rau_lane_cts_trials.rst``,
 ``L3_rau_lane_route_finish.rst``, ``L4_rau_lane_signoff.rst``,
-``L5_rau_lane_leaf_buffers.rst``, ``L6_rau_lane_signoff.rst``).
+``L5_rau_lane_leaf_buffers.rst``, ``L6_rau_lane_signoff.rst``,
+``L8_rau_lane_gate_roots.rst``).
 
 P1, sequencer, first placement
 ------------------------------
