@@ -21,8 +21,9 @@ proc route_globally {dir} {
 }
 
 # Detailed route, and a count of what it left
-proc route_in_detail {dir} {
-  detailed_route -output_drc $dir/drc.rpt -drc_report_iter_step 10 -verbose 1
+proc route_in_detail {dir {end_iter 64}} {
+  detailed_route -output_drc $dir/drc.rpt -drc_report_iter_step 10 -verbose 1 \
+    -droute_end_iter $end_iter
   set violations 0
   if {[file exists $dir/drc.rpt]} {
     set file [open $dir/drc.rpt]

@@ -28,8 +28,69 @@ puts "FLOW slew drivers: [speed_slow_drivers] swap(s)"
 puts "FLOW setup paths: [speed_setup_paths] swap(s)"
 puts "FLOW hold paths: [slow_hold_paths] swap(s)"
 
+# Mend the hold misses that swaps leave, and route the new cells
+# A scan input behind a long gated leaf still missed hold by 44 ps after
+# the route stage's repair (runs R5), and a path from one flop's QN to the
+# next one's SI has no cell to slow. The wires of every net that the cells
+# or legalisation touch are removed, so that the router draws them afresh
+# rather than mending a wire that ends at an old pin.
+step hold_cells
+source flow/rau/hold.tcl
+set misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
+puts "FLOW hold misses after swaps: $misses"
+if {$misses} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  lassign [mend_hold_on_branches 0 20] inserted left
+  puts "FLOW hold cells: $inserted inserted, $left endpoint(s) left"
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match hold_branch_* $name] || ![dict exists $before $name]
+        || [dict get $before $name] ne [$inst getLocation]} {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "FLOW hold cells: [dict size $touched] net(s) to route again"
+  global_route -end_incremental -allow_congestion
+  # The route stage may leave violations for sign-off to report (its
+  # route_violations.txt); this route must add none to them.
+  set file [open $build/reports/route/route_violations.txt]
+  set routed_violations [string trim [read $file]]
+  close $file
+  route_in_detail $build/reports/postroute 20
+  puts "FLOW hold cells' route: $route_violations violation(s), route stage $routed_violations"
+  if {$route_violations > $routed_violations} {
+    flow_error "the hold cells' route left $route_violations violation(s), more than the route stage's $routed_violations"
+  }
+  connect_supplies
+}
+
 # Save
 step save
 save_stage postroute
+if {$misses} {
+  set ::env(FLOW_STAGE) postroute
+  exec openroad -no_init -exit -threads $::env(THREADS) flow/lib/spef.tcl >@ stdout 2>@ stderr
+  foreach corner $corners {
+    read_spef -corner $corner $build/postroute.spef
+  }
+}
 stage_reports postroute
 step done
