@@ -671,6 +671,36 @@ over the core.
      - 0
      - 0
      - 57.3%
+   * - S6
+     - rau_lane
+     - 07208db, rebuilt L8 layout
+     - sign-off
+     - 32.2
+     - 0.0
+     - 6.4
+     - 0
+     - 0
+     - 57.3%
+   * - P43
+     - rau_seq
+     - ebfae57
+     - place
+     - 26.3
+     - 0.0
+     - 0.1
+     - 3,496 (derated)
+     - not run
+     - 54.0%
+   * - C9
+     - rau_seq
+     - ebfae57
+     - cts
+     - 2.4
+     - 0.0
+     - 5.0
+     - 4,183 (derated, ten passes, in R5)
+     - not run
+     - 56.8%
 
 The records below give the cause and the next step of each. Records from P31
 on stand in files of their own beside this one (``P31_rau_seq_place.rst``,
@@ -684,8 +714,8 @@ on stand in files of their own beside this one (``P31_rau_seq_place.rst``,
 ``L1_rau_lane_cts_stitch.rst``, ``L2_rau_lane_cts_trials.rst``,
 ``L3_rau_lane_route_finish.rst``, ``L4_rau_lane_signoff.rst``,
 ``L5_rau_lane_leaf_buffers.rst``, ``L6_rau_lane_signoff.rst``,
-``T9_rau_hold_branches.rst``,
-``L8_rau_lane_gate_roots.rst``).
+``T9_rau_hold_branches.rst``, ``P43_rau_seq_place_scan_span.rst``,
+``L8_rau_lane_gate_roots.rst``, ``S6_rau_lane_signoff.rst``).
 
 P1, sequencer, first placement
 ------------------------------

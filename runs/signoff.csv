@@ -18,15 +18,15 @@ rau_lane,bench_same_word_fadd_paced_latency_cycles,17
 rau_lane,bench_same_word_int_rate_pct,100
 rau_lane,bench_same_word_int_spaced_latency_cycles,13
 rau_lane,bench_throughput_pct,100
-rau_lane,cell_area_um2,3609.35
+rau_lane,cell_area_um2,3598.8
 rau_lane,core_area_um2,8808.65
 rau_lane,die_area_um2,9641
 rau_lane,excepted_endpoints,0
 rau_lane,exceptions,1
-rau_lane,hold_slack_ns,0.006142
+rau_lane,hold_slack_ns,0.002025
 rau_lane,period_ns,1.176
-rau_lane,power_mw,12.7792
-rau_lane,setup_slack_ns,0.014625
+rau_lane,power_mw,12.7722
+rau_lane,setup_slack_ns,0.032234
 rau_lane,synth_cells,21402
 rau_lane,timed_endpoints,19202
-rau_lane,wire_length_um,188131
+rau_lane,wire_length_um,185793
