@@ -681,6 +681,26 @@ over the core.
      - 0
      - 0
      - 57.3%
+   * - R6
+     - rau_seq
+     - 07208db
+     - route, stopped in detailed route
+     - 1.7 at global route
+     - 0.0
+     - -44.2 at global route
+     - 4,183 (derated)
+     - 30,873 after iteration 3
+     - not kept
+   * - T13
+     - rau
+     - 07208db
+     - route, stopped in detailed route
+     - -15.2 after the tree
+     - -15.2
+     - 5.1 after the tree
+     - 0
+     - 562 after iteration 2
+     - 70.8% after the tree
    * - P43
      - rau_seq
      - ebfae57
@@ -715,7 +735,8 @@ on stand in files of their own beside this one (``P31_rau_seq_place.rst``,
 ``L3_rau_lane_route_finish.rst``, ``L4_rau_lane_signoff.rst``,
 ``L5_rau_lane_leaf_buffers.rst``, ``L6_rau_lane_signoff.rst``,
 ``T9_rau_hold_branches.rst``, ``P43_rau_seq_place_scan_span.rst``,
-``L8_rau_lane_gate_roots.rst``, ``S6_rau_lane_signoff.rst``).
+``L8_rau_lane_gate_roots.rst``, ``S6_rau_lane_signoff.rst``, ``R6_rau_seq_route.rst``,
+``T13_rau_route_l8.rst``).
 
 P1, sequencer, first placement
 ------------------------------
