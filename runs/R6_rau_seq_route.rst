@@ -5,7 +5,7 @@ Runs: C9 is the tree stage (``make cts-rau_seq THREADS=4``) on the P43
 placement, first at commit ebfae57 and again from a clean build at 07208db,
 with the same figures to the tenth of a picosecond. R5 is the route stage's
 recipe at ebfae57 on eight threads on C9, which the machine stopped in its
-fourth detailed routing iteration. R6 is ``make route-rau_seq`` at 07208db
+fourth detailed routing iteration (iteration 3). R6 is ``make route-rau_seq`` at 07208db
 (eight threads, detailed routing capped at 40 iterations) on the rebuilt C9,
 run beside the lane's route and the top's flow.
 
@@ -87,6 +87,9 @@ Detailed route
    * - 3
      - 30,873
      - 30,873
+   * - 4
+     - not reached
+     - 28,002
 
 R6 repeats R5 to the violation, as it must at the same thread count. Each
 iteration took 20 to 25 minutes beside the other runs (R5, alone: 10 to 13),

@@ -689,18 +689,28 @@ over the core.
      - 0.0
      - -44.2 at global route
      - 4,183 (derated)
-     - 30,873 after iteration 3
+     - 28,002 after iteration 4
      - not kept
    * - T13
      - rau
      - 07208db
-     - route, stopped in detailed route
-     - -15.2 after the tree
-     - -15.2
-     - 5.1 after the tree
+     - finish
+     - 10.6
+     - 0.0
+     - 7.2
      - 0
-     - 562 after iteration 2
-     - 70.8% after the tree
+     - 0
+     - 70.9%
+   * - T14
+     - rau
+     - 07208db, layout of T13
+     - sign-off timing
+     - 10.6
+     - 0.0
+     - 7.2
+     - 0
+     - not run
+     - 70.9%
    * - P43
      - rau_seq
      - ebfae57
