@@ -22,6 +22,8 @@ PNR_INPUTS_rau_seq_postroute += flow/rau/hold.tcl
 # A result repeats exactly only at one thread count. The sequencer's
 # detailed route takes about twice the lane's time per thread.
 THREADS_rau_seq_route := 8
+# The top's detailed route took 132 minutes on four threads (runs T15).
+THREADS_rau_route := 8
 
 # Levels whose finish starts from the post-route repair
 PREVIOUS_rau_lane_finish := postroute
