@@ -89,3 +89,12 @@ Own checks
    * - clock insertion and skew
      - the lane passes; the sequencer reads 261.4 to 497.3 ps at SS and
        183.6 ps of skew, the top 383.4 to 720.5 ps and 183.9 ps
+
+Later reading (run S9)
+----------------------
+
+S8's drop analysis counted 6.85 mW, the top's own cells only (the total
+power line of its ``ir/VDD.log``): the partitions' power did not enter it.
+S9, on T17, counts each partition's power from its own run (139.5 mW in
+all) and reads 3.55% on VDD and 3.68% on VSS at the sequencer's terminal,
+so S8's 1.01% and 0.59% do not show that the top meets its 2.25%.

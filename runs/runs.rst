@@ -811,6 +811,86 @@ over the core.
      - 0
      - see record
      - 70.9%
+   * - P44
+     - rau_seq
+     - 7a61362, slot reads by rows, see record
+     - place
+     - 3.8
+     - 0.0
+     - -2.6
+     - 3,763
+     - not run
+     - 54.1%
+   * - P45
+     - rau_seq
+     - as P44, slot flops held as an array
+     - place
+     - 0.4
+     - 0.0
+     - -3.9
+     - 54,614
+     - not run
+     - 54.1%
+   * - P46a
+     - rau_seq
+     - as P44, derated before placement, see record
+     - place
+     - -0.1
+     - -0.1
+     - -6.5
+     - 3,849
+     - not run
+     - 54.3%
+   * - P46b
+     - rau_seq
+     - 7a61362, derated before placement, see record
+     - place
+     - -5.8
+     - -39.1
+     - -0.5
+     - 3,522
+     - not run
+     - 54.2%
+   * - P47a
+     - rau_seq
+     - as P44, no timing weights
+     - place
+     - -5.1
+     - -5.7
+     - -4.3
+     - 4,024
+     - not run
+     - 54.0%
+   * - P47b
+     - rau_seq
+     - 7a61362, no timing weights
+     - place
+     - 15.4
+     - 0.0
+     - -7.7
+     - 4,863
+     - not run
+     - 53.9%
+   * - T17
+     - rau
+     - 7a61362, partitions' finish views
+     - finish
+     - -29.0
+     - -86.3
+     - 7.2
+     - 0
+     - 0
+     - 71.3%
+   * - S9
+     - rau
+     - 7a61362, layout of T17
+     - sign-off
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - 71.3%
 
 The records below give the cause and the next step of each. Records from P31
 on stand in files of their own beside this one (``P31_rau_seq_place.rst``,
@@ -826,7 +906,8 @@ on stand in files of their own beside this one (``P31_rau_seq_place.rst``,
 ``L5_rau_lane_leaf_buffers.rst``, ``L6_rau_lane_signoff.rst``,
 ``T9_rau_hold_branches.rst``, ``P43_rau_seq_place_scan_span.rst``,
 ``L8_rau_lane_gate_roots.rst``, ``S6_rau_lane_signoff.rst``, ``R6_rau_seq_route.rst``,
-``T13_rau_route_l8.rst``, ``C10_rau_seq_cts_gate_clones.rst``, ``R7_rau_seq_route_capped.rst``, ``T15_rau_grid_m8.rst``, ``S7_S8_signoff.rst``).
+``T13_rau_route_l8.rst``, ``C10_rau_seq_cts_gate_clones.rst``, ``R7_rau_seq_route_capped.rst``, ``T15_rau_grid_m8.rst``, ``S7_S8_signoff.rst``,
+``P44_rau_seq_place_slot_reads.rst``, ``T17_rau_finish_views.rst``).
 
 P1, sequencer, first placement
 ------------------------------

@@ -1,12 +1,27 @@
 name,figure,value
-rau,cell_area_um2,2497.09
-rau,core_area_um2,107161
-rau,die_area_um2,110056
-rau,hold_slack_ns,0.003669
+rau,bench_burst_rate_pct,100
+rau,bench_cycles,2918
+rau,bench_fp_latency_cycles,17
+rau,bench_int_latency_cycles,13
+rau,bench_lane_fadd_interleave_rate_pct,100
+rau,bench_reorder_rate_pct,100
+rau,bench_same_word_fadd_interval_cycles,5
+rau,bench_same_word_fadd_paced_latency_cycles,17
+rau,bench_same_word_int_rate_pct,100
+rau,bench_same_word_int_spaced_latency_cycles,13
+rau,bench_throughput_pct,100
+rau,cell_area_um2,2674.09
+rau,core_area_um2,107671
+rau,die_area_um2,110571
+rau,excepted_endpoints,0
+rau,exceptions,1
+rau,hold_slack_ns,0.007165
 rau,period_ns,1.176
-rau,setup_slack_ns,-0.125709
-rau,synth_cells,9543
-rau,wire_length_um,167891
+rau,power_mw,139.489
+rau,setup_slack_ns,-0.029017
+rau,synth_cells,9716
+rau,timed_endpoints,17032
+rau,wire_length_um,184756
 rau_lane,bench_burst_rate_pct,100
 rau_lane,bench_cycles,2918
 rau_lane,bench_fp_latency_cycles,17
