@@ -122,7 +122,11 @@ Next
 ----
 
 The bump pads must leave M9's width rule, and the static drop at the
-sequencer's terminal needs its cause read. Everything else that fails at
+sequencer's terminal needs its cause read. Read from T17's database, the
+top's grid over the sequencer has 12 M7 straps per rail, joined to its M6
+pins by 576 via arrays of 3 x 2 cuts and fed by 120 M7-M8 and 30 M8-M9
+arrays per rail; no resistor of ``ir/VDD.current.csv`` ends at the
+terminal's node, and the currents on the M6 pins beside it are under 1 mA. Everything else that fails at
 the top follows the sequencer's R7 layout: its clock lead, its input setup
 times, its drc markers and its short.
 
