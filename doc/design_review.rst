@@ -168,6 +168,64 @@ Second review
        ``rel_count`` counts it, and never earlier.
      - ``test=overtake`` (fetch-add followed by a history change)
 
+Layout runs
+-----------
+
+These faults were found by the layout and sign-off runs named in each case,
+and the plan was changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - The sequencer's floorplan was drawn for 18,000 cells, and it holds
+       about 44,000 with 10,600 flops. With both macro rows free of logic,
+       the slot array's two 256-way read ports put 4,377 cells in
+       50 x 27 um (1,108 AO32 read gates, 2,012 of the 4,096 stored-bit nets
+       across them), and the detailed route stopped at 25,917 violations
+       (runs R7 and P44). Six placements on that floorplan did not move the
+       demand.
+     - serious
+     - The sequencer's floorplan is drawn again from its content, with one
+       contiguous logic region of about half the core or more, open to the
+       east edge, and the slot array laid out as a structure. Its storage or
+       read ports change in the RTL where no floorplan gives it room.
+     - global route at full layer capacity without overflow, a detailed
+       route without violations and the sequencer's whole sign-off run
+       (open)
+   * - DR-14
+     - The top's 16 um bump pads break ASAP7's maximum M9 width of 2 um
+       (M9.W.5 on 47 pads, run S9).
+     - serious
+     - Each bump landing is drawn as M9 shapes no wider than 2 um, and those
+       shapes are the power sources of the drop analysis.
+     - the top's drc check (open)
+   * - DR-15
+     - ``history_busy`` runs from the east strip across the die into the
+       sequencer's arrival input in one cycle, and misses setup by 29.0 ps
+       at SS through six wire buffers into a 67 ps setup pin (run S9).
+     - serious
+     - Every control signal against the data flow starts and ends at
+       registers no more than about 150 um of wire apart, with a station
+       where the distance is longer, and the skid or credit depth grows by
+       the added cycles.
+     - the top's setup at SS and the bench run with long east back-pressure
+       (open)
+   * - DR-16
+     - A partition's clock insertion sets the top's. The sequencer's R7 view
+       asks for a 388.9 ps lead at FF, so the top's tree delays its own
+       registers to 753.4 ps at SS, with 390.2 ps of skew (run T17).
+     - serious
+     - Each partition meets 250 ps of insertion itself, and the top is built
+       on views that do.
+     - the project's clock check at every level, flat (open)
+
 Model checking
 --------------
 

@@ -71,3 +71,9 @@ max = 14
 [[goal]]
 figure = "bench_fp_latency_cycles"
 max = 18
+
+# die outline of the top at the partitions' starting utilization (sequencer
+# 52%, lane 54%), channels of at most 12 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 111500

@@ -27,3 +27,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at 54% starting utilization, 1.2 times wider than tall, fixed at
+# RTL freeze; the ECO keeps it
+[[goal]]
+figure = "die_area_um2"
+max = 9700

@@ -30,3 +30,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at 52% starting utilization, twice as tall as wide, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 35700
