@@ -93,6 +93,16 @@ foreach lib $cell_libs {
 abc {*}$abc_libs {*}$dont_use_args -constr $constraints -D $abc_target \
   -script "+strash;dch;map -B 0.9 {D};topo;stime -c;buffer -c;upsize -c {D};dnsize -c {D};stime -c"
 
+# Flatten the modules kept for placement
+# Their cells get public names first, so that the flattened names still
+# begin with the instance path, which placement reads.
+set kept [tee -q -s result.string select -list A:keep_hierarchy]
+if {[llength $kept]} {
+  rename -enumerate -pattern cell_% {*}[lmap module $kept {string cat $module/t:*}]
+  setattr -mod -unset keep_hierarchy {*}$kept
+  flatten
+}
+
 # Clean up the netlist
 splitnets
 opt_clean -purge

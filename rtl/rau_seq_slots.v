@@ -32,74 +32,54 @@ module rau_seq_slots (
   // that the shared nets come straight from registers. These flops are not
   // reset, because the clearing walk writes every source before the first
   // arrival.
-  wire [4095:0] stored;
+  //
+  // The sources of one value of the upper select half form a row, which
+  // stores them and reads them with the lower half. The rows stay separate
+  // modules through synthesis, so that each row's read gates can be placed
+  // with its flops.
+  wire [15:0] row_check [0:15];
+  wire [7:0]  row_lookup [0:15];
 
-  // Hold each source under its own clock gates
-  // The bits are stored inverted. The flops of the library drive only an
-  // inverted output, so the read ports then take it without an inverter.
-  // The write ports arrive inverted too. Each select half also comes as
-  // an inverted copy, which the sources in the upper half of the other
-  // select take, so that no flop drives more than eight sources.
-  genvar s;
-  genvar k;
+  genvar row;
   generate
-    for (s = 0; s < 256; s = s + 1) begin : g_source
-      localparam [7:0] SOURCE = s;
-      wire       update_sel = SOURCE[7] ? ~update_low_n[SOURCE[3:0]] : update_low[SOURCE[3:0]];
-      wire       apply_sel  = SOURCE[7] ? ~apply_low_n[SOURCE[3:0]] : apply_low[SOURCE[3:0]];
-      wire       update_row = SOURCE[3] ? ~update_high_n[SOURCE[7:4]] : update_high[SOURCE[7:4]];
-      wire       apply_row  = SOURCE[3] ? ~apply_high_n[SOURCE[7:4]] : apply_high[SOURCE[7:4]];
-      wire       update_hit = update_row & update_sel;
-      wire       apply_hit  = apply_row & apply_sel;
-      wire       marks_clk;
-      wire       expected_clk;
-      reg  [7:0] marks_n;
-      reg  [7:0] expected_n;
-
-      rau_clock_gate u_marks_gate (
-        .clk       (clk),
-        .enable    (update_hit | apply_hit),
-        .scan_en   (scan_en),
-        .gated_clk (marks_clk)
+    for (row = 0; row < 16; row = row + 1) begin : g_row
+      rau_seq_slot_row #(
+        .ROW (row)
+      ) u_row (
+        .clk               (clk),
+        .scan_en           (scan_en),
+        .update_high       (update_high[row]),
+        .update_high_n     (update_high_n[row]),
+        .update_low        (update_low),
+        .update_low_n      (update_low_n),
+        .update_mask_n     (update_mask_n),
+        .update_awaiting_n (update_awaiting_n),
+        .update_base_n     (update_base_n),
+        .update_expected_n (update_expected_n),
+        .apply_high        (apply_high[row]),
+        .apply_high_n      (apply_high_n[row]),
+        .apply_low         (apply_low),
+        .apply_low_n       (apply_low_n),
+        .apply_marks_n     (apply_marks_n),
+        .lookup_high       (lookup_high[row]),
+        .lookup_low        (lookup_low),
+        .lookup_marks      (row_lookup[row]),
+        .check_high        (check_high[row]),
+        .check_low         (check_low),
+        .check_word        (row_check[row])
       );
-
-      rau_clock_gate u_expected_gate (
-        .clk       (clk),
-        .enable    (update_hit),
-        .scan_en   (scan_en),
-        .gated_clk (expected_clk)
-      );
-
-      wire [7:0] under_n = apply_hit ? apply_marks_n : update_base_n;
-      wire [7:0] merged_n;
-
-      for (k = 0; k < 4; k = k + 1) begin : g_slot
-        assign merged_n[2*k+1:2*k] = ~update_mask_n[k] ? {1'b1, update_awaiting_n} : under_n[2*k+1:2*k];
-      end
-
-      always @(posedge marks_clk) begin
-        marks_n <= update_hit ? merged_n : apply_marks_n;
-      end
-
-      always @(posedge expected_clk) begin
-        expected_n <= update_expected_n;
-      end
-
-      assign stored[16*s+15:16*s] = ~{expected_n, marks_n};
     end
   endgenerate
 
-  // Read one source per port
-  // Each port selects with the two halves of its source number, decoded
-  // into one-hot registers ahead of the lookup.
+  // Join the rows
   integer i;
 
   always @(*) begin
     check_word   = 16'd0;
     lookup_marks = 8'd0;
-    for (i = 0; i < 256; i = i + 1) begin
-      check_word   = check_word | (stored[16*i +: 16] & {16{check_high[i / 16] & check_low[i % 16]}});
-      lookup_marks = lookup_marks | (stored[16*i +: 8] & {8{lookup_high[i / 16] & lookup_low[i % 16]}});
+    for (i = 0; i < 16; i = i + 1) begin
+      check_word   = check_word | row_check[i];
+      lookup_marks = lookup_marks | row_lookup[i];
     end
   end
 
