@@ -35,6 +35,10 @@ SYNTH_FILES_rau_seq := $(sort $(wildcard rtl/rau_seq*.v)) $(SHARED_RTL)
 SYNTH_FILES_rau := $(sort $(wildcard rtl/*.v))
 SYNTH_BLACKBOXES_rau := rau_seq rau_lane
 
+# The sequencer's slot rows stay separate modules through synthesis, so
+# that its reader keeps the hierarchy.
+SYNTH_SLANG_ARGS_rau_seq := --keep-hierarchy
+
 # Libraries that synthesis reads
 SYNTH_LIBS := $(foreach kind,AO INVBUF OA SIMPLE SEQ,$(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind)_[LR]VT_SS_nldm_2*))) \
   $(addprefix $(PLATFORM)/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_256x32.lib fakeregfile_128x64.lib) \
@@ -43,12 +47,12 @@ SYNTH_LIBS := $(foreach kind,AO INVBUF OA SIMPLE SEQ,$(sort $(wildcard $(PLATFOR
 # Synthesis
 define synth_rules
 build/$(1)/synth/$(1).stamp: $$(SYNTH_FILES_$(1)) flow/synth.tcl $$(SYNTH_LIBS) FORCE
-	@scripts/stamp.sh $$@ "yosys=$$(YOSYS_VERSION)" "blackboxes=$$(SYNTH_BLACKBOXES_$(1))" -- $$(filter-out FORCE,$$^)
+	@scripts/stamp.sh $$@ "yosys=$$(YOSYS_VERSION)" "blackboxes=$$(SYNTH_BLACKBOXES_$(1))" "slang=$$(SYNTH_SLANG_ARGS_$(1))" -- $$(filter-out FORCE,$$^)
 
 build/$(1)/synth/$(1).v: build/$(1)/synth/$(1).stamp
 	@echo "synth-$(1): log in build/$(1)/synth/synth.log"
 	@FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) SYNTH_FILES="$$(SYNTH_FILES_$(1))" \
-	  SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$(1))" \
+	  SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$(1))" SYNTH_SLANG_ARGS="$$(SYNTH_SLANG_ARGS_$(1))" \
 	  yosys -q -l build/$(1)/synth/synth.log -c flow/synth.tcl
 
 .PHONY: synth-$(1)

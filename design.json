@@ -16,6 +16,7 @@
     "rtl/rau_lane_result.v",
     "rtl/rau_lane.v",
     "rtl/rau_seq_arrival.v",
+    "rtl/rau_seq_slot_row.v",
     "rtl/rau_seq_slots.v",
     "rtl/rau_seq_history.v",
     "rtl/rau_seq_dispatch.v",

@@ -7,6 +7,7 @@
     "rtl/rau_sram_256x32.v",
     "rtl/rau_regfile_128x64.v",
     "rtl/rau_seq_arrival.v",
+    "rtl/rau_seq_slot_row.v",
     "rtl/rau_seq_slots.v",
     "rtl/rau_seq_history.v",
     "rtl/rau_seq_dispatch.v",

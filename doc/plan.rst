@@ -391,8 +391,8 @@ points of utilisation.
    * - ``rau_seq``
      - 52%
      - 1 : 2
-     - 6,998 cells, 10,112 macros
-     - 128.30 x 257.04
+     - 7,461 cells, 10,112 macros
+     - 130.03 x 261.36
    * - ``rau_lane``
      - 54%
      - 1.2 : 1
@@ -401,18 +401,46 @@ points of utilisation.
 
 Every fakeram pin is on one long side, on M4, and M1 to M4 are obstructed
 over the macro. The macros therefore stand upright, R0 (pins west) or MY
-(pins east), and face each other in pairs across a shared channel. In the
-sequencer, a row 84 um deep at the north end holds the operand bank
-(``fakeram_256x128``, MY) and control bank (``fakeram7_256x32``, R0) of reorder
-banks 0 and 1, each pair facing a channel of 13.824 um, and two history banks
-stacked two high facing a channel of 11.232 um. The south row holds banks 2
-and 3 in the same way. A pair channel takes 340 pins from both sides, and
-every channel is held to a low cell density so that its mouth does not
-overflow. The state register file (MY) stands at the west end of the middle
-band, where arrivals enter, and the state pipeline and dispatch buffer fill
-the band. Arrival pins are on the west edge, op-bus pins on the east edge on
-M4 and M6 grouped by lane from north to south, and history pins on the east
-edge at mid-height.
+(pins east), and face each other across a shared channel or face the logic.
+
+The sequencer holds about 45,600 cells and 10,600 flops, and 7,461 um2 of
+cells against 10,112 um2 of macros, so its core is 130.03 x 261.36 um. Its
+macros stand in two rows 84 um deep along the north and south edges, each
+row 94.5 um long from the west edge. In the north row the operand bank
+(``fakeram_256x128``, MY) and control bank (``fakeram7_256x32``, R0) of
+reorder bank 0 face a pair channel, bank 1 follows in the same way, and the
+history banks 0 and 1 stand stacked two high at the row's east end, MY, with
+their pins facing the logic east of the row. The south row holds banks 2 and
+3 in the same way. The state register file (MY) stands at the west end of
+the middle band, where arrivals enter. The logic is one region of
+17,242 um2, 50.7% of the core: the middle band (130.03 x 93.36 um) and the
+two strips east of the rows (about 29 um wide), which reach the east edge
+over the whole height.
+
+A pair channel takes the 266 pins of an operand bank and the 74 of a
+control bank. Their wires leave through the channel's mouth on M3 and M5,
+which give 48.6 vertical tracks per um, so a channel of 13.824 um has 672
+tracks for 340 wires and room for the hold buffers of the macro inputs.
+Every pair channel is held to a low cell density, so that its mouth does
+not overflow.
+
+The history slots (256 sources of 16 bits, read by two 256-way ports) are
+a third of the sequencer's cells. Their RTL is split into sixteen rows of
+sixteen sources, which synthesis keeps apart, and each row reads its own
+sources with the lower select half. The placement sets the rows out as a
+4 x 4 array of row blocks in the middle of the band, each row block a 4 x 4
+array of sources, with a source's sixteen flops and two clock gates held in
+one column and the rest of its 96 sites by 16 rows left to its write and
+read gates. Each row's read gates then stand beside the flops that they
+read, and only the sixteen row words of each port (24 bits) leave the row
+blocks, for the OR beside the pipeline stage that takes it. Placed freely,
+the rows' flops spread over most of the band and the read gates of every
+row gathered in one stripe, which did not route (runs R7, P44 to P49).
+
+Arrival pins are on the west edge, op-bus pins on the east edge on M4 and
+M6 grouped by lane from north to south, and history pins on the east edge
+at mid-height. The lanes' done returns (``arr_lane_done``, ``arr_lane_slot``)
+come from the top's east strip and stand with the history pins.
 
 In each lane the two window banks stand at the north edge on either side of
 the centre line, the west one MY and the east one R0, so their pins face the

@@ -41,6 +41,9 @@ read_liberty -lib {*}$cell_libs {*}$macro_libs
 # Hardened partitions stay black boxes, instantiated by name.
 set blackboxes [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : {}}]
 set slang_args [list --top $level]
+if {[info exists ::env(SYNTH_SLANG_ARGS)]} {
+  lappend slang_args {*}$::env(SYNTH_SLANG_ARGS)
+}
 foreach module $blackboxes {
   lappend slang_args --blackboxed-module $module
 }
@@ -94,12 +97,11 @@ abc {*}$abc_libs {*}$dont_use_args -constr $constraints -D $abc_target \
   -script "+strash;dch;map -B 0.9 {D};topo;stime -c;buffer -c;upsize -c {D};dnsize -c {D};stime -c"
 
 # Flatten the modules kept for placement
-# Their cells get public names first, so that the flattened names still
-# begin with the instance path, which placement reads.
-set kept [tee -q -s result.string select -list A:keep_hierarchy]
-if {[llength $kept]} {
-  rename -enumerate -pattern cell_% {*}[lmap module $kept {string cat $module/t:*}]
-  setattr -mod -unset keep_hierarchy {*}$kept
+# Their cells get public names first, so that the flattened names begin
+# with the instance path, which placement reads.
+if {[llength [tee -q -s result.string select -list A:keep_hierarchy]]} {
+  yosys rename -enumerate -pattern cell_% A:keep_hierarchy t:* %i
+  setattr -mod -unset keep_hierarchy A:keep_hierarchy
   flatten
 }
 

@@ -28,7 +28,7 @@ TARGETS = {
     "rau_seq": {
         "utilisation": 52.0,
         "top_layer": "M6",
-        "sides": {"arr_": "west", "rel_": "west", "op_": "east", "hist_": "east"},
+        "sides": {"arr_": "west", "arr_lane_": "east", "rel_": "west", "op_": "east", "hist_": "east"},
     },
     "rau": {
         "utilisation": None,
@@ -169,12 +169,13 @@ def check_pin_sides(level, block, dbu, sides):
     counted = {prefix: 0 for prefix in sides}
     for bterm in block.getBTerms():
         name = bterm.getName()
-        for prefix, side in sides.items():
-            if name.startswith(prefix):
-                counted[prefix] += 1
-                found, _ = pin_side(bterm, die, dbu)
-                if found != side:
-                    bad.append(f"{name} on {found}")
+        matches = [prefix for prefix in sides if name.startswith(prefix)]
+        if matches:
+            prefix = max(matches, key=len)
+            counted[prefix] += 1
+            found, _ = pin_side(bterm, die, dbu)
+            if found != sides[prefix]:
+                bad.append(f"{name} on {found}")
     summary = ", ".join(f"{prefix}* {sides[prefix]} ({counted[prefix]})" for prefix in sides)
     missing = [prefix for prefix, count in counted.items() if count == 0]
     report("pin sides", not bad and not missing,

@@ -10,6 +10,75 @@ load_stage place
 step sram_clocks
 set sram_clocks [detach_sram_clocks]
 
+# Clone the wide clock gates
+# A gate of the dispatch buffer or the state pipeline drives 74 to 227 flops
+# spread over up to 317 um, and the subtree under it took three or four
+# levels, so its registers ended about 100 ps behind the free ones (runs C9,
+# C10). Each such gate is split by place into clones of at most 24 flops
+# within 30 um, on the same clock, enable and test enable, so that every
+# gate drives its own flops and the tree reaches all gates at one depth.
+step gate_clones
+proc split_by_place {loads count limit} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $count && max($spread_x, $spread_y) <= $limit} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $count $limit] \
+    [split_by_place [lrange $sorted $half end] $count $limit]]
+}
+set block [ord::get_db_block]
+set clone_limit [ord::microns_to_dbu 30.0]
+set split_gates 0
+set clones 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_slots.* [$inst getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach term [$gated getITerms] {
+    if {[$term getInst] ne $inst} {
+      lassign [$term getAvgXY] found x y
+      lappend loads [list $term $x $y]
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set groups [split_by_place $loads 24 $clone_limit]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  incr split_gates
+  foreach group [lrange $groups 1 end] {
+    set name [$inst getName]_clone_$clones
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    [$clone findITerm GCLK] connect $net
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    $clone setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $clone setPlacementStatus PLACED
+    foreach load $group {
+      set term [lindex $load 0]
+      $term disconnect
+      $term connect $net
+    }
+    incr clones
+  }
+}
+puts "FLOW clock gates cloned: $split_gates gates into $clones more"
+connect_supplies
+detailed_placement
+
 # Size the clock gates
 # The RTL instantiates ICGx1 in RVT. A gate keeps x1 for up to 15 flops
 # within 20 um, and takes x4 for more flops (72 to 224) or a wider spread,
@@ -48,28 +117,28 @@ puts "FLOW clock gates sized: $gate_count, $wide_count of them x4 for their spre
 
 # Keep the history slots' gates as placed, without a subtree
 # The tree builder moves every unfixed gate to the middle of its flops and
-# hangs a root and two leaf buffers under it, even for eight flops. The
-# expected bytes of a source lie about 50 um apart in the east of the band,
-# so the 256 subtrees there crossed the slot stripe three times each, and
-# the moved gates drew their enables and scan enable after them. That
-# took the derated overflow after the tree from about 13,000 to 20,000
-# (runs X1 to X6). The gates are therefore held for the tree builder and
-# their nets left unbuffered.
-set slot_gates {}
+# hangs a root and a leaf buffer under it, even for eight flops. A slot
+# gate stands beside its eight flops in the held array, so it is held for
+# the tree builder and drives them itself. Holding every gate this way left
+# some clones of the dispatch gates with 24 flops on one wide net, and the
+# latest register then came 98 ps later (runs C11).
+set held_gates {}
 foreach inst [$block getInsts] {
   if {[string match u_slots.* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
     $inst setPlacementStatus FIRM
     cts::set_skip_clock_nets [[$inst findITerm GCLK] getNet]
-    lappend slot_gates $inst
+    lappend held_gates $inst
   }
 }
-puts "FLOW slot clock gates held without a subtree: [llength $slot_gates]"
+puts "FLOW slot clock gates held without a subtree: [llength $held_gates]"
 
 # Build the register tree
 # Clock wires are estimated as M5, on which the tree is routed, in place of
-# the platform's average of all layers. The tree builder puts the clock
-# gates on a tree of their own and delays the ungated registers' tree to
-# match it, so the gates' subtrees set the insertion delay. The root net of
+# the platform's average of all layers. By default the tree builder puts
+# the clock gates on a tree of their own and delays the ungated registers'
+# tree to match it. With every gate cloned down to its own flops, one tree
+# for gates and registers alike took the latest register from 337 to
+# 313 ps at SS and the earliest from 267 to 220 ps (runs C11). The root net of
 # every subtree would take a double-spaced rule, about 600 nets here, and
 # global route then stalled, dropping those rules a few at a time, so the
 # tree is built without them.
@@ -77,9 +146,9 @@ step clock_tree
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay
 set_propagated_clock [all_clocks]
-foreach inst $slot_gates {
+foreach inst $held_gates {
   $inst setPlacementStatus PLACED
 }
 

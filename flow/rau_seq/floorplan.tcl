@@ -21,26 +21,26 @@ lassign $core core_x0 core_y0 core_x1 core_y1
 
 # Channel widths
 # A pair channel takes the pins of an operand bank (266) and a control bank
-# (74) from both sides. The history channel has pins on one side only.
+# (74) from both sides.
 set pair_channel 13.824
-set history_channel 11.232
-set row_width [expr {2 * (16.72 + $pair_channel + 8.36) + $history_channel + 16.72}]
-if {$core_width < $row_width} {
-  flow_error "core width $core_width um is under the $row_width um of a macro row"
+set row_width [expr {2 * (16.72 + $pair_channel + 8.36) + 16.72}]
+if {$core_width < $row_width + 24.0} {
+  flow_error "core width $core_width um leaves under 24 um of logic beside a $row_width um macro row"
 }
 
 # Place one row of reorder and history banks
 # From the west edge: operands (pins east) and control (pins west) of one
-# bank across a pair channel, the same for the next bank, then the history
-# channel and two history banks stacked, pins west. The rest of the width
-# stays for the op-bus registers along the east edge. The control banks,
-# half as tall, sit on the side of the row next to the middle band.
+# bank across a pair channel, the same for the next bank, then the two
+# history banks stacked with their pins east. Each pair channel opens into
+# the logic region next to the row, and the history pins face the logic
+# that fills the row's east end, so that the logic is one region from the
+# middle of the core to the east edge. The control banks, half as tall, sit
+# on the side of the row next to the middle of the core.
 #
-# Every channel gets a soft blockage, which keeps the global placer's logic
-# out and lets the repairs and the legaliser put buffers there. Filled with
-# logic, a channel overflows at its mouth with the wires between the macro
-# pins and the band. A partial blockage would not serve, because the
-# legaliser treats it as a hard one.
+# Every pair channel gets a soft blockage, which keeps the global placer's
+# logic out and lets the repairs and the legaliser put buffers there.
+# Filled with logic, a channel overflows at its mouth with the wires
+# between the macro pins and the logic.
 proc place_bank_row {banks y control_y} {
   set x [lindex $::core 0]
   set top [expr {$y + 84.0}]
@@ -51,23 +51,24 @@ proc place_bank_row {banks y control_y} {
     set x [expr {[lindex [macro_box $operands] 2] + $::pair_channel}]
     place_sram $control [snap_up $x $::grid_x] $control_y R0
     create_blockage -region [list [lindex [macro_box $operands] 2] $y [lindex [macro_box $control] 0] $top] -soft
-    set x [lindex [macro_box $control] 2]
+    set x [expr {[lindex [macro_box $control] 2] + 2 * [lindex $::macro_halo 0]}]
   }
-  set channel_x $x
-  set x [snap_up [expr {$x + $::history_channel}] $::grid_x]
-  create_blockage -region [list $channel_x $y $x $top] -soft
   set stack_y $y
   foreach bank $banks {
     set history [find_macro "u_history.g_bank\\\[$bank\\\].u_bank.u_macro"]
-    place_sram $history $x $stack_y R0
+    place_sram $history [snap_up $x $::grid_x] $stack_y MY
     set stack_y [expr {$stack_y + [macro_height $history]}]
   }
+  return [lindex [macro_box $history] 2]
 }
 
 # Reorder and history banks 0 and 1 in the north row, 2 and 3 in the south
 set row_depth 84.0
-place_bank_row {0 1} [expr {$core_y1 - $row_depth}] [expr {$core_y1 - $row_depth}]
+set row_east [place_bank_row {0 1} [expr {$core_y1 - $row_depth}] [expr {$core_y1 - $row_depth}]]
 place_bank_row {2 3} $core_y0 [expr {$core_y0 + $row_depth - 42.0}]
+set logic_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0 - 2 * $row_depth) + 2 * ($core_x1 - $row_east) * $row_depth}]
+puts [format "FLOW logic region %.0f um2, %.1f%% of the core" $logic_area \
+  [expr {100.0 * $logic_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]]
 
 # Place the state RAM
 # It stands at the west end of the middle band, where arrivals enter, with
@@ -91,7 +92,13 @@ source flow/lib/pdn.tcl
 # Arrivals and the release count enter in the middle band, above and below
 # the state RAM, with the clock just above it and reset and scan below.
 step pins
-set arrival [concat [ports_matching arr_*] [ports_matching rel_*]]
+set lane_returns [ports_matching arr_lane_*]
+set arrival {}
+foreach port [concat [ports_matching arr_*] [ports_matching rel_*]] {
+  if {$port ni $lane_returns} {
+    lappend arrival $port
+  }
+}
 set half [expr {[llength $arrival] / 2}]
 place_pin_row [lrange $arrival 0 [expr {$half - 1}]] west [expr {$band_low + 8}] [expr {$state_y0 - 2}] {M4 M6}
 place_pin_row [lrange $arrival $half end] west [expr {$state_y1 + 4}] [expr {$band_high - 1}] {M4 M6}
@@ -100,7 +107,9 @@ place_pin_row [concat rst_n scan_en [ports_matching scan_in*]] west [expr {$band
 
 # Place pins on the east edge
 # The op bus runs the whole height in lane order from north to south, with
-# the history write and the scan outputs in a band at mid-height.
+# the history write, the lanes' done returns and the scan outputs in a band
+# at mid-height. The done returns come from the top's east strip, so they
+# enter on this edge to keep their one-cycle path short.
 set history_band 24.0
 set middle [expr {($core_y0 + $core_y1) / 2}]
 set history_low [expr {$middle - $history_band / 2}]
@@ -119,7 +128,7 @@ foreach lane {0 1 2 3} {from to} $lane_spans {
   }
   place_pin_row [concat "op_valid\[$lane\]" "op_credit\[$lane\]" $bits] east $from $to {M4 M6}
 }
-set history [concat [ports_matching hist_*] [ports_matching scan_out*]]
+set history [concat [ports_matching hist_*] $lane_returns [ports_matching scan_out*]]
 place_pin_row $history east [expr {$history_low + 1}] [expr {$history_high - 1}] {M4 M6}
 check_pins_placed
 

@@ -20,11 +20,11 @@ if {$resume} {
 }
 
 # Route globally on M2 to M6, the clock on M4 to M6
-# The derated route overflows in the middle of the band, where the history
-# slots are read (runs R1), and a route that must end clean spent its time
-# in overflow passes (30 took 74 minutes and left 18,578). The guides are
-# taken as they are after ten, and the detailed router, which has the
-# quarter of every layer that the derating holds back, decides.
+# A quarter of every layer is held back for the detailed router. The guides
+# are taken as they are after ten overflow passes, and the detailed router,
+# which has that quarter, decides. On the held slot array the derated route
+# after the tree left 92 overflows (runs P49), where the first floorplan
+# left 18,578 after thirty passes (runs R1).
 step global_route
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
@@ -83,12 +83,10 @@ if {[check_antennas -report_file $build/reports/route/antennas.rpt]} {
 }
 
 # Route in detail
-# The router's own default of 64 iterations is cut to 40, so that the stage
-# ends in a bounded time on the congested band (runs R5 had 30,873 left after
-# four); whatever is left is for sign-off's drc check to report.
-# FLOW_ROUTE_ITERATIONS cuts it further, for a first layout in a few hours.
+# The router runs its own 64 iterations, which end early once no violation
+# is left. FLOW_ROUTE_ITERATIONS cuts them, for a trial.
 step detailed_route
-set iterations 40
+set iterations 64
 if {[info exists ::env(FLOW_ROUTE_ITERATIONS)]} {
   set iterations $::env(FLOW_ROUTE_ITERATIONS)
 }
