@@ -91,6 +91,10 @@ Units
      - top
      - one history write for each released request's response, over two
        stations
+   * - return stations
+     - top
+     - three stations on the drain signals from the east strip back to the
+       west strip
 
 Pipeline and latency
 --------------------
@@ -479,6 +483,114 @@ they give when the arrival queue is empty. That leaves 318 ps (after
 register, and the rest to the top for a station and about 150 um of repeated
 wire. Flat timing of both levels with extracted parasitics proves the budgets.
 SLVT is used only by timing repair, at most 25% of the cells of each level.
+
+Return stations
+---------------
+
+A control signal that runs against the data flow starts and ends at
+registers no more than about 150 um of wire apart. The drain test in the west
+strip waits on three signals from the east strip: a pulse for each response
+that leaves the east port, the history busy flag and a pulse that tells it
+that the merge has taken its acknowledgement. Their route leaves the east
+strip through the channel between lanes 1 and 2, turns along the station
+channel to the nearer end of the sequencer, crosses that end and comes back
+along the west strip. With both ends at mid-height it is about 510 um long:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Part of the route
+     - Length (um)
+     - Station at its end
+   * - east strip to the station channel, between lanes 1 and 2
+     - 110
+     - ``return_first_q``
+   * - along the station channel to the end of the sequencer
+     - 130
+     - ``return_second_q``
+   * - across the end of the sequencer
+     - 140
+     - ``return_third_q``
+   * - along the west strip to the drain logic
+     - 130
+     -
+
+In the T17 layout the history busy flag took about 270 um of this route in
+one cycle and missed setup by 29.0 ps at SS (run S9). The three signals
+therefore pass the same three stations at the top level, one at each turn,
+so that no leg is longer than about 140 um. The stations are reset with the
+top. They lie outside the placement guides of both strips, so the placer is
+free to put them at the turns, and the next layout of the top must show each
+leg under about 150 um.
+
+The west strip applies a configuration packet when all 8 arrival credits
+are home, its count of released requests that have not left the east port is
+zero and the history busy flag is low. The departure pulse and the busy flag
+now reach the drain test three cycles later than before, and on the same
+edge as each other, so the test stays exact. The busy flag rises on the edge
+at which the count falls, and stays high until the sequencer has applied the
+history write. Counted from the edge ``D`` at which a response leaves the
+east port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - East strip and sequencer
+     - West strip
+   * - D
+     - departure pulse and first history station
+     -
+   * - D+1
+     - busy flag set, second history station
+     -
+   * - D+2
+     - history write in the sequencer's input register
+     -
+   * - D+4
+     -
+     - count decremented, busy flag seen set
+   * - D+6
+     - busy flag clear, once the history tail of 3 cycles has run out
+     -
+   * - D+9
+     -
+     - busy flag seen clear
+   * - D+10
+     -
+     - change applied at the earliest (D+7 before)
+
+The history tail stays at 3 cycles, because the sequencer applies a write in
+the same cycles as before and the change reaches it three cycles later.
+
+The merge holds one acknowledgement. The west strip used to read the merge's
+busy flag, which rose on the edge at which a second packet could first be
+tested. Through three stations it would come too late, and the second
+acknowledgement would overwrite the first. The west strip therefore keeps its
+own flag, set when it applies a change and cleared by the merge's pulse when
+the merge takes the acknowledgement. A second packet waits until the holder is
+free, whatever the number of stations.
+
+The request path, its latency and the throughput do not change, and only a
+configuration drain takes three cycles more. The acknowledgement beat and the
+history enable run the other way, with the data flow, from register to
+register, and keep their one cycle.
+
+The departure pulses and lane slots that go to the sequencer
+(``arr_lane_done`` and ``arr_lane_slot``) keep their one cycle for now,
+although their pins sit in the arrival rows on the sequencer's west edge at
+the end of the same route. An FADD holds its lane slot for 16 cycles (the
+loop of 12 in Queue depths plus the adder's four stages), so a lane that
+interleaves sums uses all 16 of its slots. With n stations on that path such
+a lane would take 16 operations every 16 + n cycles (84% of its rate with
+three, as the testbench's interleave figure showed). More slots would need a wider
+slot field in the lane's result beat, which is full. The path is a register
+in the east strip, wire and the sequencer's input register, with no logic.
+It meets the rule without a station when the redrawn sequencer floorplan
+(design review, DR-13) puts these pins on its east edge beside the history
+pins, about 120 um from the east strip.
 
 Power
 -----
