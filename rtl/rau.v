@@ -42,8 +42,9 @@ module rau (
   wire [3:0]   lane_done_slot;
   wire         window_enable;
   wire         history_enable;
+  wire         lane_departed;
   wire         history_busy;
-  wire         ack_busy;
+  wire         ack_taken;
   wire         ack_push;
   wire [7:0]   ack_source;
   wire [15:0]  ack_seq;
@@ -62,11 +63,11 @@ module rau (
     .arr_data       (arr_data),
     .arr_credit     (arr_credit),
     .rel_count      (rel_count),
-    .lane_done      (|arr_lane_done),
+    .lane_done      (lane_departed),
     .history_busy   (history_busy),
     .window_enable  (window_enable),
     .history_enable (history_enable),
-    .ack_busy       (ack_busy),
+    .ack_taken      (ack_taken),
     .ack_push       (ack_push),
     .ack_source     (ack_source),
     .ack_seq        (ack_seq),
@@ -222,6 +223,9 @@ module rau (
   endgenerate
 
   // Merge and east port
+  wire         east_ack_taken;
+  wire         east_history_busy;
+
   rau_top_east u_east (
     .clk               (clk),
     .rst_n             (rst_top_q),
@@ -233,9 +237,9 @@ module rau (
     .ack_source        (ack_source),
     .ack_seq           (ack_seq),
     .ack_known         (ack_known),
-    .ack_busy          (ack_busy),
+    .ack_taken         (east_ack_taken),
     .history_enable    (history_enable),
-    .history_busy      (history_busy),
+    .history_busy      (east_history_busy),
     .lane_done         (arr_lane_done),
     .lane_slot         (lane_done_slot),
     .hist_valid        (hist_valid),
@@ -245,5 +249,33 @@ module rau (
     .rsp_ready         (rsp_ready),
     .rsp_data          (rsp_data)
   );
+
+  // Return stations
+  // The drain test's signals from the east strip pass three stations, one
+  // at each turn of their route round the sequencer, because the route is
+  // about 510 um long. The departure pulse and the history busy flag share
+  // the stations, so the drain test still sees the flag rise on the edge at
+  // which the count falls. The sequencer's own departure pulses skip them,
+  // because an FADD already holds its lane slot for all 16 cycles of the
+  // slot loop.
+  reg [2:0] return_first_q;
+  reg [2:0] return_second_q;
+  reg [2:0] return_third_q;
+
+  always @(posedge clk) begin
+    if (!rst_top_q) begin
+      return_first_q <= 3'b0;
+      return_second_q <= 3'b0;
+      return_third_q <= 3'b0;
+    end else begin
+      return_first_q <= {east_ack_taken, east_history_busy, |arr_lane_done};
+      return_second_q <= return_first_q;
+      return_third_q <= return_second_q;
+    end
+  end
+
+  assign lane_departed = return_third_q[0];
+  assign history_busy = return_third_q[1];
+  assign ack_taken = return_third_q[2];
 
 endmodule

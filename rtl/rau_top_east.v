@@ -11,7 +11,7 @@ module rau_top_east (
   input  wire [7:0]   ack_source,
   input  wire [15:0]  ack_seq,
   input  wire         ack_known,
-  output reg          ack_busy,
+  output reg          ack_taken,
   input  wire         history_enable,
   output wire         history_busy,
   output reg  [3:0]   lane_done,
@@ -28,6 +28,7 @@ module rau_top_east (
   // source (87:80), seq (79:64), value (63:0).
   localparam WIDTH = 100;
 
+  reg             ack_busy;
   reg [7:0]       ack_source_q;
   reg [15:0]      ack_seq_q;
   reg             ack_known_q;
@@ -73,6 +74,15 @@ module rau_top_east (
       ack_busy <= 1'b1;
     end else if (fire & grant[4]) begin
       ack_busy <= 1'b0;
+    end
+  end
+
+  // report the acknowledgement taken
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ack_taken <= 1'b0;
+    end else begin
+      ack_taken <= fire & grant[4];
     end
   end
 
@@ -179,8 +189,8 @@ module rau_top_east (
     end
   end
 
-  // Register the busy flag before it crosses to the west strip. It then ends
-  // a cycle later, which only lengthens the wait.
+  // Register the busy flag before the return stations. It then ends a cycle
+  // later, which only lengthens the wait.
   reg history_busy_q;
 
   always @(posedge clk) begin

@@ -15,7 +15,7 @@ module rau_top_west (
   input  wire         history_busy,
   output reg          window_enable,
   output reg          history_enable,
-  input  wire         ack_busy,
+  input  wire         ack_taken,
   output wire         ack_push,
   output wire [7:0]   ack_source,
   output wire [15:0]  ack_seq,
@@ -27,6 +27,7 @@ module rau_top_west (
   reg [3:0]   credits;
   reg [7:0]   outstanding;
   reg         reset_sent;
+  reg         ack_waiting;
 
   wire       beat_config = beat_data[167];
   wire [3:0] beat_code = beat_data[142:139];
@@ -39,7 +40,7 @@ module rau_top_west (
   // send an atomic beat, or a drained sequence reset
   wire send_atomic = beat_valid & !beat_config & (credits != 4'd0);
   wire send_reset = beat_valid & beat_config & beat_sequence_reset & !reset_sent & drained;
-  wire finish = beat_valid & beat_config & drained & !ack_busy & (!beat_sequence_reset | reset_sent);
+  wire finish = beat_valid & beat_config & drained & !ack_waiting & (!beat_sequence_reset | reset_sent);
 
   assign arr_valid = send_atomic | send_reset;
   assign arr_data = beat_data;
@@ -125,9 +126,24 @@ module rau_top_west (
     end
   end
 
+  // Wait for the merge to take the last acknowledgement
+  // The merge holds one acknowledgement, and its own busy flag would arrive
+  // through the return stations after a second packet could be applied. The
+  // flag is therefore kept here, set with the change and cleared by the
+  // merge's pulse.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ack_waiting <= 1'b0;
+    end else if (finish) begin
+      ack_waiting <= 1'b1;
+    end else if (ack_taken) begin
+      ack_waiting <= 1'b0;
+    end
+  end
+
   // Acknowledge through the merge
   // The acknowledgement is registered here, because the merge sits in the
-  // east strip and the drain test already waits on a signal from there.
+  // east strip and the drain test already waits on signals from there.
   reg        ack_push_q;
   reg [7:0]  ack_source_q;
   reg [15:0] ack_seq_q;
