@@ -214,9 +214,12 @@ and the plan was changed for them.
      - Every control signal against the data flow starts and ends at
        registers no more than about 150 um of wire apart, with a station
        where the distance is longer, and the skid or credit depth grows by
-       the added cycles.
-     - the top's setup at SS and the bench run with long east back-pressure
-       (open)
+       the added cycles. The drain test's three signals pass three return
+       stations. The sequencer's departure pulses keep one cycle until its
+       floorplan puts their pins on its east edge, because an FADD uses all
+       16 lane slots.
+     - ``test=config`` (packets around long east stalls); the top's setup at
+       SS (open)
    * - DR-16
      - A partition's clock insertion sets the top's. The sequencer's R7 view
        asks for a 388.9 ps lead at FF, so the top's tree delays its own

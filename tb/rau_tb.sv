@@ -1954,6 +1954,11 @@ module rau_tb;
     require_outcome(sent_uid, ONLY_WINDOW_OFF, "request with the window disabled by a[0]");
     set_window(1'b1);
 
+    phase("packets around long east stalls, stepped over the last response");
+    for (integer gap = -2; gap < 14; gap = gap + 1) begin
+      stalled_drain(8'(32 + gap), gap);
+    end
+
     phase("random traffic with every packet kind");
     ready_mode = 1;
     ready_low_pct = 20;
@@ -1975,6 +1980,66 @@ module rau_tb;
     end
     ready_mode = 0;
     set_window(1'b1);
+    wait_quiet(4);
+  endtask
+
+  // Hold the east port for a long stretch with requests of a source on every lane, then send a
+  // configuration packet during the stall (gap below 0) or gap cycles after the last response
+  // left. An even gap resets the source to the number of its first request here, which is then
+  // released again and must replay its own result. An odd gap turns history off around one more
+  // request, and the requests that left before the change must still replay.
+  task automatic stalled_drain(input [7:0] source, input integer gap);
+    reg [15:0] first;
+    bit renumber;
+    wait_quiet(4);
+    first = next_seq[source];
+    renumber = ((gap + 2) % 2) == 0;
+
+    // Fill the queues behind the held port
+    ready_mode = 2;
+    for (integer i = 0; i < 4; i = i + 1) begin
+      op(source, OP_FETCH_ADD, word_of(i, 10), 64'(gap + i), 64'd0);
+    end
+    for (integer i = 0; i < 12; i = i + 1) begin
+      random_op(8'(60 + i % 4), 4, 60, 1);
+    end
+    idle(40);
+
+    // Send the packet
+    if (gap >= 0) begin
+      ready_mode = 0;
+      wait_quiet(0);
+      idle(gap);
+    end
+    if (renumber) begin
+      sequence_reset(source, first);
+    end else begin
+      set_history(1'b0);
+    end
+    if (gap < 0) begin
+      idle(40);
+      ready_mode = 0;
+    end
+
+    // Release one more request and replay
+    if (renumber) begin
+      op(source, OP_FETCH_ADD, word_of(0, 10), 64'd100, 64'd0);
+      wait_quiet(RACE_CYCLES);
+      probe(source, first);
+      require_outcome(sent_uid, ONLY_REPLAY, "replay of a number released again after a sequence reset");
+      probe(source, first - 16'd1);
+      require_outcome(sent_uid, ONLY_NO_RESULT, "replay of N-1 after a sequence reset");
+    end else begin
+      op(source, OP_FETCH_ADD, word_of(1, 10), 64'd100, 64'd0);
+      set_history(1'b1);
+      wait_quiet(RACE_CYCLES);
+      probe(source, next_seq[source] - 16'd1);
+      require_outcome(sent_uid, ONLY_NO_RESULT, "replay of a request released without history");
+      for (integer back = 2; back <= 4; back = back + 1) begin
+        probe(source, next_seq[source] - 16'(back));
+        require_outcome(sent_uid, ONLY_REPLAY, "replay of a request that left before the history change");
+      end
+    end
     wait_quiet(4);
   endtask
 
