@@ -520,9 +520,50 @@ In the T17 layout the history busy flag took about 270 um of this route in
 one cycle and missed setup by 29.0 ps at SS (run S9). The three signals
 therefore pass the same three stations at the top level, one at each turn,
 so that no leg is longer than about 140 um. The stations are reset with the
-top. They lie outside the placement guides of both strips, so the placer is
-free to put them at the turns, and the next layout of the top must show each
-leg under about 150 um.
+top.
+
+Left to the placer, all three stations land on the straight line between the
+strips and leave one leg of about 460 um round the sequencer. The top's place
+stage therefore fixes them at the turns before global placement, at points
+that it takes from the partitions' outlines. The first stands where the
+channel between lanes 1 and 2 meets the station channel. The second stands in
+the station channel just beyond the end of the sequencer, at the height of the
+corner buffers of nets that cross it, and the third at the same height over
+the west strip. The stage takes the end of the sequencer that gives the
+shorter route to its arrival pins, and frees the stations after global
+placement so that the legaliser can move them. It prints each leg as the
+longest route between the registers at its two ends, with no horizontal run
+over a partition, after global and after detailed placement, and it fails if
+a leg is longer than 160 um. A place stage on the current floorplan gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 18 16
+
+   * - Leg (longest pair of registers)
+     - Station at its end
+     - Location (um)
+     - Length (um)
+   * - ``u_east.lane_done[1]`` to the first station
+     - ``return_first_q``
+     - 150.8, 200.2
+     - 138.6
+   * - first to second station
+     - ``return_second_q``
+     - 150.8, 336.0
+     - 135.8
+   * - second to third station
+     - ``return_third_q``
+     - 6.6, 336.0
+     - 144.2
+   * - third station to ``u_west.history_enable``
+     -
+     -
+     - 116.2
+
+The legaliser left the stations where they were fixed. With placement
+parasitics the paths through the stations kept at least 390 ps of setup slack
+at SS.
 
 The west strip applies a configuration packet when all 8 arrival credits
 are home, its count of released requests that have not left the east port is

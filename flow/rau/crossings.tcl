@@ -272,3 +272,198 @@ proc release_strips {} {
     odb::dbRegion_destroy $region
   }
 }
+
+# Flops of a return station, by name
+proc station_flops {name} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${name}* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend flops $inst
+    }
+  }
+  if {![llength $flops]} {
+    flow_error "no flop of $name"
+  }
+  return $flops
+}
+
+# Stand a station's flops one row above another round a point, in database
+# units, and fix them for global placement
+proc place_station {name x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set flops [station_flops $name]
+  set width [[[lindex $flops 0] getMaster] getWidth]
+  set column [expr {round(double($x - $width / 2 - [$core xMin]) / [$site getWidth])}]
+  set row [expr {round(double($y - [$core yMin]) / [$site getHeight] - [llength $flops] / 2.0)}]
+  set left [expr {[$core xMin] + $column * [$site getWidth]}]
+  foreach flop $flops {
+    $flop setLocation $left [expr {[$core yMin] + $row * [$site getHeight]}]
+    $flop setPlacementStatus FIRM
+    incr row
+  }
+  puts [format "FLOW station %s fixed round %.1f %.1f" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Registers that a flop reaches through logic, forward from its outputs or
+# back from its data input. Only data pins count, to leave out the scan
+# chain, and partition pins end the search.
+proc register_cone {inst direction} {
+  set found {}
+  set visited {}
+  set cells [list $inst]
+  while {[llength $cells]} {
+    set cells [lassign $cells cell]
+    foreach term [$cell getITerms] {
+      if {[set net [$term getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {$direction eq "fanout"} {
+        if {![$term isOutputSignal]} {
+          continue
+        }
+      } elseif {![$term isInputSignal] || ($cell eq $inst && [[$term getMTerm] getName] ne "D")} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set master [$neighbour getMaster]
+        if {$neighbour eq $cell || [$master isBlock]} {
+          continue
+        }
+        if {$direction eq "fanout" ? ![$other isInputSignal] : ![$other isOutputSignal]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          if {$direction eq "fanin" || [[$other getMTerm] getName] eq "D"} {
+            lappend found $neighbour
+          }
+        } elseif {$neighbour ni $visited} {
+          lappend visited $neighbour
+          lappend cells $neighbour
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Centre of an instance, in database units
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Shortest route between two points in um, with no horizontal run over a
+# partition. Vertical runs may cross one on M7. A shortest route lies on
+# the grid of the points' and the partitions' coordinates, so the search
+# runs over that grid alone.
+proc route_length {from to} {
+  set boxes {}
+  set xs [list [lindex $from 0] [lindex $to 0]]
+  set ys [list [lindex $from 1] [lindex $to 1]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set goal [list [lsearch $xs [lindex $to 0]] [lsearch $ys [lindex $to 1]]]
+  set open [dict create [list [lsearch $xs [lindex $from 0]] [lsearch $ys [lindex $from 1]]] 0]
+  set closed [dict create]
+  while {[dict size $open]} {
+
+    # Take the nearest open node
+    set node {}
+    dict for {key distance} $open {
+      if {$node eq {} || $distance < $length} {
+        set node $key
+        set length $distance
+      }
+    }
+    if {$node eq $goal} {
+      return [ord::dbu_to_microns $length]
+    }
+    dict unset open $node
+    dict set closed $node 1
+
+    # Relax its neighbours
+    lassign $node i j
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set next [list [expr {$i + $di}] [expr {$j + $dj}]]
+      lassign $next k l
+      if {$k < 0 || $l < 0 || $k >= [llength $xs] || $l >= [llength $ys] || [dict exists $closed $next]} {
+        continue
+      }
+      set x0 [expr {min([lindex $xs $i], [lindex $xs $k])}]
+      set x1 [expr {max([lindex $xs $i], [lindex $xs $k])}]
+      set y [lindex $ys $j]
+      set blocked 0
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$dj == 0 && $y > $by0 && $y < $by1 && $x0 < $bx1 && $x1 > $bx0} {
+          set blocked 1
+        }
+      }
+      if {$blocked} {
+        continue
+      }
+      set distance [expr {$length + $x1 - $x0 + abs([lindex $ys $l] - $y)}]
+      if {![dict exists $open $next] || $distance < [dict get $open $next]} {
+        dict set open $next $distance
+      }
+    }
+  }
+  flow_error "no route from $from to $to"
+}
+
+# Print where the return stations stand and the longest route of each leg
+# between their registers, and fail if a leg is over the limit in um
+proc check_return_legs {limit} {
+  foreach name {return_first_q return_second_q return_third_q} {
+    set flops [station_flops $name]
+    set points [lmap flop $flops {inst_centre $flop}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    puts [format "FLOW station %s at %.1f %.1f" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  set failed {}
+  foreach {leg station direction pattern} {
+    "east strip to first" return_first_q fanin u_east.*
+    "first to second" return_first_q fanout return_second_q*
+    "second to third" return_second_q fanout return_third_q*
+    "third to west strip" return_third_q fanout u_west.*
+  } {
+    set longest -1
+    foreach flop [station_flops $station] {
+      foreach register [register_cone $flop $direction] {
+        if {![string match $pattern [$register getName]]} {
+          continue
+        }
+        set length [route_length [inst_centre $flop] [inst_centre $register]]
+        if {$length > $longest} {
+          set longest $length
+          set ends [lmap inst [list $flop $register] {string map {\\ {}} [$inst getName]}]
+          if {$direction eq "fanin"} {
+            set ends [lreverse $ends]
+          }
+        }
+      }
+    }
+    if {$longest < 0} {
+      flow_error "no register path for the return leg $leg"
+    }
+    puts [format "FLOW return leg %-20s %6.1f um  %s" $leg $longest [join $ends " - "]]
+    if {$longest > $limit} {
+      lappend failed [format "%s (%.1f um)" $leg $longest]
+    }
+  }
+  if {[llength $failed]} {
+    flow_error "return legs over $limit um: [join $failed {, }]"
+  }
+}

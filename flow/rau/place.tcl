@@ -22,6 +22,44 @@ check_supply_pins
 step remove_buffers
 remove_buffers
 
+# Fix the return stations at the turns of their route
+# Placed by wire length alone, all three stations land on the straight
+# line between the strips, which left one leg of about 460 um round the
+# sequencer. The route leaves the east strip through the channel between
+# lanes 1 and 2, runs along the station channel to an end of the
+# sequencer and back along the west strip to the drain logic beside the
+# sequencer's arrival pins. It takes the end that gives the shorter route,
+# at the height of the corner buffers of crossing nets.
+step stations
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set sequencer [$block findInst u_seq]
+set seq_box [$sequencer getBBox]
+set north_box [[$block findInst u_lane1] getBBox]
+set south_box [[$block findInst u_lane2] getBBox]
+set channel_x [expr {([$seq_box xMax] + [$north_box xMin]) / 2}]
+set mouth_y [expr {([$south_box yMax] + [$north_box yMin]) / 2}]
+set west_x [expr {([$core xMin] + [$seq_box xMin]) / 2}]
+set arrival_y [lindex [term_point [$sequencer findITerm arr_valid]] 1]
+set end_y {}
+foreach side {north south} {
+  if {![set room [end_room $sequencer $side]]} {
+    continue
+  }
+  set y [expr {$side eq "north" ? [$seq_box yMax] + $room : [$seq_box yMin] - $room}]
+  set route [expr {abs($mouth_y - $y) + abs($y - $arrival_y)}]
+  if {$end_y eq {} || $route < $best_route} {
+    set end_y $y
+    set best_route $route
+  }
+}
+if {$end_y eq {}} {
+  flow_error "no room for the return route at either end of u_seq"
+}
+place_station return_first_q $channel_x $mouth_y
+place_station return_second_q $channel_x $end_y
+place_station return_third_q $west_x $end_y
+
 # Guide the west port and the east logic into their strips
 # Placed by wire length alone, a gate that joins the two strips lands on
 # either side of the sequencer, and a path through several such gates
@@ -29,9 +67,6 @@ remove_buffers
 # legaliser keeps every other cell out of a region, and the strips border
 # the partitions along their whole length.
 step strips
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set seq_box [[$block findInst u_seq] getBBox]
 set lane_box [[$block findInst u_lane0] getBBox]
 keep_in_strips [list [$core xMin] [$core yMin] [$seq_box xMin] [$core yMax]] \
   [list [$lane_box xMax] [$core yMin] [$core xMax] [$core yMax]]
@@ -41,6 +76,17 @@ step global_place
 global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1 \
   -keep_resize_below_overflow 0
 release_strips
+
+# Check the return legs and free the stations for legalisation
+# A leg may reach 160 um, 10 um over its target, which leaves room for the
+# legaliser and for the strips' registers, which only the placer places.
+set leg_limit 160
+check_return_legs $leg_limit
+foreach name {return_first_q return_second_q return_third_q} {
+  foreach flop [station_flops $name] {
+    $flop setPlacementStatus PLACED
+  }
+}
 
 # Buffer the scan enable as a tree
 step scan_enable
@@ -128,6 +174,7 @@ step detailed_place
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_return_legs $leg_limit
 connect_supplies
 check_supply_pins
 
