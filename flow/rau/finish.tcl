@@ -78,7 +78,7 @@ foreach partition $partitions {
 write_gds $build/final.def $build/final.gds $lefs $layouts $empty
 
 # Find the supply drop in a session of its own at the typical corner
-# The bumps' M9 pads are the supply pins, so the grid is fed there.
+# The bumps' M9 landing segments are the supply pins, so the grid is fed there.
 step supply_drop
 set ::env(FLOW_CORNERS) TT
 exec openroad -no_init -exit -threads $::env(THREADS) flow/rau/supply_drop.tcl >@ stdout 2>@ stderr

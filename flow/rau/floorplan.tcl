@@ -137,8 +137,8 @@ insert_taps
 
 # Build the power grid
 # M1 rails and M2 to M6 straps in the top-only areas as in the partitions,
-# M7 straps over everything, down to the partitions' M6 pins, and M8 and M9
-# straps under the bumps.
+# M7 straps over everything, down to the partitions' M6 pins, an M8 mesh
+# and M9 straps under the bump columns.
 step pdn
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -151,9 +151,8 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 
 # Bump array
 # Each rail's bumps stand on a 50 um square array, VSS 25 um off VDD in
-# both directions, with 16 um pads. M9 straps run under every bump column
-# and M8 straps under every bump row, so each bump lands on a crossing of
-# its own rail. The array is centred on the die with the pads inside it.
+# both directions, each bump on a 16 um square. The array is centred on the
+# die with the squares inside it.
 set bump_pitch 50.0
 set bump_pad 16.0
 set strap_width 1.6
@@ -164,20 +163,27 @@ set columns [expr {int(($die_width - $bump_pad) / $half_pitch)}]
 set rows [expr {int(($die_height - $bump_pad) / $half_pitch)}]
 set bump_x0 [snap [expr {($die_width - $columns * $half_pitch) / 2}] 0.08]
 set bump_y0 [snap [expr {($die_height - $rows * $half_pitch) / 2}] 0.08]
-set strap_spacing [expr {$half_pitch - $strap_width}]
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_y0 - $core_y0}]
 
-# Add M8 straps between the bump rows
-# With one M8 row of a rail every 50 um, the east strip's result queues drew
-# their supply along the M7 straps from rows 25 um away, and VDD dropped
-# 5.03% midway between two rows (runs T13). A second pair of straps, 4 um
-# above the bump rows, halves that distance. M8 carries no signals.
-set extra_offset 4.0
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_y0 - $core_y0 + $half_pitch + $extra_offset}]
-add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_x0 - $core_x0}]
+# Add M8 straps of each rail every 10 um
+# VSS sits 5 um off VDD, so every bump row lies on a strap of its rail, and
+# no point of an M7 strap is more than 5 um from an M8 crossing. With two
+# rows of a rail every 50 um, the sequencer's current ran up to 29 um along
+# the M7 straps and along the rows, and its terminal dropped 3.55% (runs
+# T17). M8 carries no signals.
+set mesh_pitch 10.0
+add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing [expr {$mesh_pitch / 2 - $strap_width}] \
+  -pitch $mesh_pitch -offset [expr {$bump_y0 - $core_y0}]
+
+# Add a group of four M9 straps under every bump column
+# The straps are 1.6 um wide, because the rules cap M9 at 2 um. At a pitch
+# of 3.6 um or less pdngen drops every other strap of a group, so they
+# stand 4 um apart and the group spans 13.6 um of the bump's square.
+set group_pitch 4.0
+set strap_spacing [expr {$half_pitch - $strap_width}]
+foreach shift {-1.5 -0.5 0.5 1.5} {
+  add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
+    -offset [expr {$bump_x0 - $core_x0 + $shift * $group_pitch}]
+}
 
 # Connect the layers
 # pdngen's default V6 and V8 arrays break the via spacing rules, hence the
@@ -196,9 +202,11 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
 # Land the bumps
-# Each bump lands on a crossing of its rail's M8 and M9 straps, read back
-# from the grid, with a 16 um M9 pad that is also the rail's pin there.
-# The pads' centres feed the grid at sign-off.
+# A bump lands where its rail's M9 group crosses the M8 strap of its row,
+# both read back from the grid. The landing is the group's four straps cut
+# to the bump's square, 1.6 x 16 um each, drawn again because the straps
+# stop short of the outer squares, and each segment is a pin of the rail.
+# The segments feed the grid at sign-off.
 proc strap_centres {net layer} {
   set centres {}
   foreach swire [$net getSWires] {
@@ -218,33 +226,47 @@ proc strap_centres {net layer} {
 file mkdir $build/reports/floorplan
 set bump_file [open $build/reports/floorplan/bumps.txt w]
 set bump_count 0
-set pad_layer [[ord::get_db_tech] findLayer M9]
+set pin_count 0
+set pin_layer [[ord::get_db_tech] findLayer M9]
 set pad_half [ord::microns_to_dbu [expr {$bump_pad / 2}]]
+set strap_half [ord::microns_to_dbu [expr {$strap_width / 2}]]
 foreach {name type} {VDD POWER VSS GROUND} {
   set net [$block findNet $name]
-  set pads [odb::dbSWire_create $net ROUTED]
+  set landings [odb::dbSWire_create $net ROUTED]
   set pin [odb::dbBTerm_create $net $name]
   $pin setSigType $type
   $pin setIoType INOUT
   $pin setSpecial
+
+  # Group the M9 straps by bump column
+  set groups [dict create]
   foreach x [strap_centres $net M9] {
-    foreach y [strap_centres $net M8] {
-      set row [expr {fmod([ord::dbu_to_microns $y] - $bump_y0, $half_pitch)}]
-      if {min($row, $half_pitch - $row) > $extra_offset / 2} {
-        continue
+    dict lappend groups [expr {round(([ord::dbu_to_microns $x] - $bump_x0) / $half_pitch)}] $x
+  }
+
+  # Cut each group to the squares of the rail's bump rows
+  foreach y [strap_centres $net M8] {
+    set row [expr {abs(fmod([ord::dbu_to_microns $y] - $bump_y0, $half_pitch))}]
+    if {min($row, $half_pitch - $row) > 0.01} {
+      continue
+    }
+    dict for {column straps} $groups {
+      foreach x $straps {
+        set box [list [expr {$x - $strap_half}] [expr {$y - $pad_half}] [expr {$x + $strap_half}] [expr {$y + $pad_half}]]
+        odb::dbSBox_create $landings $pin_layer {*}$box STRIPE
+        set segment [odb::dbBPin_create $pin]
+        odb::dbBox_create $segment $pin_layer {*}$box
+        $segment setPlacementStatus FIRM
+        incr pin_count
       }
-      set box [list [expr {$x - $pad_half}] [expr {$y - $pad_half}] [expr {$x + $pad_half}] [expr {$y + $pad_half}]]
-      odb::dbSBox_create $pads $pad_layer {*}$box STRIPE
-      set bump [odb::dbBPin_create $pin]
-      odb::dbBox_create $bump $pad_layer {*}$box
-      $bump setPlacementStatus FIRM
-      puts $bump_file [format "%s M9 %.3f %.3f" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      puts $bump_file [format "%s M9 %.3f %.3f" $name [expr {$bump_x0 + $column * $half_pitch}] \
+        [ord::dbu_to_microns $y]]
       incr bump_count
     }
   }
 }
 close $bump_file
-puts "FLOW bumps: $bump_count with $bump_pad um pads, each rail on a $bump_pitch um array"
+puts "FLOW bumps: $bump_count on $pin_count M9 pin segments, each rail on a $bump_pitch um array"
 
 # Place pins on the west edge
 # Requests enter level with the sequencer's arrival pins, split around the
