@@ -228,6 +228,107 @@ and the plan was changed for them.
      - Each partition meets 250 ps of insertion itself, and the top is built
        on views that do.
      - the project's clock check at every level, flat (open)
+   * - DR-17
+     - The history write queue lands one write a cycle and takes one a
+       cycle, so under steady traffic its count never falls. Each cycle in
+       which a replay reads the bank of the oldest write raises it for good,
+       and at three waiting writes ``queue_busy`` holds the arrivals for
+       about 16 cycles. The workload run measured 99.40% with seed 2 and
+       99.06% at worst, and 11 of seeds 1 to 100 fell below 99.5%, while the
+       bench's one window of its default seed read 100.0%.
+     - serious
+     - Two writes land in one cycle when two wait in different banks and no
+       replay reads either bank, so the queue drains under any replay mix.
+       The workload run measures several windows from separate random
+       streams and requires the lowest.
+     - ``test=workload`` (several windows, lowest printed) (open)
+
+Reviews of the layout changes
+-----------------------------
+
+Each RTL change that a layout run called for was read, before it landed, by
+a reader with no part in it, who worked concrete cases through the change.
+
+The sixteen slot row modules (DR-13) were compared with the frozen slot
+array. A combinational equivalence proof of the two read ports (ABC
+``&cec`` on the synthesized netlists) and a simulation of both against the
+same stimulus found no difference. Synthesis removes the flops of
+``c_high_minus_two[2]`` to ``[13]``, which drive no output, in both forms.
+
+The return stations (DR-15) were read against the drain test and the
+acknowledgement of a history change. The logic held in every case worked.
+One fault was in the layout: the placer was free to put the three stations
+anywhere on the route, and a leg of the route could then exceed the
+distance that the stations were added to bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-1
+     - The return stations are free in global placement, so two can gather
+       near one end of the ~510 um route and leave a leg of more than
+       160 um.
+     - serious
+     - The place stage fixes each station at a turn of its route before
+       global placement and checks every leg, failing above 160 um.
+     - the top's place stage (legs 138.6, 135.8, 144.2 and 116.2 um)
+
+Review of the saturating fetch-add ECO
+--------------------------------------
+
+The ECO's design in ``doc/plan.rst`` (Saturating fetch-add ECO) was read
+against the interface specification and the frozen lane's synthesized
+netlist, with the bypass loop's timing, the in-flight table's forwarding, the
+FP64 path, the spare gates and the top's decode of the opcode worked through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - The plan names no bench test of the new opcode. The frozen bench
+       expects UNKNOWN_OPCODE for code 11, and nothing would show a patch
+       that saturates one bit early.
+     - serious
+     - A bench patch, written from the specification by someone other than
+       the patch's author, tests saturation at and just below 2^64 - 1,
+       carries across every byte and same-word saturating adds through the
+       bypass on all four lanes.
+     - the ECO's bench runs (open)
+   * - EC-2
+     - The carry into bit 63 of the sum is a net of the frozen netlist, so
+       the carry out is one gate level from it. The plan's six to fourteen
+       prefix nodes overstate both the spares and the delay, and put the
+       new path level with the lane's worst.
+     - minor
+     - The carry out is built from that net and bit 63's generate and
+       propagate terms, about 28.8 ps on the path into ``update_take``
+       against the frozen +32.2 ps.
+     - the ECO's setup at SS (open)
+   * - EC-3
+     - The saturation term enters ``take_operand`` at a NAND2 that also
+       carries the compare's paths, which then gain an inverter and a NAND2.
+     - minor
+     - The ECO's timing is read on those paths as well as on the new one.
+     - the ECO's setup at SS (open)
+   * - EC-4
+     - A pass-through beat with code 11 would set ``signed_compare``,
+       because the plan's decode of the signed flag leaves out ``!pass``.
+     - serious
+     - The signed flag for code 11 is qualified with ``!pass``, as the
+       fetch-add flag is.
+     - the ECO's bench runs (open)
 
 Model checking
 --------------

@@ -891,6 +891,56 @@ over the core.
      - 0
      - see record
      - 71.3%
+   * - P48
+     - rau_seq
+     - 8ac36a8's parent, floorplan E
+     - place
+     - 19.9
+     - not kept
+     - 3.6
+     - 0 (full capacity)
+     - not run
+     - see record
+   * - P49
+     - rau_seq
+     - 2066a5f, floorplan E and slot rows
+     - place
+     - 2.3
+     - not kept
+     - -3.3
+     - 0 (full capacity)
+     - not run
+     - see record
+   * - P50
+     - rau_seq
+     - as P49, 88-site sources
+     - place
+     - -10.9
+     - not kept
+     - -3.5
+     - 0 (full capacity)
+     - not run
+     - see record
+   * - C11
+     - rau_seq
+     - P49, four tree trials
+     - cts
+     - -17.2 (T2)
+     - not kept
+     - -5.9 (T2)
+     - not run
+     - not run
+     - see record
+   * - R8
+     - rau_seq
+     - P49, reference tree
+     - route
+     - not kept
+     - not kept
+     - not kept
+     - 92 (derated)
+     - 2
+     - see record
 
 The records below give the cause and the next step of each. Records from P31
 on stand in files of their own beside this one (``P31_rau_seq_place.rst``,
@@ -907,7 +957,8 @@ on stand in files of their own beside this one (``P31_rau_seq_place.rst``,
 ``T9_rau_hold_branches.rst``, ``P43_rau_seq_place_scan_span.rst``,
 ``L8_rau_lane_gate_roots.rst``, ``S6_rau_lane_signoff.rst``, ``R6_rau_seq_route.rst``,
 ``T13_rau_route_l8.rst``, ``C10_rau_seq_cts_gate_clones.rst``, ``R7_rau_seq_route_capped.rst``, ``T15_rau_grid_m8.rst``, ``S7_S8_signoff.rst``,
-``P44_rau_seq_place_slot_reads.rst``, ``T17_rau_finish_views.rst``).
+``P44_rau_seq_place_slot_reads.rst``, ``T17_rau_finish_views.rst``,
+``P48_P50_rau_seq_floorplan.rst``, ``C11_R8_rau_seq_tree_route.rst``).
 
 P1, sequencer, first placement
 ------------------------------
