@@ -893,7 +893,7 @@ over the core.
      - 71.3%
    * - P48
      - rau_seq
-     - 8ac36a8's parent, floorplan E
+     - 4f1b29a, floorplan E
      - place
      - 19.9
      - not kept

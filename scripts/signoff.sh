@@ -10,6 +10,24 @@ mkdir -p build/signoff
 # Run the sign-off command on each level, partitions first
 for level in rau_lane rau_seq rau; do
   echo "signoff: $level"
+
+  # Stop the top without its partitions' runs
+  # The command's drop analysis counts a partition at 0 W when it finds no
+  # run of it under build/signoff, and says nothing.
+  if [ "$level" = rau ]; then
+    missing=0
+    for partition in rau_lane rau_seq; do
+      if [ ! -s "build/signoff/$partition/report.json" ]; then
+        echo "signoff: build/signoff/$partition/report.json is missing, so the top's drop would leave out $partition's power"
+        missing=1
+      fi
+    done
+    if [ $missing = 1 ]; then
+      failures+=("$level")
+      continue
+    fi
+  fi
+
   signoff run "signoff/$level.toml" --out "build/signoff/$level" 2>&1 | tee "build/signoff/$level.log" | tail -n 40
   verdict=$(tail -n 1 "build/signoff/$level.log")
   echo "signoff: $level $verdict"
