@@ -124,5 +124,8 @@ signoff: all
 # Checks that sign-off does not make
 include scripts/checks.mk
 
+# Hand-off sets of the finished levels
+include scripts/handoff.mk
+
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
