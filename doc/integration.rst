@@ -10,9 +10,9 @@ only the ports of the top level. The interface specification gives the
 behaviour of those ports, and this guide gives what you need to place,
 clock, power and test the block.
 
-Some figures are taken from a layout that is not yet the released one. Such
-a cell reads "figure from the release run", or "see the release record" in
-the flat timing table, until the release run fills it. A figure that rests on
+A figure that only the release run can give reads "figure from the release
+run", or "see the release record" in the flat timing table, until that run
+fills it. A figure that rests on
 a partition's abstract or on the SRAMs' typical-only Liberty views is marked
 as an estimate. The SRAMs of the kit have only a typical view, which the
 constraints derate by 10% in place of the 5% of the cells.
@@ -110,7 +110,8 @@ Ports and budgets
 Every budget is the time outside the level, counted from the clock edge at
 the level's registers. The constraints take that edge from the register
 whose clock arrives nearest the registers' mean, and name it with
-``-reference_pin``. A register outside that is clocked on the same edge has
+``-reference_pin``, so the budget files of one level can name a different
+register in each mode and corner. A register outside that is clocked on the same edge has
 the budget for its clock-to-output and its wire on an input, and for the wire
 and its setup on an output. The minimum is 0 on every port, so a signal may
 change from that edge on and not before it. The same environment applies to

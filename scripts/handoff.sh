@@ -74,7 +74,7 @@ done
 if [ ${#stale[@]} = 0 ]; then
   stamps="current"
 else
-  stamps="stale (${#stale[@]}): $(printf '%s; ' "${stale[@]}")"
+  stamps="stale (${#stale[@]}): $(printf '%s; ' "${stale[@]}" | sed 's/; $//')"
 fi
 echo "handoff: stamps $stamps"
 
@@ -198,7 +198,8 @@ git diff --quiet HEAD || commit="$commit with local changes"
     printf '%-32s %12s  %s  %s\n' "$file" "$(stat -c %s "$work/$file")" \
       "$(sha256sum <"$work/$file" | cut -c1-64)" "${stage[$file]}"
   done
-} >"$work/manifest.txt"
+} >"$out.manifest"
+mv "$out.manifest" "$work/manifest.txt"
 
 rm -rf "$out"
 mv "$work" "$out"
