@@ -23,7 +23,7 @@ rau,synth_cells,9716
 rau,timed_endpoints,17032
 rau,wire_length_um,184756
 rau_lane,bench_burst_rate_pct,100
-rau_lane,bench_cycles,2918
+rau_lane,bench_cycles,2922
 rau_lane,bench_fp_latency_cycles,17
 rau_lane,bench_int_latency_cycles,13
 rau_lane,bench_lane_fadd_interleave_rate_pct,100
@@ -40,7 +40,7 @@ rau_lane,excepted_endpoints,0
 rau_lane,exceptions,1
 rau_lane,hold_slack_ns,0.002025
 rau_lane,period_ns,1.176
-rau_lane,power_mw,12.7722
+rau_lane,power_mw,12.7699
 rau_lane,setup_slack_ns,0.032234
 rau_lane,synth_cells,21402
 rau_lane,timed_endpoints,19202
