@@ -684,8 +684,19 @@ two Murphi models before the sequencer was written (``doc/model_checking.rst``).
 The top-level testbench ``tb/rau_tb.sv`` is self-checking and tests each
 partition where it stands. Its twelve runs are listed in ``design.json``, and
 ``doc/design_review.rst`` names the run that covers each review finding. The
-workload run measures throughput and gives the activity for power. The latency
-run is the only one that prints the two latency figures.
+latency run is the only one that prints the two latency figures.
+
+The workload run gives the activity for power, over the whole run, and
+measures throughput in eight windows of 2,000 accepted beats. Each window
+takes its traffic from its own random stream with the same mix, and starts
+like a run of its own, with 300 beats against 2% east back-pressure and 100
+with the east port free. The first window keeps the run's seeded stream, so
+its figure is the one that a single window after reset gives. Every window
+prints its figure, and the run fails when the lowest is below the
+specification's throughput limit (99.5%). One window is not enough, because
+stalls on the west port come and go with the stream, and they are more common
+in later windows than in the first window after reset. The run takes about
+19,800 cycles.
 
 Two faults show only in timing, so the latency run checks for them. Every sum
 on the first 13 fresh words of one lane must leave within the FADD limit,

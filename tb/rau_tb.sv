@@ -69,6 +69,7 @@ module rau_tb;
   localparam integer VECTOR_WORDS = 2048;
   localparam integer LADDER_DEPTH = 16;
   localparam integer PRESSURE_WORDS = 64;
+  localparam integer WORKLOAD_WINDOWS = 8;
 
   // The bench cannot read the lanes' INFLIGHT_DEPTH, so this copy must follow it
   localparam integer TABLE_ENTRIES = 13;
@@ -980,43 +981,69 @@ module rau_tb;
   //--------------------------------------------------------------------------
   // Runs
 
-  // Sustained in-order traffic over every lane
+  // One beat of the workload mix
+  task automatic workload_beat();
+    reg [7:0] source;
+    integer draw;
+    source = 8'(random_below(256));
+    draw = random_below(100);
+    if (draw < 3) begin
+      probe(source, next_seq[source] - 16'd1 - 16'(random_below(4)));
+    end else if (draw < 4) begin
+      probe(source, next_seq[source] + 16'd5 + 16'(random_below(1000)));
+    end else if (draw < 5) begin
+      probe(source, next_seq[source] - 16'd5 - 16'(random_below(1000)));
+    end else begin
+      random_op(source, 5, 128, 37);
+    end
+  endtask
+
+  // Sustained in-order traffic over every lane, measured in several windows. Each window takes
+  // its traffic from its own stream and has the same shape: 300 beats against 2% east
+  // back-pressure, 100 beats with the east port free, then 2000 measured beats.
   task automatic run_workload();
     integer start_cycle;
-    integer beats;
-    integer draw;
-    reg [7:0] source;
+    real window_pct;
+    integer lowest_window;
     enable_all();
     init_words(5, 128, 37);
-    ready_mode = 1;
     ready_low_pct = 2;
-    start_cycle = 0;
-    for (beats = 0; beats < 2600; beats = beats + 1) begin
-      if (beats == 300) begin
-        ready_mode = 0;
+    throughput_pct = 100.0;
+    lowest_window = 0;
+    for (integer window = 0; window < WORKLOAD_WINDOWS; window = window + 1) begin
+      // Seed the window's own stream
+      if (window > 0) begin
+        traffic_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9) ^
+                        (64'(window) * 64'hD6E8_FEB8_6659_FD93);
+        void'(random64());
       end
-      if (beats == 2401) begin
-        ready_mode = 1;
+
+      // Run in, then measure
+      ready_mode = 1;
+      for (integer beats = 0; beats <= 2400; beats = beats + 1) begin
+        if (beats == 300) begin
+          ready_mode = 0;
+        end
+        workload_beat();
+        if (beats == 400) begin
+          start_cycle = sent_cycle;
+        end
       end
-      source = 8'(random_below(256));
-      draw = random_below(100);
-      if (draw < 3) begin
-        probe(source, next_seq[source] - 16'd1 - 16'(random_below(4)));
-      end else if (draw < 4) begin
-        probe(source, next_seq[source] + 16'd5 + 16'(random_below(1000)));
-      end else if (draw < 5) begin
-        probe(source, next_seq[source] - 16'd5 - 16'(random_below(1000)));
-      end else begin
-        random_op(source, 5, 128, 37);
-      end
-      if (beats == 400) begin
-        start_cycle = sent_cycle;
-      end
-      if (beats == 2400) begin
-        throughput_pct = rate_pct(2000, sent_cycle - start_cycle);
+      window_pct = rate_pct(2000, sent_cycle - start_cycle);
+      note($sformatf("workload window %0d of %0d: 2000 beats in %0d cycles, throughput %0.2f%%",
+                     window + 1, WORKLOAD_WINDOWS, sent_cycle - start_cycle, window_pct));
+      if (window_pct < throughput_pct) begin
+        throughput_pct = window_pct;
+        lowest_window = window;
       end
     end
+
+    // Finish against back-pressure
+    ready_mode = 1;
+    repeat (199) workload_beat();
     wait_quiet(10);
+    note($sformatf("workload lowest: window %0d, throughput %0.2f%%", lowest_window + 1,
+                   throughput_pct));
     require_rate("throughput_pct", throughput_pct);
   endtask
 
