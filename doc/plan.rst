@@ -689,14 +689,17 @@ latency run is the only one that prints the two latency figures.
 The workload run gives the activity for power, over the whole run, and
 measures throughput in eight windows of 2,000 accepted beats. Each window
 takes its traffic from its own random stream with the same mix, and starts
-like a run of its own, with 300 beats against 2% east back-pressure and 100
-with the east port free. The first window keeps the run's seeded stream, so
+like a run of its own: the block is drained, then 300 beats meet 2% east
+back-pressure and 100 find the east port free. The drain matters, because the
+east port returns at most one response a cycle, so the responses that a
+run-in leaves behind never clear while the west offers a beat every cycle,
+and a later window would then measure a backlog that the specification's
+throughput (Throughput and latency) does not cover. The first window keeps the run's seeded stream, so
 its figure is the one that a single window after reset gives. Every window
 prints its figure, and the run fails when the lowest is below the
 specification's throughput limit (99.5%). One window is not enough, because
-stalls on the west port come and go with the stream, and they are more common
-in later windows than in the first window after reset. The run takes about
-19,800 cycles.
+stalls on the west port come and go with the stream. The run takes about
+19,900 cycles.
 
 Two faults show only in timing, so the latency run checks for them. Every sum
 on the first 13 fresh words of one lane must leave within the FADD limit,

@@ -1011,8 +1011,12 @@ module rau_tb;
     throughput_pct = 100.0;
     lowest_window = 0;
     for (integer window = 0; window < WORKLOAD_WINDOWS; window = window + 1) begin
-      // Seed the window's own stream
+      // Drain, then seed the window's own stream
+      // The east port returns at most the offered rate, so the backlog of a
+      // run-in against back-pressure never drains under traffic. Each window
+      // therefore starts from an empty block, as the first one does.
       if (window > 0) begin
+        wait_quiet(2);
         traffic_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9) ^
                         (64'(window) * 64'hD6E8_FEB8_6659_FD93);
         void'(random64());
