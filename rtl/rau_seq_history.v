@@ -149,10 +149,12 @@ module rau_seq_history (
   reg  [4:0]   read_select;
   reg  [4:0]   write_select;
   reg  [4:0]   live;
+  wire [4:0]   second_select = {read_select[3:0], read_select[4]};
   wire [369:0] entries;
   wire [4:0]   match;
   wire         enqueue = recorded & executed;
   wire         land;
+  wire         land_second;
 
   genvar i;
   generate
@@ -176,7 +178,7 @@ module rau_seq_history (
           live[i] <= 1'b0;
         end else if (enqueue & write_select[i]) begin
           live[i] <= 1'b1;
-        end else if (land & read_select[i]) begin
+        end else if ((land & read_select[i]) | (land_second & second_select[i])) begin
           live[i] <= 1'b0;
         end
       end
@@ -190,24 +192,36 @@ module rau_seq_history (
 
   // Hold the arrivals while three writes wait
   // A replay reads its bank a cycle after its event, so the read already
-  // registered and the event in classify can still block the queue twice,
-  // and five entries never overflow.
+  // registered and the event in classify can still block the oldest write
+  // twice. The count rises only in a cycle that blocks the oldest write,
+  // since at most one write enters a cycle, so it stops at five and the
+  // entries never overflow. Landing a second write only lowers it.
   assign queue_busy = (count >= 3'd3);
 
-  // Land the oldest write unless a replay reads its bank
+  // Pick the oldest write and the one behind it
   reg [73:0] head;
+  reg [73:0] second;
   integer    index;
 
   always @(*) begin
-    head = 74'd0;
+    head   = 74'd0;
+    second = 74'd0;
     for (index = 0; index < 5; index = index + 1) begin
-      head = head | (entries[74*index +: 74] & {74{read_select[index]}});
+      head   = head | (entries[74*index +: 74] & {74{read_select[index]}});
+      second = second | (entries[74*index +: 74] & {74{second_select[index]}});
     end
   end
 
-  wire [1:0] head_bank = head[73:72];
+  wire [1:0] head_bank   = head[73:72];
+  wire [1:0] second_bank = second[73:72];
 
-  assign land = (count != 3'd0) & ~(read_valid & (read_bank == head_bank));
+  // Land the oldest write unless a replay reads its bank
+  // The write behind it lands in the same cycle when its bank is neither the
+  // oldest write's nor the replay's. It never lands without the oldest, so
+  // the writes land in order.
+  assign land        = (count != 3'd0) & ~(read_valid & (read_bank == head_bank));
+  assign land_second = land & (count[2] | count[1]) & (second_bank != head_bank) &
+                       ~(read_valid & (read_bank == second_bank));
 
   always @(posedge clk) begin
     if (reset) begin
@@ -215,9 +229,11 @@ module rau_seq_history (
       read_select  <= 5'd1;
       write_select <= 5'd1;
     end else begin
-      count <= count + {2'd0, enqueue} - {2'd0, land};
-      if (land) begin
-        read_select <= {read_select[3:0], read_select[4]};
+      count <= count + {2'd0, enqueue} - {2'd0, land} - {2'd0, land_second};
+      if (land_second) begin
+        read_select <= {read_select[2:0], read_select[4:3]};
+      end else if (land) begin
+        read_select <= second_select;
       end
       if (enqueue) begin
         write_select <= {write_select[3:0], write_select[4]};
@@ -226,17 +242,21 @@ module rau_seq_history (
   end
 
   // Read and write the banks
+  // A bank takes the oldest write when it names the bank, else the one
+  // behind it.
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_bank
-      wire bank_read  = read_valid & (read_bank == i);
-      wire bank_write = land & (head_bank == i);
+      wire        bank_read  = read_valid & (read_bank == i);
+      wire        head_here  = (head_bank == i);
+      wire        bank_write = (land & head_here) | (land_second & (second_bank == i));
+      wire [71:0] write_word = head_here ? head[71:0] : second[71:0];
 
       rau_sram_256x64 u_bank (
         .clk        (clk),
         .enable     (bank_read | bank_write),
         .write      (bank_write),
-        .address    (bank_read ? read_source : head[71:64]),
-        .write_data (head[63:0]),
+        .address    (bank_read ? read_source : write_word[71:64]),
+        .write_data (write_word[63:0]),
         .read_data  (read_data[64*i+63:64*i])
       );
     end
