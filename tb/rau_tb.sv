@@ -78,6 +78,16 @@ module rau_tb;
   // because the history write is still on its way back to the sequencer.
   localparam integer RACE_CYCLES = 32;
 
+  // A release's history write is the oldest queued write 18 cycles after the release is taken,
+  // and a replay reads its history bank 4 cycles after it is taken, so a replay sent this many
+  // beats after a release reads its bank in the first cycle in which that write may land.
+  localparam integer WRITE_TO_READ = 14;
+
+  // History write queue sources
+  localparam integer QUEUE_SOURCES = 9;
+  localparam [7:0] QUEUE_FIRST = 8'd224;
+  localparam [7:0] QUEUE_PAIR = 8'd240;
+
   // Ports
   reg clk;
   reg rst_n;
@@ -196,6 +206,12 @@ module rau_tb;
   integer measure_count;
   integer ladder_latency;
   integer answer_latency;
+
+  // History write queue stream
+  integer queue_turn;
+  integer queue_count;
+  reg queue_write [0:255];
+  reg [1:0] queue_bank [0:255];
 
   //--------------------------------------------------------------------------
   // Helpers
@@ -1675,6 +1691,8 @@ module rau_tb;
       end
     end
     wait_quiet(4);
+
+    history_queue();
   endtask
 
   // Release a request, then after a gap one more event of its source: the release of the next
@@ -1713,6 +1731,164 @@ module rau_tb;
     for (seq = first; seq != next_seq[source]; seq = seq + 16'd1) begin
       probe(source, seq);
       require_outcome(sent_uid, ONLY_REPLAY, "replay of a write that met an event of its source");
+    end
+  endtask
+
+  // History writes queue behind replays that read their banks. Each burst streams a beat a cycle,
+  // releases on the lanes in turn and replays aimed at the oldest queued write, then holds back
+  // two or three writes in an empty queue, and replays every result it left.
+  task automatic history_queue();
+    integer stream_beats;
+    integer stream_cycles;
+    phase("history writes queue behind replays of their banks");
+
+    // Align the sources and record every slot
+    for (integer i = 0; i < QUEUE_SOURCES; i = i + 1) begin
+      sequence_reset(QUEUE_FIRST + 8'(i), 16'(4096 + 256 * i + i % 4));
+    end
+    init_words(192, 32, 1);
+    queue_turn = 0;
+    queue_count = 0;
+    for (integer i = 0; i < 4 * QUEUE_SOURCES; i = i + 1) begin
+      queue_release(i % 4);
+    end
+    repeat (4) op(QUEUE_PAIR, OP_FETCH_ADD, word_of(0, 56), random64(), 64'd0);
+    wait_quiet(RACE_CYCLES);
+
+    // Run the bursts
+    stream_beats = 0;
+    stream_cycles = 0;
+    for (integer shape = 0; shape < 3; shape = shape + 1) begin
+      for (integer shift = -2; shift <= 0; shift = shift + 1) begin
+        queue_burst(shape, shift, stream_beats, stream_cycles);
+      end
+    end
+    note($sformatf("history queue streams: %0d beats in %0d cycles", stream_beats, stream_cycles));
+    require_rate("history_queue_rate_pct", rate_pct(stream_beats, stream_cycles));
+    wait_quiet(4);
+  endtask
+
+  // Release the next request of the turn. Nine sources take turns, source i starting on bank
+  // i mod 4, so consecutive writes name the banks in rotation.
+  task automatic queue_release(input integer lane);
+    reg [7:0] source;
+    source = QUEUE_FIRST + 8'(queue_turn % QUEUE_SOURCES);
+    if (next_seq[source][1:0] != 2'(queue_turn)) begin
+      fail($sformatf("bench scenario: src=%0d is not on bank %0d", source, queue_turn % 4));
+    end
+    queue_write[queue_count % 256] = 1'b1;
+    queue_bank[queue_count % 256] = 2'(queue_turn);
+    op(source, OP_FETCH_ADD, word_of(lane, 48 + (queue_turn / 4) % 8), random64(), 64'd0);
+    queue_count = queue_count + 1;
+    queue_turn = queue_turn + 1;
+  endtask
+
+  // Replay the oldest recorded result in a bank
+  task automatic queue_replay(input [1:0] bank);
+    integer best;
+    integer slot;
+    reg [7:0] source;
+    reg [15:0] seq;
+    best = -1;
+    for (integer i = 0; i < QUEUE_SOURCES; i = i + 1) begin
+      slot = {QUEUE_FIRST + 8'(i), bank};
+      if (slot_state[slot] == SLOT_RECORDED && (best < 0 || slot_depart[slot] < slot_depart[best])) begin
+        best = slot;
+      end
+    end
+    if (best < 0) begin
+      fail($sformatf("bench scenario: no recorded result in bank %0d", bank));
+    end
+    source = 8'(best >> 2);
+    seq = next_seq[source] - 16'd1 - 16'(2'(next_seq[source][1:0] - 2'd1 - bank));
+    queue_write[queue_count % 256] = 1'b0;
+    queue_count = queue_count + 1;
+    probe(source, seq);
+  endtask
+
+  // Bank of the write this many places behind the newest when a replay sent now reads
+  function automatic [1:0] queue_aim(input integer behind);
+    integer beat;
+    integer passed;
+    beat = queue_count - WRITE_TO_READ;
+    passed = 0;
+    while (!queue_write[beat % 256] || passed < behind) begin
+      if (queue_write[beat % 256]) begin
+        passed = passed + 1;
+      end
+      beat = beat - 1;
+    end
+    return queue_bank[beat % 256];
+  endfunction
+
+  // One burst. Shape 0 closes with two writes for one bank, shape 1 with replays that move on to
+  // the second write's bank, shape 2 with three writes. The first closing replay reads up to two
+  // cycles before the first write may land (shift -2 to 0).
+  task automatic queue_burst(input integer shape, input integer shift, inout integer beats,
+                             inout integer cycles);
+    integer first_cycle;
+    integer closing_cycle;
+    reg [1:0] bank;
+    reg [7:0] source;
+
+    // Bring the pair source to the closing bank
+    bank = 2'(queue_turn + WRITE_TO_READ + 4 * (WRITE_TO_READ + 4));
+    while (next_seq[QUEUE_PAIR][1:0] != bank) begin
+      op(QUEUE_PAIR, OP_FETCH_ADD, word_of(1, 56), random64(), 64'd0);
+    end
+    wait_quiet(RACE_CYCLES);
+
+    // Stream releases and aimed replays
+    // Each round aims its replays at the oldest write that a queue landing one write a cycle
+    // would hold, so that only a second landing in the cycle after each block keeps the rate.
+    queue_count = 0;
+    for (integer i = 0; i < WRITE_TO_READ; i = i + 1) begin
+      queue_release(queue_count % 4);
+    end
+    first_cycle = sent_cycle;
+    for (integer round = 0; round < 4; round = round + 1) begin
+      for (integer behind = 0; behind < 3; behind = behind + 1) begin
+        queue_replay(queue_aim(behind));
+        if (behind < 2) begin
+          repeat (2) queue_release(queue_count % 4);
+        end
+      end
+      for (integer i = 0; i < WRITE_TO_READ; i = i + 1) begin
+        queue_release(queue_count % 4);
+      end
+    end
+    beats = beats + queue_count - WRITE_TO_READ;
+    cycles = cycles + sent_cycle - first_cycle;
+    wait_quiet(8);
+
+    // Hold back the closing writes
+    if (bank != 2'(queue_turn)) begin
+      fail("bench scenario: the pair source is not on the closing write's bank");
+    end
+    queue_release(0);
+    closing_cycle = sent_cycle;
+    if (shape == 0) begin
+      op(QUEUE_PAIR, OP_FETCH_ADD, word_of(1, 56), random64(), 64'd0);
+    end else begin
+      for (integer lane = 1; lane <= shape; lane = lane + 1) begin
+        queue_release(lane);
+      end
+    end
+    while (cycle < closing_cycle + WRITE_TO_READ + shift - 1) begin
+      @(negedge clk);
+    end
+    queue_replay(bank);
+    queue_replay(bank);
+    queue_replay(shape == 1 ? bank + 2'd1 : bank);
+    wait_quiet(RACE_CYCLES);
+
+    // Replay every result of the burst
+    for (integer i = 0; i <= QUEUE_SOURCES; i = i + 1) begin
+      source = (i < QUEUE_SOURCES) ? QUEUE_FIRST + 8'(i) : QUEUE_PAIR;
+      for (integer back = 1; back <= 4; back = back + 1) begin
+        probe(source, next_seq[source] - 16'(back));
+        require_outcome(sent_uid, ONLY_REPLAY, "replay of a write queued behind replays");
+      end
     end
   endtask
 
