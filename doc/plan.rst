@@ -701,6 +701,25 @@ specification's throughput limit (99.5%). One window is not enough, because
 stalls on the west port come and go with the stream. The run takes about
 19,900 cycles.
 
+The history run ends by loading the sequencer's history write queue. Nine
+sources take turns to release fetch-adds on the lanes in turn, and their
+sequence numbers are set so that the turns' history writes name the banks in
+rotation. A replay taken 14 beats after a release reads its history bank in
+the first cycle in which that release's write may land, and the run aims
+replays of the same sources' older results at the banks of the oldest queued
+writes. Nine bursts stream one beat a cycle (756 measured beats in all) and
+must reach the specification's 99.5% (``history_queue_rate_pct``), which a
+queue that lands only one write a cycle does not reach. Each burst then holds
+back, in an empty queue, two writes for one bank, two writes whose second
+meets a replay of its own bank, or three writes, which raises ``queue_busy``.
+Every result of the burst's sources is then replayed and must come back as
+REPLAY with its recorded value, so a write that is lost, written into the bank
+that a replay reads, or left waiting after it landed gives an old value or
+RETRY. The aim follows the pipeline's cycle counts. After a change of latency
+in the sequencer or the lanes, you should check in a simulation that the run
+still raises ``queue_busy``, because the bursts can then pass without loading
+the queue.
+
 Two faults show only in timing, so the latency run checks for them. Every sum
 on the first 13 fresh words of one lane must leave within the FADD limit,
 because each still finds a free in-flight entry. An answer sent while the three
