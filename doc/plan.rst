@@ -684,8 +684,41 @@ two Murphi models before the sequencer was written (``doc/model_checking.rst``).
 The top-level testbench ``tb/rau_tb.sv`` is self-checking and tests each
 partition where it stands. Its twelve runs are listed in ``design.json``, and
 ``doc/design_review.rst`` names the run that covers each review finding. The
-workload run measures throughput and gives the activity for power. The latency
-run is the only one that prints the two latency figures.
+latency run is the only one that prints the two latency figures.
+
+The workload run gives the activity for power, over the whole run, and
+measures throughput in eight windows of 2,000 accepted beats. Each window
+takes its traffic from its own random stream with the same mix, and starts
+like a run of its own: the block is drained, then 300 beats meet 2% east
+back-pressure and 100 find the east port free. The drain matters, because the
+east port returns at most one response a cycle, so the responses that a
+run-in leaves behind never clear while the west offers a beat every cycle,
+and a later window would then measure a backlog that the specification's
+throughput (Throughput and latency) does not cover. The first window keeps the run's seeded stream, so
+its figure is the one that a single window after reset gives. Every window
+prints its figure, and the run fails when the lowest is below the
+specification's throughput limit (99.5%). One window is not enough, because
+stalls on the west port come and go with the stream. The run takes about
+19,900 cycles.
+
+The history run ends by loading the sequencer's history write queue. Nine
+sources take turns to release fetch-adds on the lanes in turn, and their
+sequence numbers are set so that the turns' history writes name the banks in
+rotation. A replay taken 14 beats after a release reads its history bank in
+the first cycle in which that release's write may land, and the run aims
+replays of the same sources' older results at the banks of the oldest queued
+writes. Nine bursts stream one beat a cycle (756 measured beats in all) and
+must reach the specification's 99.5% (``history_queue_rate_pct``), which a
+queue that lands only one write a cycle does not reach. Each burst then holds
+back, in an empty queue, two writes for one bank, two writes whose second
+meets a replay of its own bank, or three writes, which raises ``queue_busy``.
+Every result of the burst's sources is then replayed and must come back as
+REPLAY with its recorded value, so a write that is lost, written into the bank
+that a replay reads, or left waiting after it landed gives an old value or
+RETRY. The aim follows the pipeline's cycle counts. After a change of latency
+in the sequencer or the lanes, you should check in a simulation that the run
+still raises ``queue_busy``, because the bursts can then pass without loading
+the queue.
 
 Two faults show only in timing, so the latency run checks for them. Every sum
 on the first 13 fresh words of one lane must leave within the FADD limit,
