@@ -241,7 +241,10 @@ and the plan was changed for them.
        replay reads either bank, so the queue drains under any replay mix.
        The workload run measures several windows from separate random
        streams and requires the lowest.
-     - ``test=workload`` (several windows, lowest printed) (open)
+     - ``test=workload`` (eight windows, each from an empty block, the lowest
+       printed), ``test=history`` (queue bursts with aimed replays and
+       ``history_queue_rate_pct``); the sequencer's layout on the change
+       (open)
 
 Reviews of the layout changes
 -----------------------------

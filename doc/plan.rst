@@ -758,8 +758,17 @@ did not settle them in its time:
 RTL freeze
 ----------
 
-The RTL is frozen at commit e2d0012. The bench covers every line and branch
-of it at every level. The whole sign-off runs of the lane and the top found
-no other fault that calls for an RTL change, and the sequencer has not had
-one yet. From here on a change to ``rtl/`` needs a reason from a report, a
-review or a failing test, given in its commit.
+The RTL was frozen at commit e2d0012. The bench covers every line and branch
+of it at every level. From then on a change to ``rtl/`` needs a reason from a
+report, a review or a failing test, given in its commit. Three have been
+made since, each read by a reviewer with no part in it before it landed:
+
+- the slot array split into sixteen row modules, for the sequencer's route
+  (DR-13),
+- the return stations of the drain test's signals, for the top's setup
+  (DR-15),
+- the history write queue landing two writes a cycle, for throughput
+  (DR-17).
+
+The sequencer's and the top's layouts on record (R9, T18) were built before
+the third change, so the sequencer and the top must be built again on it.
