@@ -38,13 +38,14 @@ step hold_cells
 source flow/rau/hold.tcl
 set misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
 puts "FLOW hold misses after swaps: $misses"
-# Leave the cells out of a layout that the router left with violations,
+# Leave the cells out of a layout that the router left with many violations,
 # because the router would then work on all of them again, for about a
-# quarter of an hour each iteration here.
+# quarter of an hour each iteration (runs R7). A few stubborn markers at
+# macro pins cost seconds an iteration, and hold must not wait for them.
 set file [open $build/reports/route/route_violations.txt]
 set routed_violations [string trim [read $file]]
 close $file
-if {$misses && $routed_violations} {
+if {$misses && $routed_violations > 20} {
   puts "FLOW warning: $misses hold miss(es) left, since the route stage left $routed_violations violation(s)"
   set misses 0
 }
