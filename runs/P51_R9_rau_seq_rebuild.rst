@@ -81,8 +81,7 @@ any violation, a rule made for R7's 25,917, where each further iteration
 took a quarter of an hour. Here it left 73 hold misses, the worst -27.3 ps
 at FF on dispatch entry registers, for two markers that take seconds an
 iteration. A trial of the post-route stage on R9's routed database, with the
-rule raised to more than 20 violations, inserted 105 hold cells and left no
-hold endpoint under 0 ps (record R9b below). The rule is raised in the
+rule raised to more than 20 violations, inserted 105 hold cells (R9b below). The rule is raised in the
 committed flow. The finish views of this run, which the top's T18 and the
 sign-off run S11 read, still carry the 73 misses.
 
@@ -113,3 +112,40 @@ overflow, 26.71% used, 847,837 um. Synthesis alone read 47,041 cells against
 45,609, and the new select's worst slack on the netlist without wires was
 424 ps. The fix therefore costs neither timing nor routability at
 placement. It was not taken further.
+
+R9b, the post-route stage with hold cells
+-----------------------------------------
+
+Run: ``flow/rau_seq/postroute.tcl`` and ``finish.tcl`` at 4 threads on a copy
+of R9's routed database, with hold cells inserted unless the route left more
+than 20 violations (the committed rule since). Seven rounds inserted 105 hold
+cells on placement estimates and left no endpoint under 0 ps there. The
+router took the 188 touched nets and came back to the same 2 markers::
+
+  FLOW hold cells: 105 inserted, 0 endpoint(s) left
+  FLOW hold cells: 188 net(s) to route again
+  FLOW hold cells' route: 2 violation(s), route stage 2
+
+.. list-table:: Post-route stage (ps)
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS at SS
+     - Hold WNS at FF
+     - Hold TNS at FF
+     - Cells
+   * - R9
+     - -14.0
+     - -27.3
+     - -705.2
+     - 56,871
+   * - R9b
+     - -14.0
+     - -6.0
+     - -13.0
+     - 56,976
+
+The hold cells' route took 41 minutes. The 6 ps left at FF on the extracted
+wires call for a hold margin in that round, which it does not have. The
+finish views of R9b were not made in time for the top's T18, which reads
+R9's.
