@@ -119,7 +119,7 @@ R9b, the post-route stage with hold cells
 Run: ``flow/rau_seq/postroute.tcl`` and ``finish.tcl`` at 4 threads on a copy
 of R9's routed database, with hold cells inserted unless the route left more
 than 20 violations (the committed rule since). Seven rounds inserted 105 hold
-cells on placement estimates and left no endpoint under 0 ps there. The
+cells and left no endpoint under 0 ps before the new cells were routed. The
 router took the 188 touched nets and came back to the same 2 markers::
 
   FLOW hold cells: 105 inserted, 0 endpoint(s) left
