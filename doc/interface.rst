@@ -61,27 +61,50 @@ The word at ``offset`` is held by lane ``offset[1:0]``, in bank
 Opcodes
 ~~~~~~~
 
-======  ==========  ==========================================  ==========
-Code    Name        New word value                              Returns
-======  ==========  ==========================================  ==========
-0       FETCH_ADD   old + a, modulo 2^64                        old
-1       SWAP        a                                           old
-2       CAS         b if old equals a, else old                 old
-3       AND         old & a                                     old
-4       OR          old | a                                     old
-5       XOR         old ^ a                                     old
-6       SMIN        signed minimum of old and a                 old
-7       SMAX        signed maximum of old and a                 old
-8       UMIN        unsigned minimum of old and a               old
-9       UMAX        unsigned maximum of old and a               old
-10      FADD        IEEE 754 binary64 sum old + a               old
-11-15   --          unchanged, answered with UNKNOWN_OPCODE     0
-======  ==========  ==========================================  ==========
+======  ==============  ==========================================  ==========
+Code    Name            New word value                              Returns
+======  ==============  ==========================================  ==========
+0       FETCH_ADD       old + a, modulo 2^64                        old
+1       SWAP            a                                           old
+2       CAS             b if old equals a, else old                 old
+3       AND             old & a                                     old
+4       OR              old | a                                     old
+5       XOR             old ^ a                                     old
+6       SMIN            signed minimum of old and a                 old
+7       SMAX            signed maximum of old and a                 old
+8       UMIN            unsigned minimum of old and a               old
+9       UMAX            unsigned maximum of old and a               old
+10      FADD            IEEE 754 binary64 sum old + a               old
+11      FETCH_ADD_SAT   min(old + a, 2^64 - 1), unsigned            old
+12-15   --              unchanged, answered with UNKNOWN_OPCODE     0
+======  ==============  ==========================================  ==========
 
 FADD rounds to nearest, ties to even, and keeps subnormal inputs and results.
 Every NaN result is the quiet NaN 0x7FF8000000000000, including the sum of
 infinities of opposite sign. The sum of two zeros of opposite sign is +0.
 No exception flags are reported.
+
+FETCH_ADD_SAT is the saturating unsigned fetch-add, added by the ECO. It
+takes the word and ``a`` as unsigned 64-bit numbers and writes their sum
+where it is below 2^64, else 0xFFFFFFFFFFFFFFFF (2^64 - 1). A sum of exactly
+2^64 - 1 is written as it is. ``b`` is ignored. It returns the old word with
+status OK, as FETCH_ADD does. It takes code 11, the lowest of the free codes,
+because the known codes are then 0 to 11, the codes with ``opcode[3:2]`` not
+both set, which the lane tests with less logic than codes 0 to 10.
+
+The release that was signed off first, called the frozen design here, does not
+know code 11:
+
+======  =======================================  =======================================
+Code    Frozen design                            ECO's design
+======  =======================================  =======================================
+0-10    executed                                 executed
+11      UNKNOWN_OPCODE, word unchanged           FETCH_ADD_SAT, executed
+12-15   UNKNOWN_OPCODE, word unchanged           UNKNOWN_OPCODE, word unchanged
+======  =======================================  =======================================
+
+Codes 12 to 15 stay unassigned in both. Everything else in this document holds
+for both releases.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -164,7 +187,8 @@ released in sequence order, right behind it. A waiting request never
 overtakes a gap: it stays until the gap is filled or its source is reset.
 Every released request gets exactly one response. It is executed with status
 OK, or answered with WINDOW_OFF when the window is disabled at its release,
-or with UNKNOWN_OPCODE for opcodes 11 to 15.
+or with UNKNOWN_OPCODE for an unassigned opcode (11 to 15 in the frozen
+design, 12 to 15 in the ECO's).
 
 A replay is answered from the history slot of ``(source, seq[1:0])``:
 
@@ -211,6 +235,8 @@ Requests that meet on                                  Outcome
 =====================================================  ===============================================
 one source                                             released in sequence order
 one word, any sources                                  performed in release order
+one word, FETCH_ADD_SAT and other operations           performed in release order, each on the word
+                                                       that the one before it left, saturated or not
 different words                                        order of effect is free
 the east port                                          response order is free
 a slot of the reorder store                            the second copy gets RETRY, the first stays
@@ -228,7 +254,8 @@ Throughput and latency
 
 The block takes one request and returns one response per cycle when the words
 in use spread over the lanes. One word takes an integer operation every cycle
-and an FADD every 5 cycles. An uncontended integer request is answered at
+and an FADD every 5 cycles. FETCH_ADD_SAT counts as an integer operation,
+for its rate on one word as for its latency. An uncontended integer request is answered at
 most 14 cycles after the edge that accepts it, and an FADD at most 18. Each
 lane interleaves operations on independent words around a word that waits for
 its FADD result.
