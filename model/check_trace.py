@@ -8,8 +8,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from rau_model import ModelError, RauModel, Request, Response  # noqa: E402
 
 
-def check(lines):
-    model = RauModel()
+def check(lines, eco=False):
+    model = RauModel(eco=eco)
     accepted = departed = 0
     for line in lines:
         fields = line.split()
@@ -30,9 +30,13 @@ def check(lines):
 
 def main():
     # Read a run's output (from a file or standard input) printed with +trace
-    source = open(sys.argv[1]) if len(sys.argv) > 1 else sys.stdin
+    # Pass --eco for a run of the ECO's design, which executes FETCH_ADD_SAT.
+    arguments = sys.argv[1:]
+    eco = "--eco" in arguments
+    paths = [argument for argument in arguments if argument != "--eco"]
+    source = open(paths[0]) if paths else sys.stdin
     try:
-        accepted, departed = check(source)
+        accepted, departed = check(source, eco)
     except ModelError as error:
         print("TRACE FAIL: %s" % error)
         return 1

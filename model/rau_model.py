@@ -20,6 +20,7 @@ SMAX = 7
 UMIN = 8
 UMAX = 9
 FADD = 10
+FETCH_ADD_SAT = 11
 
 # Configuration codes
 WINDOW_CONTROL = 0
@@ -83,6 +84,8 @@ def execute(opcode, old, a, b):
         return None
     if opcode == FETCH_ADD:
         return (old + a) & MASK64
+    if opcode == FETCH_ADD_SAT:
+        return min(old + a, MASK64)
     if opcode == CAS:
         return b if old == a else old
     if opcode == AND:
@@ -225,9 +228,15 @@ class HistorySlot:
 class RauModel:
     """Transaction-level model: feed accepted requests and departed responses in cycle order."""
 
-    def __init__(self):
+    def __init__(self, eco=False):
+        # The frozen design answers FETCH_ADD_SAT with UNKNOWN_OPCODE, the ECO's design executes it
+        self.eco = eco
+        self.last_opcode = FETCH_ADD_SAT if eco else FADD
         self.next_ident = 0
         self.reset()
+
+    def known(self, opcode):
+        return opcode <= self.last_opcode
 
     def reset(self):
         self.window_enable = False
@@ -262,10 +271,10 @@ class RauModel:
         entry.released = True
         if not self.window_enable:
             entry.outcomes[WINDOW_OFF] = 0
-            if request.opcode > FADD:
+            if not self.known(request.opcode):
                 # Both conditions hold; the specification gives no precedence.
                 entry.outcomes[UNKNOWN_OPCODE] = 0
-        elif request.opcode > FADD:
+        elif not self.known(request.opcode):
             entry.outcomes[UNKNOWN_OPCODE] = 0
         else:
             old = self.window[request.offset]

@@ -6,18 +6,19 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from rau_model import (  # noqa: E402
-    AND, CANONICAL_NAN, CAS, CONFIG_ACK, DISCARDED, FADD, FETCH_ADD, HISTORY_CONTROL,
+    AND, CANONICAL_NAN, CAS, CONFIG_ACK, DISCARDED, FADD, FETCH_ADD, FETCH_ADD_SAT, HISTORY_CONTROL,
     MASK64, NO_RESULT, OK, REPLAY, REPLAY_NOT_EXECUTED, REPLAY_RACE_CYCLES, RETRY,
     SEQUENCE_RESET, SMAX, SMIN, STALE, SWAP, UMAX, UMIN, UNKNOWN_OPCODE, WINDOW_CONTROL,
-    WINDOW_OFF, XOR, OR, ModelError, RauModel, Request, Response, bits_of, classify, fadd,
+    WINDOW_OFF, XOR, OR, ModelError, RauModel, Request, Response, bits_of, classify, execute,
+    fadd,
 )
 
 
 class Bench:
     """Drives the model with one event per cycle and answers each expectation."""
 
-    def __init__(self, window=True, history=True):
-        self.model = RauModel()
+    def __init__(self, window=True, history=True, eco=False):
+        self.model = RauModel(eco=eco)
         self.cycle = 0
         if window:
             self.config(WINDOW_CONTROL, 1)
@@ -95,6 +96,95 @@ def test_opcodes():
             assert outcome(entries[0]) == (OK, old), (opcode, entries)
         bench.finish_all()
     assert bench.model.window[8] == 10
+
+
+def test_saturating_add_values():
+    # Sums at and around the top of the range
+    top = MASK64
+    assert execute(FETCH_ADD_SAT, top - 2, 1, 0) == top - 1
+    assert execute(FETCH_ADD_SAT, top - 1, 1, 0) == top
+    assert execute(FETCH_ADD_SAT, 1 << 63, (1 << 63) - 1, 0) == top
+    assert execute(FETCH_ADD_SAT, 1 << 63, 1 << 63, 0) == top
+    assert execute(FETCH_ADD_SAT, top, 1, 0) == top
+    assert execute(FETCH_ADD_SAT, top, top, 0) == top
+    assert execute(FETCH_ADD_SAT, 2, top - 1, 0) == top
+    assert execute(FETCH_ADD, 2, top - 1, 0) == 0
+
+    # Zero operand
+    for old in (0, 1, 0x8000000000000000, top - 1, top):
+        assert execute(FETCH_ADD_SAT, old, 0, 0) == old
+    assert execute(FETCH_ADD_SAT, 0, top, 0) == top
+
+    # Carry across each byte boundary, then out of bit 63 from each byte
+    for byte in range(1, 8):
+        low = (1 << (8 * byte)) - 1
+        assert execute(FETCH_ADD_SAT, low, 1, 0) == low + 1, byte
+        assert execute(FETCH_ADD_SAT, 1, low, 0) == low + 1, byte
+        high = top & ~low
+        assert execute(FETCH_ADD_SAT, high, 1 << (8 * byte), 0) == top, byte
+        assert execute(FETCH_ADD_SAT, high, (1 << (8 * byte)) - 1, 0) == top, byte
+    assert execute(FETCH_ADD_SAT, 0x00FFFFFFFFFFFFFF, 0xFF00000000000001, 0) == top
+    assert execute(FETCH_ADD_SAT, 0x00FFFFFFFFFFFFFF, 0xFF00000000000000, 0) == top
+    assert execute(FETCH_ADD_SAT, 0x0F0F0F0F0F0F0F0F, 0xF0F0F0F0F0F0F0F0, 0) == top
+    assert execute(FETCH_ADD_SAT, 0x0F0F0F0F0F0F0F0F, 0xF0F0F0F0F0F0F0F1, 0) == top
+
+
+def test_saturating_add_on_one_word():
+    bench = Bench(eco=True)
+    bench.send(3, 0, SWAP, 20, a=MASK64 - 3)
+    bench.finish_all()
+
+    # Same-word operations take effect in release order, each returns the old word
+    expected = [
+        (FETCH_ADD_SAT, 1, MASK64 - 3),
+        (FETCH_ADD_SAT, 1, MASK64 - 2),
+        (FETCH_ADD_SAT, 1, MASK64 - 1),
+        (FETCH_ADD_SAT, 5, MASK64),
+        (FETCH_ADD_SAT, 0, MASK64),
+        (FETCH_ADD, 1, MASK64),
+        (FETCH_ADD_SAT, 0, 0),
+        (FETCH_ADD_SAT, MASK64, 0),
+    ]
+    entries = []
+    for seq, (opcode, a, old) in enumerate(expected, 1):
+        entries += bench.send(3, seq, opcode, 20, a=a)
+    assert [outcome(entry) for entry in entries] == [(OK, old) for _, _, old in expected]
+    assert bench.model.window[20] == MASK64
+    bench.finish_all()
+
+    # A replay returns the old word that the saturating add saw
+    bench.tick(REPLAY_RACE_CYCLES)
+    assert outcome(bench.send(3, 5)[0]) == (REPLAY, MASK64)
+
+
+def test_saturating_add_opcode_by_release():
+    # The frozen design answers code 11 unexecuted and leaves the word as it was
+    frozen = Bench()
+    frozen.send(2, 0, SWAP, 7, a=40)
+    frozen.finish_all()
+    assert outcome(frozen.send(2, 1, FETCH_ADD_SAT, 7, a=2)[0]) == (UNKNOWN_OPCODE, 0)
+    frozen.finish_all()
+    assert frozen.model.window[7] == 40
+    frozen.tick(REPLAY_RACE_CYCLES)
+    assert outcome(frozen.send(2, 1)[0]) == (REPLAY_NOT_EXECUTED, 0)
+
+    # The ECO's design executes it, and codes 12 to 15 stay unknown
+    eco = Bench(eco=True)
+    eco.send(2, 0, SWAP, 7, a=40)
+    eco.finish_all()
+    assert outcome(eco.send(2, 1, FETCH_ADD_SAT, 7, a=2)[0]) == (OK, 40)
+    seq = 2
+    for opcode in range(12, 16):
+        assert outcome(eco.send(2, seq, opcode, 7, a=2)[0]) == (UNKNOWN_OPCODE, 0), opcode
+        seq += 1
+    eco.finish_all()
+    assert eco.model.window[7] == 42
+
+    # With the window disabled, only the frozen design may also answer UNKNOWN_OPCODE
+    off = Bench(window=False)
+    assert set(off.send(2, 0, FETCH_ADD_SAT, 7, a=2)[0].outcomes) == {WINDOW_OFF, UNKNOWN_OPCODE}
+    off = Bench(window=False, eco=True)
+    assert outcome(off.send(2, 0, FETCH_ADD_SAT, 7, a=2)[0]) == (WINDOW_OFF, 0)
 
 
 def test_fadd_values():
