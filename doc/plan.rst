@@ -549,3 +549,266 @@ of it at every level. The whole sign-off runs of the lane and the top found
 no other fault that calls for an RTL change, and the sequencer has not had
 one yet. From here on a change to ``rtl/`` needs a reason from a report, a
 review or a failing test, given in its commit.
+
+Saturating fetch-add ECO
+------------------------
+
+After the first sign-off the lane gains FETCH_ADD_SAT on code 11 (the
+interface specification, section Opcodes). The four lanes are instances of
+the one hardened ``rau_lane``, so one change to the lane serves all of them.
+The frozen RTL and flow scripts stay as they are, so that make still rebuilds
+the signed-off database. The RTL change is a patch in ``eco/`` that make
+applies to a copy of ``rtl/``. The layout change is a stage of its own on the
+lane's finished database of sign-off run S6 (``build/rau_lane/final.odb``),
+made with the spare gates that stand beside the bypass.
+
+Design
+~~~~~~
+
+The saturated word is chosen behind the result register, not in the 64-bit
+operation select. Compare-and-swap, minimum and maximum already pick there
+between ``update_result`` and ``update_operand`` with ``update_take``, which
+the compare sets at the end of execute. Every consumer of an integer result
+already takes that pick: the table write and the lookup bypass through
+``update_value``, and the execute forward through ``forward_result`` and
+``forward_operand``. A saturating add uses the same pick:
+
+- it is decoded as a fetch-add, so the operation select passes the sum,
+- it loads all ones into ``execute_replacement`` at lookup, where other
+  operations load ``a`` or ``b``,
+- it sets ``take_operand`` when the sum carries out of bit 63, so that all
+  ones replace the sum in every consumer from the next edge.
+
+A sum of exactly 2^64 - 1 does not carry, and the sum itself is kept, which is
+the same word. The response carries ``old_value`` as for every integer
+operation.
+
+The saturating add is marked in execute by two flags that exist already, the
+fetch-add flag and the signed flag. The signed flag steers only the compare
+adder, whose result a fetch-add never uses, so the pair needs no register of
+its own. No register is added or renamed. The equivalence check can then
+match the ECO netlist with the patched RTL register by register, and the clock
+tree keeps its sinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - File
+     - Frozen line
+     - Change
+   * - ``rau_lane_decode.v``
+     - 20, ``fetch_add = !pass & (code == 4'd0)``
+     - also true for code 11
+   * - ``rau_lane_decode.v``
+     - 28, ``signed_compare = (code == 4'd6) | (code == 4'd7)``
+     - also true for code 11
+   * - ``rau_lane_decode.v``
+     - 31, the comment on opcodes 11 to 15
+     - 12 to 15, and line 32 (``execute``) takes code 11 in through
+       ``fetch_add`` with its text unchanged
+   * - ``rau_lane.v``
+     - 312, ``execute_replacement <= lookup_compare_swap ? lookup_op[127:64]
+       : lookup_op[63:0]``
+     - the ``a`` branch is all ones while ``lookup_fetch_add &
+       lookup_signed``
+   * - ``rau_lane_alu.v``
+     - 39, ``.carry_out ()`` of ``u_sum``
+     - connected to a new wire, the carry out of the sum
+   * - ``rau_lane_alu.v``
+     - 62, ``take_operand``
+     - one more term, ``fetch_add & signed_compare`` and that carry
+
+No line of ``rau_lane_issue.v``, ``rau_lane_table.v`` or the FP64 adder
+changes. The issue stage gets its execute flag from the same decode module
+(``u_input_decode``), so code 11 now allocates an in-flight entry, reads its
+bank on a miss and leaves lookup with status OK (``execute_status``, line 313
+of ``rau_lane.v``), where the frozen lane answers UNKNOWN_OPCODE.
+
+The top and the sequencer need no change. ``rau_top_west`` decodes the opcode
+only for configuration packets (``beat_known``, for the acknowledgement) and
+passes every atomic beat to the sequencer as it arrived. The sequencer copies
+the opcode into the operation beat of a released request, so the lane gets
+the raw code 11, as the interface specification says. ``rau_top_east``
+recognizes executed requests by status, so a saturating add's response with
+OK writes its history as executed, and its replay returns REPLAY with the old
+word.
+
+The in-flight table treats a saturating add exactly as a fetch-add. It issues
+with the integer timer of 3 (``issue_fadd`` is 0), so operations on its word
+issue in the following cycles and take its result from the forward paths in
+release order. The saturated word reaches the next operation through
+``forward_operand`` in execute (``chain_int``), through ``update_value`` at
+lookup (``bypass_int``), and the table entry through ``int_value``, the paths
+that a compare-and-swap's new word takes today.
+
+The FP64 adder beside the bypass is untouched. Its decode (code 10), its
+inputs (``old_value`` and ``execute_a``) and its forward (``chain_float``,
+``forward_float``) stay, and the carry out adds at most a gate input to
+``old_value[63]`` and ``execute_a[63]``.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The frozen lane's synthesized netlist (``make synth-rau_lane``, 21,402 cells)
+gives the structure that the layout keeps, apart from buffering and sizing.
+Two of its facts set the estimate:
+
+- Every bit of ``execute_replacement`` is an OA21x2 whose OR input A2 takes
+  the compare-and-swap select. Moving those 64 pins onto a new select
+  (compare-and-swap or saturating add) gives the all-ones word with no gate
+  per bit.
+- The carry into bit 63 of the sum is not a net, because synthesis folded it
+  into the select of result bit 63. The nearest nets are the carry into bit 32
+  and group generate and propagate terms above it in spans of about eight
+  bits, so the carry out takes 6 to 8 prefix nodes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Change
+     - Stage
+     - Spare gates (estimate)
+   * - execute flag for codes 0 to 11 (``pass`` clear, ``opcode[3:2]`` not
+       both set)
+     - issue, input register
+     - 3
+   * - code 11 with ``pass`` clear
+     - lookup
+     - 5
+   * - fetch-add flag, also code 11
+     - lookup
+     - 2
+   * - signed flag, also code 11
+     - lookup
+     - 2
+   * - replacing-operand select, 64 OA21 pins moved onto it
+     - lookup
+     - 2 and 4 buffers
+   * - carry out of bit 63
+     - execute
+     - 8 to 14
+   * - saturation term in ``take_operand``
+     - execute
+     - 3
+   * - total
+     -
+     - 25 to 31 and 4 buffers
+
+The spare cells stand at the centre of the ``forward_*`` and ``execute_*``
+registers, placed with their inputs tied low:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Master
+     - Count
+     - Use here
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 8
+     - decode, carry
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 6
+     - decode, flags
+   * - ``INVx1_ASAP7_75t_R``
+     - 6
+     - polarity
+   * - ``BUFx2_ASAP7_75t_R``
+     - 4
+     - replacing-operand select, 16 pins each
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 4
+     - buffers only (one input tied low)
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 4
+     - prefix nodes of the carry
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 4
+     - prefix nodes of the carry
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - 4
+     - none
+
+Against 36 spare gates, of which the XOR2 serve only as buffers, the change
+fits when the carry out takes no more than about 10 gates. Whatever does not
+fit is placed as new cells in the fill beside the bypass, which is an
+all-layer change inside the outline. For comparison, all ones selected in the
+operation select itself needs an OR on each bit of ``new_value`` and a fanout
+tree for the carry, about 75 to 85 gates in all, more than twice the spares.
+
+Timing
+~~~~~~
+
+The lane's routed layout passed sign-off in S6 with setup +32.2 ps at SS and
+hold +2.0 ps at SS (+6.4 ps at FF). Its worst path runs from ``update_take``
+through the forward select into the FP64 adder's first stage
+(``u_fadd.shift1``), which missed by 18.1 ps before the post-route stage and
+was mended by 57 Vt swaps, 35 of them to SLVT. The lane has 735 SLVT cells of
+23,582 (3.1%) against the cap of 25%, so the cap leaves room for about 5,100
+more and does not bind this change.
+
+The same netlist, timed at SS with the lane's clock, uncertainty and derates
+but without wires or clock tree, ranks the endpoints that the change touches
+(estimates, slack in ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Endpoint
+     - Slack
+     - ECO adds
+   * - ``u_fadd.shift1`` (FP64 stage 1, the routed worst)
+     - 284.6
+     - nothing
+   * - ``update_result`` (sum and operation select)
+     - 308.8
+     - nothing
+   * - ``update_take``
+     - 349.9
+     - carry out and saturation term
+   * - issue stage execute flag (worst load)
+     - 608.6
+     - decode
+   * - ``execute_replacement``
+     - 803.2
+     - select and its buffers
+   * - ``execute_fetch_add``, ``execute_signed``
+     - 906.6
+     - decode
+
+Only one path of the loop grows, from ``old_value`` through the carry out and
+the saturation term into ``update_take``. It ends 2 to 3 gate delays later
+than the compare's path into the same register, about 50 to 75 ps with x1
+spare gates at SS. That brings it level with the FP64 stage 1 path, which
+sets the lane's worst slack. The worst path itself does not grow, because
+``update_take`` is where it starts and the ECO changes only the logic in
+front of that register. Every other change sits on a lookup or issue path
+with hundreds of picoseconds to spare, which also absorbs the long wires to
+spares that stand near the bypass rather than near the input register.
+
+A metal-only ECO allows no Vt swap, because a swap changes the implant layer.
+The new path must therefore close with the spares as they stand. If it does
+not, the spares on it are swapped to SLVT, or the last gate of
+``take_operand`` is replaced by a three-input gate that takes the saturation
+term, and the ECO becomes an all-layer change.
+
+Outline, pins and layers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage moves and removes no placed cell and no fill, adds no pin, and
+leaves the two banks and the die as they are. It reconnects the inputs of the
+spares it uses from their tie cells to the new nets, moves the 64 select
+pins, and routes the changed nets on the lane's signal layers M2 to M6 with
+their vias and M1 pin access. The lane owns these layers, and the top routes
+on M7 over it. The power grid (M1 and M2 rails, M5 and M6 straps) and the pin
+shapes on M4 and M6 stay. The lane's LEF is therefore unchanged, its timing
+views are written again, and the lane and the flat top are signed off again
+with the ECO's own configurations, which compare the final layout with the
+frozen database.
+
+The reference model executes FETCH_ADD_SAT only when it is built with
+``eco=True``, so that the frozen design's testbench still expects
+UNKNOWN_OPCODE for code 11.
