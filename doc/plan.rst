@@ -91,6 +91,10 @@ Units
      - top
      - one history write for each released request's response, over two
        stations
+   * - return stations
+     - top
+     - three stations on the drain signals from the east strip back to the
+       west strip
 
 Pipeline and latency
 --------------------
@@ -391,8 +395,8 @@ points of utilisation.
    * - ``rau_seq``
      - 52%
      - 1 : 2
-     - 6,998 cells, 10,112 macros
-     - 128.30 x 257.04
+     - 7,461 cells, 10,112 macros
+     - 130.03 x 261.36
    * - ``rau_lane``
      - 54%
      - 1.2 : 1
@@ -401,18 +405,46 @@ points of utilisation.
 
 Every fakeram pin is on one long side, on M4, and M1 to M4 are obstructed
 over the macro. The macros therefore stand upright, R0 (pins west) or MY
-(pins east), and face each other in pairs across a shared channel. In the
-sequencer, a row 84 um deep at the north end holds the operand bank
-(``fakeram_256x128``, MY) and control bank (``fakeram7_256x32``, R0) of reorder
-banks 0 and 1, each pair facing a channel of 13.824 um, and two history banks
-stacked two high facing a channel of 11.232 um. The south row holds banks 2
-and 3 in the same way. A pair channel takes 340 pins from both sides, and
-every channel is held to a low cell density so that its mouth does not
-overflow. The state register file (MY) stands at the west end of the middle
-band, where arrivals enter, and the state pipeline and dispatch buffer fill
-the band. Arrival pins are on the west edge, op-bus pins on the east edge on
-M4 and M6 grouped by lane from north to south, and history pins on the east
-edge at mid-height.
+(pins east), and face each other across a shared channel or face the logic.
+
+The sequencer holds about 45,600 cells and 10,600 flops, and 7,461 um2 of
+cells against 10,112 um2 of macros, so its core is 130.03 x 261.36 um. Its
+macros stand in two rows 84 um deep along the north and south edges, each
+row 94.5 um long from the west edge. In the north row the operand bank
+(``fakeram_256x128``, MY) and control bank (``fakeram7_256x32``, R0) of
+reorder bank 0 face a pair channel, bank 1 follows in the same way, and the
+history banks 0 and 1 stand stacked two high at the row's east end, MY, with
+their pins facing the logic east of the row. The south row holds banks 2 and
+3 in the same way. The state register file (MY) stands at the west end of
+the middle band, where arrivals enter. The logic is one region of
+17,242 um2, 50.7% of the core: the middle band (130.03 x 93.36 um) and the
+two strips east of the rows (about 29 um wide), which reach the east edge
+over the whole height.
+
+A pair channel takes the 266 pins of an operand bank and the 74 of a
+control bank. Their wires leave through the channel's mouth on M3 and M5,
+which give 48.6 vertical tracks per um, so a channel of 13.824 um has 672
+tracks for 340 wires and room for the hold buffers of the macro inputs.
+Every pair channel is held to a low cell density, so that its mouth does
+not overflow.
+
+The history slots (256 sources of 16 bits, read by two 256-way ports) are
+a third of the sequencer's cells. Their RTL is split into sixteen rows of
+sixteen sources, which synthesis keeps apart, and each row reads its own
+sources with the lower select half. The placement sets the rows out as a
+4 x 4 array of row blocks in the middle of the band, each row block a 4 x 4
+array of sources, with a source's sixteen flops and two clock gates held in
+one column and the rest of its 96 sites by 16 rows left to its write and
+read gates. Each row's read gates then stand beside the flops that they
+read, and only the sixteen row words of each port (24 bits) leave the row
+blocks, for the OR beside the pipeline stage that takes it. Placed freely,
+the rows' flops spread over most of the band and the read gates of every
+row gathered in one stripe, which did not route (runs R7, P44 to P49).
+
+Arrival pins are on the west edge, op-bus pins on the east edge on M4 and
+M6 grouped by lane from north to south, and history pins on the east edge
+at mid-height. The lanes' done returns (``arr_lane_done``, ``arr_lane_slot``)
+come from the top's east strip and stand with the history pins.
 
 In each lane the two window banks stand at the north edge on either side of
 the centre line, the west one MY and the east one R0, so their pins face the
@@ -479,6 +511,155 @@ they give when the arrival queue is empty. That leaves 318 ps (after
 register, and the rest to the top for a station and about 150 um of repeated
 wire. Flat timing of both levels with extracted parasitics proves the budgets.
 SLVT is used only by timing repair, at most 25% of the cells of each level.
+
+Return stations
+---------------
+
+A control signal that runs against the data flow starts and ends at
+registers no more than about 150 um of wire apart. The drain test in the west
+strip waits on three signals from the east strip: a pulse for each response
+that leaves the east port, the history busy flag and a pulse that tells it
+that the merge has taken its acknowledgement. Their route leaves the east
+strip through the channel between lanes 1 and 2, turns along the station
+channel to the nearer end of the sequencer, crosses that end and comes back
+along the west strip. With both ends at mid-height it is about 510 um long:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Part of the route
+     - Length (um)
+     - Station at its end
+   * - east strip to the station channel, between lanes 1 and 2
+     - 110
+     - ``return_first_q``
+   * - along the station channel to the end of the sequencer
+     - 130
+     - ``return_second_q``
+   * - across the end of the sequencer
+     - 140
+     - ``return_third_q``
+   * - along the west strip to the drain logic
+     - 130
+     -
+
+In the T17 layout the history busy flag took about 270 um of this route in
+one cycle and missed setup by 29.0 ps at SS (run S9). The three signals
+therefore pass the same three stations at the top level, one at each turn,
+so that no leg is longer than about 140 um. The stations are reset with the
+top.
+
+Left to the placer, all three stations land on the straight line between the
+strips and leave one leg of about 460 um round the sequencer. The top's place
+stage therefore fixes them at the turns before global placement, at points
+that it takes from the partitions' outlines. The first stands where the
+channel between lanes 1 and 2 meets the station channel. The second stands in
+the station channel just beyond the end of the sequencer, at the height of the
+corner buffers of nets that cross it, and the third at the same height over
+the west strip. The stage takes the end of the sequencer that gives the
+shorter route to its arrival pins, and frees the stations after global
+placement so that the legaliser can move them. It prints each leg as the
+longest route between the registers at its two ends, with no horizontal run
+over a partition, after global and after detailed placement, and it fails if
+a leg is longer than 160 um. A place stage on the current floorplan gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 18 16
+
+   * - Leg (longest pair of registers)
+     - Station at its end
+     - Location (um)
+     - Length (um)
+   * - ``u_east.lane_done[1]`` to the first station
+     - ``return_first_q``
+     - 150.8, 200.2
+     - 138.6
+   * - first to second station
+     - ``return_second_q``
+     - 150.8, 336.0
+     - 135.8
+   * - second to third station
+     - ``return_third_q``
+     - 6.6, 336.0
+     - 144.2
+   * - third station to ``u_west.history_enable``
+     -
+     -
+     - 116.2
+
+The legaliser left the stations where they were fixed. With placement
+parasitics the paths through the stations kept at least 390 ps of setup slack
+at SS.
+
+The west strip applies a configuration packet when all 8 arrival credits
+are home, its count of released requests that have not left the east port is
+zero and the history busy flag is low. The departure pulse and the busy flag
+now reach the drain test three cycles later than before, and on the same
+edge as each other, so the test stays exact. The busy flag rises on the edge
+at which the count falls, and stays high until the sequencer has applied the
+history write. Counted from the edge ``D`` at which a response leaves the
+east port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - East strip and sequencer
+     - West strip
+   * - D
+     - departure pulse and first history station
+     -
+   * - D+1
+     - busy flag set, second history station
+     -
+   * - D+2
+     - history write in the sequencer's input register
+     -
+   * - D+4
+     -
+     - count decremented, busy flag seen set
+   * - D+6
+     - busy flag clear, once the history tail of 3 cycles has run out
+     -
+   * - D+9
+     -
+     - busy flag seen clear
+   * - D+10
+     -
+     - change applied at the earliest (D+7 before)
+
+The history tail stays at 3 cycles, because the sequencer applies a write in
+the same cycles as before and the change reaches it three cycles later.
+
+The merge holds one acknowledgement. The west strip used to read the merge's
+busy flag, which rose on the edge at which a second packet could first be
+tested. Through three stations it would come too late, and the second
+acknowledgement would overwrite the first. The west strip therefore keeps its
+own flag, set when it applies a change and cleared by the merge's pulse when
+the merge takes the acknowledgement. A second packet waits until the holder is
+free, whatever the number of stations.
+
+The request path, its latency and the throughput do not change, and only a
+configuration drain takes three cycles more. The acknowledgement beat and the
+history enable run the other way, with the data flow, from register to
+register, and keep their one cycle.
+
+The departure pulses and lane slots that go to the sequencer
+(``arr_lane_done`` and ``arr_lane_slot``) keep their one cycle for now,
+although their pins sit in the arrival rows on the sequencer's west edge at
+the end of the same route. An FADD holds its lane slot for 16 cycles (the
+loop of 12 in Queue depths plus the adder's four stages), so a lane that
+interleaves sums uses all 16 of its slots. With n stations on that path such
+a lane would take 16 operations every 16 + n cycles (84% of its rate with
+three, as the testbench's interleave figure showed). More slots would need a wider
+slot field in the lane's result beat, which is full. The path is a register
+in the east strip, wire and the sequencer's input register, with no logic.
+It meets the rule without a station when the redrawn sequencer floorplan
+(design review, DR-13) puts these pins on its east edge beside the history
+pins, about 120 um from the east strip.
 
 Power
 -----
