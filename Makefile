@@ -126,3 +126,6 @@ include scripts/checks.mk
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
+
+# Saturating fetch-add ECO on the frozen design
+include eco/eco.mk
