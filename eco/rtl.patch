@@ -49,7 +49,7 @@ index ba4a5a0..159e2d6 100644
    assign new_value = ({64{fetch_add}} & sum)
                     | ({64{swap}} & operand_a)
 diff --git a/rtl/rau_lane_decode.v b/rtl/rau_lane_decode.v
-index 86f0e06..36b911b 100644
+index 86f0e06..2043719 100644
 --- a/rtl/rau_lane_decode.v
 +++ b/rtl/rau_lane_decode.v
 @@ -17,7 +17,7 @@ module rau_lane_decode (
@@ -71,7 +71,7 @@ index 86f0e06..36b911b 100644
  
 -  // Opcodes 11 to 15 are left out, so they are answered unexecuted
 +  // Opcodes 12 to 15 are left out, so they are answered unexecuted. The saturating add
-+  // (code 11) is a fetch-add with the signed flag, which only the compare adder reads.
++  // (code 11) is a fetch-add with the signed flag set, which a plain fetch-add never has.
    assign execute = fetch_add | swap | compare_swap | bit_and | bit_or | bit_xor | minimum | maximum | float_add;
  
  endmodule
