@@ -36,3 +36,91 @@ build/rau_lane_eco/synth/rau_lane.v: build/rau_lane_eco/synth/rau_lane.stamp
 
 .PHONY: eco-synth-rau_lane
 eco-synth-rau_lane: build/rau_lane_eco/synth/rau_lane.v
+
+# ECO stage of the lane on its signed-off database
+# The stage rewires spare gates and routes the changed nets again, and
+# writes the finished lane's layout, netlist, parasitics and views.
+ECO_START_rau_lane := build/rau_lane/final.odb
+ECO_VT_SWAPS ?= 0
+ECO_INPUTS_rau_lane := flow/eco/rau_lane.tcl $(PNR_COMMON) flow/lib/route.tcl flow/lib/eco.tcl flow/lib/spef.tcl \
+  flow/lib/finish.tcl flow/lib/timing_view.tcl flow/lib/supply_drop.tcl
+ECO_OUTPUTS_rau_lane := $(addprefix build/rau_lane_eco/,final.odb final.def final.v final.gds rau_lane.lef rau_lane.spef \
+  rau_lane_SS.lib rau_lane_FF.lib rau_lane_TT.lib reports/place/scan_chains.txt)
+
+build/rau_lane_eco/eco.stamp: $(ECO_INPUTS_rau_lane) $(SDC_rau_lane) $(ECO_START_rau_lane) FORCE
+	@scripts/stamp.sh $@ "openroad=$(OPENROAD_VERSION)" "threads=$(THREADS)" "swaps=$(ECO_VT_SWAPS)" -- $(filter-out FORCE,$^)
+
+build/rau_lane_eco/eco.odb: build/rau_lane_eco/eco.stamp
+	@echo "eco-rau_lane: log in build/rau_lane_eco/eco.log"
+	@mkdir -p build/rau_lane_eco/reports/place
+	@cp build/rau_lane/reports/place/scan_chains.txt build/rau_lane_eco/reports/place/
+	@FLOW_LEVEL=rau_lane FLOW_BUILD=build/rau_lane_eco ECO_START=$(ECO_START_rau_lane) ECO_VT_SWAPS=$(ECO_VT_SWAPS) \
+	  THREADS=$(THREADS) openroad -no_init -exit -threads $(THREADS) flow/eco/rau_lane.tcl >build/rau_lane_eco/eco.log 2>&1 \
+	  || { tail -n 30 build/rau_lane_eco/eco.log; exit 1; }
+	@test -f $@ || { echo "eco-rau_lane: flow/eco/rau_lane.tcl wrote no $@"; exit 1; }
+
+$(ECO_OUTPUTS_rau_lane): build/rau_lane_eco/eco.odb
+	@test -f $@ || { echo "eco-rau_lane: no $@"; exit 1; }
+
+.PHONY: eco-rau_lane
+eco-rau_lane: $(ECO_OUTPUTS_rau_lane) build/rau_lane_eco/synth/rau_lane.v
+
+# A tree of links in which the ECO's builds stand in for the frozen ones
+# The top's stages and the project's own checks read build/rau_lane and
+# build/rau by those names. Run from build/eco/root, they take the ECO
+# lane and write the ECO top, with their scripts unchanged.
+ECO_ROOT := build/eco/root
+ECO_ROOT_LINKS := Makefile flow constraints scripts rtl tb sim tests eco
+
+$(ECO_ROOT)/.links:
+	@mkdir -p $(ECO_ROOT)/build build/rau_eco build/rau_lane_eco
+	@for name in $(ECO_ROOT_LINKS); do ln -sfn $(CURDIR)/$$name $(ECO_ROOT)/$$name; done
+	@ln -sfn $(CURDIR)/build/liberty $(ECO_ROOT)/build/liberty
+	@ln -sfn $(CURDIR)/build/rau_lane_eco $(ECO_ROOT)/build/rau_lane
+	@ln -sfn $(CURDIR)/build/rau_seq $(ECO_ROOT)/build/rau_seq
+	@ln -sfn $(CURDIR)/build/rau_eco $(ECO_ROOT)/build/rau
+	@touch $@
+
+# Top on the ECO lane, from its routed database
+# Post-route repair and finish run again on the lane's new views and
+# layout. The floorplan, placement, tree and routing stay those of
+# build/rau/route.odb, which is copied as it stands.
+ECO_TOP_VIEWS := $(addprefix build/rau_lane_eco/,rau_lane.lef rau_lane_SS.lib rau_lane_FF.lib rau_lane_TT.lib final.gds)
+ECO_TOP_INPUTS_postroute := $(filter-out build/rau_lane/%,$(PNR_INPUTS_rau_postroute)) $(ECO_TOP_VIEWS)
+ECO_TOP_INPUTS_finish := $(filter-out build/rau_lane/%,$(PNR_INPUTS_rau_finish)) $(ECO_TOP_VIEWS)
+
+build/rau_eco/route.odb: build/rau/route.odb | $(ECO_ROOT)/.links
+	@echo "eco-rau_top: routed top copied from build/rau"
+	@cp build/rau/route.odb build/rau/route.sdc build/rau_eco/
+
+define eco_top_rules
+build/rau_eco/$(1).stamp: $$(ECO_TOP_INPUTS_$(1)) $$(SDC_rau) build/rau_eco/$(2).odb FORCE
+	@scripts/stamp.sh $$@ "openroad=$$(OPENROAD_VERSION)" "threads=$$(call stage_threads,rau,$(1))" -- $$(filter-out FORCE,$$^)
+
+build/rau_eco/$(1).odb: build/rau_eco/$(1).stamp | $(ECO_ROOT)/.links
+	@echo "eco-rau_top $(1): log in build/rau_eco/$(1).log"
+	@cd $(ECO_ROOT) && FLOW_LEVEL=rau FLOW_BUILD=build/rau THREADS=$$(call stage_threads,rau,$(1)) \
+	  openroad -no_init -exit -threads $$(call stage_threads,rau,$(1)) flow/rau/$(1).tcl >$(CURDIR)/build/rau_eco/$(1).log 2>&1 \
+	  || { tail -n 30 $(CURDIR)/build/rau_eco/$(1).log; exit 1; }
+	@test -f $$@ || { echo "eco-rau_top: flow/rau/$(1).tcl wrote no $$@"; exit 1; }
+endef
+$(eval $(call eco_top_rules,postroute,route))
+$(eval $(call eco_top_rules,finish,postroute))
+
+.PHONY: eco-rau_top
+eco-rau_top: build/rau_eco/finish.odb
+
+# The project's own checks on the ECO's lane and top
+ECO_CHECKS := check-scan-rau_lane check-slvt-rau_lane check-clock-rau_lane check-utilisation-rau_lane \
+  check-scan-rau check-slvt-rau check-clock-rau check-flat-timing
+
+.PHONY: eco-checks
+eco-checks: | $(ECO_ROOT)/.links
+	@passed=0; failed=0; \
+	for target in $(ECO_CHECKS); do \
+	  echo "eco-checks: $$target"; \
+	  if $(MAKE) --no-print-directory -C $(ECO_ROOT) $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "eco-checks: FAIL $$target"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed = 0
