@@ -739,7 +739,9 @@ interface specification, section Opcodes). The four lanes are instances of
 the one hardened ``rau_lane``, so one change to the lane serves all of them.
 The frozen RTL and flow scripts stay as they are, so that make still rebuilds
 the signed-off database. The RTL change is a patch in ``eco/`` that make
-applies to a copy of ``rtl/``. The layout change is a stage of its own on the
+applies to a copy of ``rtl/`` (``make eco-rtl``, into ``build/eco/rtl``), and
+the testbench's change is a patch beside it, because the frozen testbench
+expects UNKNOWN_OPCODE for code 11. The layout change is a stage of its own on the
 lane's finished database of sign-off run S6 (``build/rau_lane/final.odb``),
 made with the spare gates that stand beside the bypass.
 
@@ -783,7 +785,9 @@ tree keeps its sinks.
      - also true for code 11
    * - ``rau_lane_decode.v``
      - 28, ``signed_compare = (code == 4'd6) | (code == 4'd7)``
-     - also true for code 11
+     - also true for code 11 with ``pass`` clear (``!pass & (code == 4'd11)``),
+       as for ``fetch_add``, so that a pass-through beat with status 11 leaves
+       the flag clear
    * - ``rau_lane_decode.v``
      - 31, the comment on opcodes 11 to 15
      - 12 to 15, and line 32 (``execute``) takes code 11 in through
@@ -833,16 +837,25 @@ Size of the change
 
 The frozen lane's synthesized netlist (``make synth-rau_lane``, 21,402 cells)
 gives the structure that the layout keeps, apart from buffering and sizing.
-Two of its facts set the estimate:
+Three of its facts set the mapping:
 
 - Every bit of ``execute_replacement`` is an OA21x2 whose OR input A2 takes
-  the compare-and-swap select. Moving those 64 pins onto a new select
-  (compare-and-swap or saturating add) gives the all-ones word with no gate
-  per bit.
-- The carry into bit 63 of the sum is not a net, because synthesis folded it
-  into the select of result bit 63. The nearest nets are the carry into bit 32
-  and group generate and propagate terms above it in spans of about eight
-  bits, so the carry out takes 6 to 8 prefix nodes.
+  the compare-and-swap select through a buffer tree. Moving those 64 pins onto
+  a new select (compare-and-swap or saturating add) gives the all-ones word
+  with no gate per bit. Buffers of the tree that serve only A2 pins are moved
+  whole, so only the pins on nets shared with other loads move one by one.
+- The inverted carry into bit 63 of the sum is a net, ``_16949_`` (an OA21x2
+  that feeds the select of result bit 63). The carry out is the majority of
+  ``old_value[63]``, ``execute_a[63]`` and that carry, one OAI21 from it:
+  ``OAI21(NOR2(old63, a63), _16949_, NAND2(old63, a63))``.
+- ``take_operand`` ends in NAND2 ``_35634_``, and the flops of the fetch-add
+  and signed flags have inverted outputs, so the saturation term is a NOR2 of
+  the two flags and a NAND2 with the carry out, and enters behind
+  ``_35634_`` through an INV and a NAND2.
+
+The ECO stage (``flow/eco/rau_lane.tcl``) finds each net by the pin of the
+frozen instance that drives it, checks that instance's master, and fails if
+the database differs. It uses these spares:
 
 .. list-table::
    :header-rows: 1
@@ -850,32 +863,32 @@ Two of its facts set the estimate:
 
    * - Change
      - Stage
-     - Spare gates (estimate)
+     - Spare cells
    * - execute flag for codes 0 to 11 (``pass`` clear, ``opcode[3:2]`` not
-       both set)
+       both set), driving the buffer in front of ``input_execute``
      - issue, input register
-     - 3
-   * - code 11 with ``pass`` clear
+     - 2 NOR2
+   * - code 11 with ``pass`` clear, held as two NANDs
      - lookup
-     - 5
+     - 1 NOR2, 2 NAND2
    * - fetch-add flag, also code 11
      - lookup
-     - 2
+     - 1 INV, 1 OAI21
    * - signed flag, also code 11
      - lookup
-     - 2
-   * - replacing-operand select, 64 OA21 pins moved onto it
+     - 1 INV, 1 OAI21
+   * - replacing-operand select, A2 pins and buffers moved onto it
      - lookup
-     - 2 and 4 buffers
+     - 1 INV, 1 OAI21, 1 BUFx2
    * - carry out of bit 63
      - execute
-     - 8 to 14
+     - 1 NOR2, 1 NAND2, 1 OAI21
    * - saturation term in ``take_operand``
      - execute
-     - 3
+     - 1 NOR2, 2 NAND2, 1 INV
    * - total
      -
-     - 25 to 31 and 4 buffers
+     - 18 gates and 1 buffer
 
 The spare cells stand at the centre of the ``forward_*`` and ``execute_*``
 registers, placed with their inputs tied low:
@@ -886,38 +899,39 @@ registers, placed with their inputs tied low:
 
    * - Master
      - Count
-     - Use here
+     - Used
    * - ``NAND2x1_ASAP7_75t_R``
      - 8
-     - decode, carry
+     - 5
    * - ``NOR2x1_ASAP7_75t_R``
      - 6
-     - decode, flags
+     - 5
    * - ``INVx1_ASAP7_75t_R``
      - 6
-     - polarity
+     - 4
    * - ``BUFx2_ASAP7_75t_R``
      - 4
-     - replacing-operand select, 16 pins each
+     - 1
    * - ``XOR2x1_ASAP7_75t_R``
      - 4
-     - buffers only (one input tied low)
+     - 0
    * - ``AOI22x1_ASAP7_75t_R``
      - 4
-     - prefix nodes of the carry
+     - 0
    * - ``OAI21x1_ASAP7_75t_R``
      - 4
-     - prefix nodes of the carry
+     - 4
    * - ``DFFHQNx1_ASAP7_75t_R``
      - 4
-     - none
+     - 0
 
-Against 36 spare gates, of which the XOR2 serve only as buffers, the change
-fits when the carry out takes no more than about 10 gates. Whatever does not
-fit is placed as new cells in the fill beside the bypass, which is an
-all-layer change inside the outline. For comparison, all ones selected in the
-operation select itself needs an OR on each bit of ``new_value`` and a fanout
-tree for the carry, about 75 to 85 gates in all, more than twice the spares.
+The change takes 18 of the 28 logic spares (NAND2, NOR2, INV, AOI22 and
+OAI21) and one of the four buffers, and needs no new cell, so it is a
+metal-only change. All four OAI21 are used. An AOI22 with its inputs paired
+serves as a NOR2 or NAND2, which leaves room for a later fix. For
+comparison, all ones selected in the operation select itself needs an OR on
+each bit of ``new_value`` and a fanout tree for the carry, about 75 to 85
+gates in all, more than twice the spares.
 
 Timing
 ~~~~~~
