@@ -84,12 +84,16 @@ $(ECO_ROOT)/.links:
 # Top on the ECO lane, from its routed database
 # Post-route repair and finish run again on the lane's new views and
 # layout. The floorplan, placement, tree and routing stay those of
-# build/rau/route.odb, which is copied as it stands.
+# build/rau/route.odb, which is copied as it stands and never rebuilt from
+# here.
 ECO_TOP_VIEWS := $(addprefix build/rau_lane_eco/,rau_lane.lef rau_lane_SS.lib rau_lane_FF.lib rau_lane_TT.lib final.gds)
 ECO_TOP_INPUTS_postroute := $(filter-out build/rau_lane/%,$(PNR_INPUTS_rau_postroute)) $(ECO_TOP_VIEWS)
 ECO_TOP_INPUTS_finish := $(filter-out build/rau_lane/%,$(PNR_INPUTS_rau_finish)) $(ECO_TOP_VIEWS)
 
-build/rau_eco/route.odb: build/rau/route.odb | $(ECO_ROOT)/.links
+build/rau_eco/route.stamp: FORCE | $(ECO_ROOT)/.links
+	@scripts/stamp.sh $@ -- build/rau/route.odb
+
+build/rau_eco/route.odb: build/rau_eco/route.stamp
 	@echo "eco-rau_top: routed top copied from build/rau"
 	@cp build/rau/route.odb build/rau/route.sdc build/rau_eco/
 
@@ -108,7 +112,9 @@ $(eval $(call eco_top_rules,postroute,route))
 $(eval $(call eco_top_rules,finish,postroute))
 
 .PHONY: eco-rau_top
-eco-rau_top: build/rau_eco/finish.odb
+eco-rau_top:
+	@test -f build/rau/route.odb || { echo "eco-rau_top: no build/rau/route.odb"; exit 1; }
+	@$(MAKE) --no-print-directory build/rau_eco/finish.odb
 
 # The project's own checks on the ECO's lane and top
 ECO_CHECKS := check-scan-rau_lane check-slvt-rau_lane check-clock-rau_lane check-utilisation-rau_lane \
