@@ -129,3 +129,6 @@ include scripts/handoff.mk
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
+
+# Saturating fetch-add ECO on the frozen design
+include eco/eco.mk
