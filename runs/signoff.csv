@@ -1,7 +1,8 @@
 name,figure,value
 rau,bench_burst_rate_pct,100
-rau,bench_cycles,2918
+rau,bench_cycles,19899
 rau,bench_fp_latency_cycles,17
+rau,bench_history_queue_rate_pct,100
 rau,bench_int_latency_cycles,13
 rau,bench_lane_fadd_interleave_rate_pct,100
 rau,bench_reorder_rate_pct,100
@@ -23,8 +24,9 @@ rau,synth_cells,9716
 rau,timed_endpoints,17032
 rau,wire_length_um,184756
 rau_lane,bench_burst_rate_pct,100
-rau_lane,bench_cycles,2922
+rau_lane,bench_cycles,19899
 rau_lane,bench_fp_latency_cycles,17
+rau_lane,bench_history_queue_rate_pct,100
 rau_lane,bench_int_latency_cycles,13
 rau_lane,bench_lane_fadd_interleave_rate_pct,100
 rau_lane,bench_reorder_rate_pct,100
@@ -46,8 +48,9 @@ rau_lane,synth_cells,21402
 rau_lane,timed_endpoints,19202
 rau_lane,wire_length_um,185793
 rau_seq,bench_burst_rate_pct,100
-rau_seq,bench_cycles,2918
+rau_seq,bench_cycles,19899
 rau_seq,bench_fp_latency_cycles,17
+rau_seq,bench_history_queue_rate_pct,100
 rau_seq,bench_int_latency_cycles,13
 rau_seq,bench_lane_fadd_interleave_rate_pct,100
 rau_seq,bench_reorder_rate_pct,100
@@ -56,15 +59,15 @@ rau_seq,bench_same_word_fadd_paced_latency_cycles,17
 rau_seq,bench_same_word_int_rate_pct,100
 rau_seq,bench_same_word_int_spaced_latency_cycles,13
 rau_seq,bench_throughput_pct,100
-rau_seq,cell_area_um2,9088.55
-rau_seq,core_area_um2,33592.3
-rau_seq,die_area_um2,35290.6
+rau_seq,cell_area_um2,9064.17
+rau_seq,core_area_um2,33985.2
+rau_seq,die_area_um2,35694.6
 rau_seq,excepted_endpoints,0
 rau_seq,exceptions,1
-rau_seq,hold_slack_ns,-0.101629
+rau_seq,hold_slack_ns,-0.027331
 rau_seq,period_ns,1.176
-rau_seq,power_mw,80.5473
-rau_seq,setup_slack_ns,0.000778
-rau_seq,synth_cells,43966
-rau_seq,timed_endpoints,47196
-rau_seq,wire_length_um,938362
+rau_seq,power_mw,81.1289
+rau_seq,setup_slack_ns,-0.018301
+rau_seq,synth_cells,45609
+rau_seq,timed_endpoints,48076
+rau_seq,wire_length_um,794443
