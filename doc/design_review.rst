@@ -196,9 +196,9 @@ and the plan was changed for them.
        contiguous logic region of about half the core or more, open to the
        east edge, and the slot array laid out as a structure. Its storage or
        read ports change in the RTL where no floorplan gives it room.
-     - global route at full layer capacity without overflow, a detailed
-       route without violations and the sequencer's whole sign-off run
-       (open)
+     - global route at full layer capacity without overflow (P49, P51), a
+       detailed route without violations (R9 leaves 2 markers at history
+       bank pins, open) and the sequencer's whole sign-off run (S11, open)
    * - DR-14
      - The top's 16 um bump pads break ASAP7's maximum M9 width of 2 um
        (M9.W.5 on 47 pads, run S9).
@@ -219,7 +219,7 @@ and the plan was changed for them.
        floorplan puts their pins on its east edge, because an FADD uses all
        16 lane slots.
      - ``test=config`` (packets around long east stalls); the top's setup at
-       SS (open)
+       SS, met in S12 on T18
    * - DR-16
      - A partition's clock insertion sets the top's. The sequencer's R7 view
        asks for a 388.9 ps lead at FF, so the top's tree delays its own
@@ -227,7 +227,8 @@ and the plan was changed for them.
      - serious
      - Each partition meets 250 ps of insertion itself, and the top is built
        on views that do.
-     - the project's clock check at every level, flat (open)
+     - the project's clock check at every level, flat (open: the sequencer
+       reads 410.6 ps at SS on R9 after nine tree structures)
    * - DR-17
      - The history write queue lands one write a cycle and takes one a
        cycle, so under steady traffic its count never falls. Each cycle in
