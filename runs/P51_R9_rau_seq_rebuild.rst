@@ -145,7 +145,8 @@ router took the 188 touched nets and came back to the same 2 markers::
      - -13.0
      - 56,976
 
-The hold cells' route took 41 minutes. The 6 ps left at FF on the extracted
-wires call for a hold margin in that round, which it does not have. The
-finish views of R9b were not made in time for the top's T18, which reads
-R9's.
+The hold cells' route took 41 minutes. The finish of R9b reads setup -9.9 ps
+at SS and hold -6.0 ps at FF (-13.0 ps in all), 56,976 cells. The 6 ps left
+at FF on the extracted wires call for a hold margin in that round, which it
+does not have. R9b's views came too late for the top's T18, which reads R9's,
+and R9b had no sign-off run.
