@@ -57,3 +57,44 @@ and the rows are removed. The open items:
 
 Power, drop, equivalence, crossings, gate-level simulation, macros and
 mutants pass.
+
+S12, top
+--------
+
+The top's run on T18, with the partitions' runs S10 and S11 beside it, so
+that the drop analysis counts their power. Its checks as they came in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S9 on T17
+     - S12 on T18
+   * - setup at SS, hold at FF
+     - -29.0 ps, +7.2 ps
+     - met (the ``rau:slack`` row has nothing left to cover)
+   * - static drop
+     - 3.55% VDD, 3.68% VSS at the sequencer's terminal
+     - 1.98% VDD, 1.95% VSS (limit 2.25%), on the bump straps of DR-14
+   * - lvs
+     - 1 short, VDD to VSS
+     - passes
+   * - electrical
+     - passed
+     - 4 pins, the lanes' done slot returns, up to 616.9 ps and 49.8 fF
+   * - macros
+     - passed
+     - each partition's LEF differs in 12 items from the abstract that the
+       layout was drawn with
+   * - clocks, routing, power, bench, gate-level simulation
+     - passed
+     - passed
+
+The drop analysis reads::
+
+  Worstcase IR drop: 1.39e-02 V
+  Percentage drop  : 1.98 %
+
+ir and lvs fail only on their pending rows, which are removed, as is the
+setup row. The macros item follows from building T18 on the partitions'
+tree-stage abstracts, which T17 was not.

@@ -26,8 +26,11 @@ left 25,917). Its run S11 passes drc, lvs, power and drop, and stays open
 on those 2 markers, on setup (-18.3 ps at SS) and hold (-27.3 ps at FF),
 which the post-route stage left without hold cells because of the markers,
 on slew at 28 pins, and on one clock pin's slew and two port registers' skew.
-The top (T18) passes setup and hold in its own run S12, where S9 missed setup
-by 29.0 ps; its other results are listed below. Clock insertion and skew miss
+The top (T18) passes setup, hold, static drop (1.98%, where S9 read 3.55%)
+and lvs in its own run S12, and stays open on slew and capacitance at four
+pins of the lanes' done returns and on the partitions' LEF, which differ from
+the tree-stage abstracts that T18 was drawn on. Its drc had not finished when
+this record was written. Clock insertion and skew miss
 at the sequencer and the top. The scan shift simulation passes at every
 level.
 
@@ -54,7 +57,7 @@ figures below name the run and commit that gave them.
 | clock, top, placed | as above | -0.1 ps | T18, commit 8c76cee |
 | clock, lane, routed | setup at SS and hold at FF met | setup +32.2 ps at SS, hold +6.4 ps at FF (+2.0 at SS) | sign-off S10, commit 8c76cee |
 | clock, sequencer, routed | as above | setup -18.3 ps at SS (31 endpoints), hold -27.3 ps at FF (74 endpoints) | sign-off S11 on R9, commit 8c76cee; R9b with hold cells: -6.0 ps at FF in the flow |
-| clock, top, routed | as above | met in the top's own run | sign-off S12 on T18, commit 8c76cee |
+| clock, top, routed | as above | met in the top's own run (T18's finish: setup +0.4 ps at SS, hold +2.3 ps at FF) | sign-off S12 on T18, commit 8c76cee |
 | clock insertion, lane | at most 250 ps | 219.2 ps at SS, 171.9 at TT | `make check-clock-rau_lane`, 8c76cee |
 | clock skew between registers that talk, lane | at most 40 ps | 33.6 ps at SS, 29.9 at FF | as above |
 | clock insertion and skew, sequencer | at most 250 ps, 40 ps | 184.9 to 410.6 ps at SS, skew 188.9 ps | `make check-clock-rau_seq` on R9, 8c76cee; best tree stage C11 T2 at 220.2 to 312.7 ps |
@@ -62,7 +65,7 @@ figures below name the run and commit that gave them.
 | SLVT share per level | at most 25% | lane 3.1%, sequencer 5.7%, top 1.2% | `make check-slvt-LEVEL` on S10's, R9's and T18's layouts, 8c76cee |
 | starting utilisation | sequencer 52%, lane 54% | 52.19%, 53.22% | `make check-utilisation-LEVEL`, 8c76cee |
 | channels between partitions | at most 12 um | 12.000 um | `make check-channels` on T18, 8c76cee |
-| static IR drop | 0.75% in a partition, 2.25% at the top | lane and sequencer pass in S10 and S11; top in S12 | see `runs/S10_S12_signoff.rst` |
+| static IR drop | 0.75% in a partition, 2.25% at the top | lane 0.30%, sequencer 0.46%, top 1.98% on VDD and 1.95% on VSS with the partitions' power | sign-off S10, S11 and S12, commit 8c76cee |
 | lane cells (estimate 21,000) | `INFLIGHT_DEPTH` 12 to 24 | 21,402 at 13 | sign-off S10 (synthesis) |
 
 The bench passes at every level and covers every line and branch of the RTL
@@ -80,7 +83,7 @@ The open sign-off items stand in `signoff/pending` with their figures.
 | RTL, reference model, testbench | three reviewed changes since the freeze at e2d0012 (slot rows, return stations, history queue); bench, coverage and mutants pass |
 | sequencer floorplan and route (DR-13) | redrawn; global route without overflow at full capacity (P49, P51); detailed route to 2 markers at history bank pins (R8, R9), whose cause is open |
 | return stations (DR-15) | the top's setup passes (S12) |
-| bump landings (DR-14) | four 1.6 um M9 straps per bump; the top's drc in S12 |
+| bump landings (DR-14) | four 1.6 um M9 straps per bump; the top's drop 1.98% (S12); its drc not read yet |
 | whole sign-off runs | lane SIGNOFF PASS (S10); sequencer S11 and top S12 on record with their misses in `signoff/pending` |
 | flat timing across both levels | func setup -1.9 ps at SS on 1 endpoint and func hold -27.3 ps at FF on 371 endpoints on T18 (the worst are the sequencer's own S11 misses); `make check-flat-timing`, 8c76cee |
 | clock tree targets | met by the lane; missed by the sequencer after more than three structures (C9, C10a to C10c, C11 T1 to T4) and so at the top |
