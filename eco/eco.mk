@@ -117,7 +117,9 @@ eco-rau_top:
 	@$(MAKE) --no-print-directory build/rau_eco/finish.odb
 
 # The project's own checks on the ECO's lane and top
-ECO_CHECKS := check-scan-rau_lane check-slvt-rau_lane check-clock-rau_lane check-utilisation-rau_lane \
+# Utilisation is left out, because it is a figure of the floorplan, which
+# the ECO keeps.
+ECO_CHECKS := check-scan-rau_lane check-slvt-rau_lane check-clock-rau_lane \
   check-scan-rau check-slvt-rau check-clock-rau check-flat-timing
 
 .PHONY: eco-checks

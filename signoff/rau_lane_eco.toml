@@ -8,10 +8,13 @@ gds = "build/rau_lane_eco/final.gds"
 
 # What the ECO keeps of the signed-off lane
 # The spares are rewired in metal, so every cell, its place and the fill
-# stay, and so do the pins and the clock tree.
+# stay, and so do the pins and the clock tree. The router moves neighbouring
+# signal wires on M1 to M6 as well, and the layers above, which the top
+# routes on, stay empty.
 [frozen]
 start = "build/rau_lane/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 
 [[mode]]
 name = "func"

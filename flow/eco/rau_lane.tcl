@@ -230,6 +230,7 @@ puts "FLOW nets touched: [llength $touched]"
 
 # Route the changed nets again
 step route
+file mkdir $build/reports/eco
 foreach name $touched {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
