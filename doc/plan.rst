@@ -877,7 +877,8 @@ the database differs. It uses these spares:
    * - signed flag, also code 11
      - lookup
      - 1 INV, 1 OAI21
-   * - replacing-operand select, A2 pins and buffers moved onto it
+   * - replacing-operand select, with 5 buffer inputs and 14 A2 pins moved
+       onto it
      - lookup
      - 1 INV, 1 OAI21, 1 BUFx2
    * - carry out of bit 63
@@ -944,65 +945,97 @@ was mended by 57 Vt swaps, 35 of them to SLVT. The lane has 735 SLVT cells of
 23,582 (3.1%) against the cap of 25%, so the cap leaves room for about 5,100
 more and does not bind this change.
 
-The same netlist, timed at SS with the lane's clock, uncertainty and derates
-but without wires or clock tree, ranks the endpoints that the change touches
-(estimates, slack in ps):
+The change lengthens two paths into ``update_take``. The carry path gains
+the OAI21 of the carry out (28.3 ps at SS), the NAND2 of the saturation term
+and the last NAND2, 77.2 ps in all, and the adder's inverted carry into bit
+63 gains a load. The compare's path gains the INV and the NAND2 behind
+``_35634_``, about 57 ps with their wires. Neither path becomes the worst,
+which still runs from ``update_take`` into ``u_fadd.shift1``. The lookup and
+issue changes keep hundreds of picoseconds, which absorbs the wires from the
+input register and the lookup decode to the spares. Slack in ps, from the
+flow's timing of the routed and extracted layouts:
 
 .. list-table::
    :header-rows: 1
-   :widths: 56 14 30
+   :widths: 52 16 16 16
 
    * - Endpoint
-     - Slack
-     - ECO adds
-   * - ``u_fadd.shift1`` (FP64 stage 1, the routed worst)
-     - 284.6
-     - nothing
-   * - ``update_result`` (sum and operation select)
-     - 308.8
-     - nothing
-   * - ``update_take``
-     - 349.9
-     - carry out and saturation term
-   * - issue stage execute flag (worst load)
-     - 608.6
-     - decode
+     - Frozen
+     - ECO
+     - Check
+   * - lane worst (``u_fadd.shift1``)
+     - 32.2
+     - 32.0
+     - setup, SS
+   * - ``update_take``, carry path
+     - no path
+     - 51.3
+     - setup, SS
+   * - ``update_take``, compare path through ``_35634_``
+     - 127.7
+     - 82.5
+     - setup, SS
+   * - ``update_result[63]``
+     - 88.9
+     - 64.2
+     - setup, SS
    * - ``execute_replacement``
-     - 803.2
-     - select and its buffers
+     - 591.7
+     - 500.5
+     - setup, SS
    * - ``execute_fetch_add``, ``execute_signed``
-     - 906.6
-     - decode
-
-Only one path of the loop grows, from ``old_value`` through the carry out and
-the saturation term into ``update_take``. It ends 2 to 3 gate delays later
-than the compare's path into the same register, about 50 to 75 ps with x1
-spare gates at SS. That brings it level with the FP64 stage 1 path, which
-sets the lane's worst slack. The worst path itself does not grow, because
-``update_take`` is where it starts and the ECO changes only the logic in
-front of that register. Every other change sits on a lookup or issue path
-with hundreds of picoseconds to spare, which also absorbs the long wires to
-spares that stand near the bypass rather than near the input register.
+     - 841.8
+     - 707.4
+     - setup, SS
+   * - issue stage execute flags
+     - 730.2
+     - 710.1
+     - setup, SS
+   * - lane worst
+     - 6.4
+     - 6.4
+     - hold, FF
 
 A metal-only ECO allows no Vt swap, because a swap changes the implant layer.
-The new path must therefore close with the spares as they stand. If it does
-not, the spares on it are swapped to SLVT, or the last gate of
-``take_operand`` is replaced by a three-input gate that takes the saturation
-term, and the ECO becomes an all-layer change.
+The new paths close with the spares as they stand, so the ECO stage swaps
+nothing. Where a later change does not close, ``make eco-rau_lane
+ECO_VT_SWAPS=1`` mends the misses by Vt swaps, and the lane's sign-off
+configuration must then stop keeping ``base_layers``. The other way out is
+to replace the last gate of ``take_operand`` by a three-input gate that
+takes the saturation term, an all-layer change.
 
 Outline, pins and layers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO stage moves and removes no placed cell and no fill, adds no pin, and
-leaves the two banks and the die as they are. It reconnects the inputs of the
-spares it uses from their tie cells to the new nets, moves the 64 select
-pins, and routes the changed nets on the lane's signal layers M2 to M6 with
-their vias and M1 pin access. The lane owns these layers, and the top routes
-on M7 over it. The power grid (M1 and M2 rails, M5 and M6 straps) and the pin
-shapes on M4 and M6 stay. The lane's LEF is therefore unchanged, its timing
-views are written again, and the lane and the flat top are signed off again
-with the ECO's own configurations, which compare the final layout with the
-frozen database.
+leaves the two banks and the die as they are. It reconnects the inputs of
+the spares it uses from their tie cells to the new nets, moves the select
+pins and buffer inputs, destroys the wires of every net whose pins changed
+(59 nets) and routes them again in the global route's incremental mode and a
+detailed route of the whole lane. The detailed route also moves neighbouring
+wires, so 215 nets differ from the frozen layout, on M1 to M6. The power
+grid (M1 and M2 rails, M5 and M6 straps), the pin shapes on M4 and M6 and
+the layers above M6, where the top routes, stay. The lane's abstract LEF
+comes out the same to the byte, its timing views are written again, and the
+lane and the flat top are signed off again with the ECO's own
+configurations. Their ``[frozen]`` tables compare the final layout with the
+frozen database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Level
+     - Kept
+   * - lane
+     - ports, pins and their order, outline, placement, base layers (every
+       cell and fill in its place), clock tree, and layers V6 to M9
+   * - top
+     - ports, pins and their order, outline, placement
+
+The top is finished again from its routed database on the lane's new views
+(``make eco-rau_top``). Its post-route repair may swap Vt flavours, so its
+table keeps no base layers.
 
 The reference model executes FETCH_ADD_SAT only when it is built with
 ``eco=True``, so that the frozen design's testbench still expects
