@@ -891,6 +891,26 @@ over the core.
      - 0
      - see record
      - 71.3%
+   * - E1
+     - rau_lane
+     - fc4b726, ECO on the rebuilt L8 layout
+     - ECO stage
+     - 32.0
+     - 0.0
+     - 6.4
+     - 0
+     - 0
+     - 57.3%
+   * - E2
+     - rau_lane
+     - fc4b726, layout of E1
+     - sign-off
+     - 32.0
+     - 0.0
+     - 1.8 at SS
+     - 0
+     - 0
+     - 57.3%
 
 The records below give the cause and the next step of each. Records from P31
 on stand in files of their own beside this one (``P31_rau_seq_place.rst``,
@@ -907,7 +927,8 @@ on stand in files of their own beside this one (``P31_rau_seq_place.rst``,
 ``T9_rau_hold_branches.rst``, ``P43_rau_seq_place_scan_span.rst``,
 ``L8_rau_lane_gate_roots.rst``, ``S6_rau_lane_signoff.rst``, ``R6_rau_seq_route.rst``,
 ``T13_rau_route_l8.rst``, ``C10_rau_seq_cts_gate_clones.rst``, ``R7_rau_seq_route_capped.rst``, ``T15_rau_grid_m8.rst``, ``S7_S8_signoff.rst``,
-``P44_rau_seq_place_slot_reads.rst``, ``T17_rau_finish_views.rst``).
+``P44_rau_seq_place_slot_reads.rst``, ``T17_rau_finish_views.rst``,
+``E1_E2_rau_lane_eco.rst``).
 
 P1, sequencer, first placement
 ------------------------------
