@@ -41,7 +41,10 @@ bench, coverage and mutants pass on it, and its placement (P52) meets the
 place stage's judge, but the sequencer and the top have not been built on it
 yet, so `make signoff` at the current commit rebuilds them. The saturating
 fetch-add ECO has its specification, review, RTL patch, bench patch, layout
-stage and sign-off configurations in the repository; its runs are open. The
+stage and sign-off configurations in the repository. The lane's ECO stage
+has run (E1, metal-only, setup +32.0 ps at SS); its sign-off (E2) waits for
+the ECO's design files to name the patched bench, and the top's ECO is not
+run. The
 figures below name the run and commit that gave them.
 
 ## Targets and results
@@ -88,7 +91,7 @@ The open sign-off items stand in `signoff/pending` with their figures.
 | flat timing across both levels | func setup -1.9 ps at SS on 1 endpoint and func hold -27.3 ps at FF on 371 endpoints on T18 (the worst are the sequencer's own S11 misses); `make check-flat-timing`, 8c76cee |
 | clock tree targets | met by the lane; missed by the sequencer after more than three structures (C9, C10a to C10c, C11 T1 to T4) and so at the top |
 | history queue throughput (DR-17) | fixed in the RTL and bench at fc1870e; layouts not yet rebuilt on it |
-| ECO (saturating unsigned fetch-add) | specification, review, RTL and bench patches (bench passes on the patched lane, fails on the frozen one), layout stage and configurations in the repository; ECO runs and their sign-off open |
+| ECO (saturating unsigned fetch-add) | specification, review, RTL and bench patches (bench passes on the patched lane, fails on the frozen one), layout stage and configurations in the repository; the lane's ECO (E1) is metal-only on 18 spare gates and a buffer, setup +32.0 ps at SS and hold +6.4 ps at FF; its sign-off E2 passes equivalence, frozen, drc, lvs, routing, slack and clocks and fails on bench and gate-level simulation, because the ECO's design files still name the frozen bench in place of the patched one; the top's ECO is not run |
 | hand-off views and integration notes | `make handoff-LEVEL` tested on the lane; `doc/integration.rst` with its release figures still to fill |
 | release 1.0 | open |
 
