@@ -37,11 +37,18 @@ if {$core_width < $row_width + 24.0} {
 # middle of the core to the east edge. The control banks, half as tall, sit
 # on the side of the row next to the middle of the core.
 #
+# The two history banks of a stack stand 0.48 um apart, ten M4 tracks, so
+# that the upper bank's read data bit 0, whose M4 pin lies 48 nm above its
+# lower edge, keeps its spacing to the lower bank's M4 obstruction. Abutted,
+# the router left one M4 spacing marker at that pin in each stack (runs R8
+# and R9).
+#
 # Every pair channel gets a soft blockage, which keeps the global placer's
 # logic out and lets the repairs and the legaliser put buffers there.
 # Filled with logic, a channel overflows at its mouth with the wires
 # between the macro pins and the logic.
-proc place_bank_row {banks y control_y} {
+set history_gap 0.48
+proc place_bank_row {banks y control_y history_y} {
   set x [lindex $::core 0]
   set top [expr {$y + 84.0}]
   foreach bank $banks {
@@ -53,19 +60,21 @@ proc place_bank_row {banks y control_y} {
     create_blockage -region [list [lindex [macro_box $operands] 2] $y [lindex [macro_box $control] 0] $top] -soft
     set x [expr {[lindex [macro_box $control] 2] + 2 * [lindex $::macro_halo 0]}]
   }
-  set stack_y $y
+  set stack_y $history_y
   foreach bank $banks {
     set history [find_macro "u_history.g_bank\\\[$bank\\\].u_bank.u_macro"]
     place_sram $history [snap_up $x $::grid_x] $stack_y MY
-    set stack_y [expr {$stack_y + [macro_height $history]}]
+    set stack_y [expr {$stack_y + [macro_height $history] + $::history_gap}]
   }
   return [lindex [macro_box $history] 2]
 }
 
 # Reorder and history banks 0 and 1 in the north row, 2 and 3 in the south
 set row_depth 84.0
-set row_east [place_bank_row {0 1} [expr {$core_y1 - $row_depth}] [expr {$core_y1 - $row_depth}]]
-place_bank_row {2 3} $core_y0 [expr {$core_y0 + $row_depth - 42.0}]
+# The north row's history stack reaches down by the gap between its banks.
+set row_east [place_bank_row {0 1} [expr {$core_y1 - $row_depth}] [expr {$core_y1 - $row_depth}] \
+  [expr {$core_y1 - $row_depth - $history_gap}]]
+place_bank_row {2 3} $core_y0 [expr {$core_y0 + $row_depth - 42.0}] $core_y0
 set logic_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0 - 2 * $row_depth) + 2 * ($core_x1 - $row_east) * $row_depth}]
 puts [format "FLOW logic region %.0f um2, %.1f%% of the core" $logic_area \
   [expr {100.0 * $logic_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]]
