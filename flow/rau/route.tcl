@@ -46,10 +46,14 @@ global_route -end_incremental -congestion_report_file $build/reports/route/conge
 # Repair slew again once the detours are routed
 # Setup repair takes buffers out of long nets, and the first leg of a
 # detour hangs on its driver alone, a scan flop in some cases. In the
-# first layout 56 detour inputs went past the 320 ps limit at SS.
+# first layout 56 detour inputs went past the 320 ps limit at SS. The
+# capacitance margin is 25%: the lanes' done slot returns, which run from
+# an INVx1 to the sequencer's east edge, read 49.8 fF routed against 46.08
+# where the global route estimate had passed them at a 10% margin (runs T18
+# and S12), and the post-route stage swaps Vt only.
 step repair_detours
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 25
 global_route -start_incremental
 detailed_placement
 detour_crossings $partitions BUFx4f_ASAP7_75t_R
