@@ -15,7 +15,8 @@ define pnr_lists
 PNR_INPUTS_$(1)_$(2) := $(PNR_COMMON) $(PNR_STAGE_$(2)) flow/$(1)/$(2).tcl
 endef
 $(foreach level,rau_lane rau_seq,$(foreach stage,floorplan place cts route postroute finish,$(eval $(call pnr_lists,$(level),$(stage)))))
-# The sequencer's post-route repair mends hold with the top's branch cells
+# The sequencer's route and post-route stages mend hold with the top's branch cells
+PNR_INPUTS_rau_seq_route += flow/rau/hold.tcl
 PNR_INPUTS_rau_seq_postroute += flow/rau/hold.tcl
 
 # Thread counts fixed for a stage

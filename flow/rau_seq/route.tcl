@@ -4,6 +4,7 @@ source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 source flow/lib/route.tcl
+source flow/rau/hold.tcl
 # With FLOW_ROUTE_RESUME=1 the stage starts again from the database that the
 # repair step saved (route_repaired.odb), and only routes in detail. The
 # guides are rebuilt there by a plain global route of the repaired
@@ -45,17 +46,26 @@ if {!$resume} {
   write_db $build/route_global.odb
 
   # Repair with global route parasitics
-  # The extracted layout reads about 5 ps less hold at the fast corner than the
-  # global route estimate, and slews up to 4% longer, so hold is repaired to
-  # 10 ps and slew and capacitance to 10% inside their limits.
+  # The extracted layout reads about 5 ps less hold at the fast corner than
+  # the global route estimate, so hold is repaired to 10 ps. Slew is
+  # repaired to 20% inside its limit, because long nets that the router
+  # took on M2 and M3 read up to 30% over the estimate once extracted (a
+  # BUFx2 across 64 um at 416.6 ps in runs S11).
   step repair
   estimate_parasitics -global_routing
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5
   repair_timing -hold -hold_margin 10
 
+  # Keep setup on paths through the hold cells
+  # A hold cell on the shared net of an arrival data input took 31
+  # endpoints behind it 18.3 ps short of setup at SS (runs S11), as on the
+  # top's rsp_ready input (runs T8), so the same mend applies.
+  puts "FLOW hold cells short of setup: [remove_tight_hold_cells 20]"
+  puts "FLOW hold cells on branches, misses left: [mend_hold_on_branches 10 20]"
+
   # Repair slew again behind the hold cells
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route/congestion_repair.rpt
