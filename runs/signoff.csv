@@ -42,7 +42,7 @@ rau_lane,excepted_endpoints,0
 rau_lane,exceptions,1
 rau_lane,hold_slack_ns,0.002025
 rau_lane,period_ns,1.176
-rau_lane,power_mw,12.7699
+rau_lane,power_mw,12.9681
 rau_lane,setup_slack_ns,0.032234
 rau_lane,synth_cells,21402
 rau_lane,timed_endpoints,19202
