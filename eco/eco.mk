@@ -21,6 +21,25 @@ $(ECO_RTL) &: build/eco/rtl.stamp
 .PHONY: eco-rtl
 eco-rtl: $(ECO_RTL)
 
+# Patched copy of the testbench
+# The files are those that the patch names, copied with their folders so that
+# it applies with -p1 in build/eco as the RTL patch does.
+ECO_TB_PATCH := eco/tb.patch
+ECO_TB_SOURCES := $(sort $(patsubst b/%,%,$(shell sed -n 's/^+++ \([^[:space:]]*\).*/\1/p' $(ECO_TB_PATCH))))
+ECO_TB := $(addprefix build/eco/,$(ECO_TB_SOURCES))
+
+build/eco/tb.stamp: $(ECO_TB_SOURCES) $(ECO_TB_PATCH) FORCE
+	@scripts/stamp.sh $@ -- $(filter-out FORCE,$^)
+
+$(ECO_TB) &: build/eco/tb.stamp
+	@echo "eco-tb: $(ECO_TB) from $(ECO_TB_PATCH)"
+	@rm -f $(ECO_TB)
+	@cp --parents $(ECO_TB_SOURCES) build/eco/
+	@patch -s -p1 -d build/eco --fuzz=0 --no-backup-if-mismatch <$(ECO_TB_PATCH)
+
+.PHONY: eco-tb
+eco-tb: $(ECO_TB)
+
 # Synthesis of the patched lane
 # The netlist is the reference of the ECO's equivalence check and the
 # source of the logic that the spares take.
@@ -63,7 +82,7 @@ $(ECO_OUTPUTS_rau_lane): build/rau_lane_eco/eco.odb
 	@test -f $@ || { echo "eco-rau_lane: no $@"; exit 1; }
 
 .PHONY: eco-rau_lane
-eco-rau_lane: $(ECO_OUTPUTS_rau_lane) build/rau_lane_eco/synth/rau_lane.v
+eco-rau_lane: $(ECO_OUTPUTS_rau_lane) build/rau_lane_eco/synth/rau_lane.v $(ECO_TB)
 
 # A tree of links in which the ECO's builds stand in for the frozen ones
 # The top's stages and the project's own checks read build/rau_lane and
@@ -112,7 +131,7 @@ $(eval $(call eco_top_rules,postroute,route))
 $(eval $(call eco_top_rules,finish,postroute))
 
 .PHONY: eco-rau_top
-eco-rau_top:
+eco-rau_top: $(ECO_TB)
 	@test -f build/rau/route.odb || { echo "eco-rau_top: no build/rau/route.odb"; exit 1; }
 	@$(MAKE) --no-print-directory build/rau_eco/finish.odb
 
