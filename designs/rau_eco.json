@@ -42,7 +42,7 @@
   "bench": {
     "top": "rau_tb",
     "files": [
-      "tb/rau_tb.sv"
+      "build/eco/tb/rau_tb.sv"
     ],
     "inc": [],
     "data": [

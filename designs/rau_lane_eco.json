@@ -42,7 +42,7 @@
       "build/eco/rtl/rau_top_result_queue.v",
       "build/eco/rtl/rau_top_east.v",
       "build/eco/rtl/rau.v",
-      "tb/rau_tb.sv"
+      "build/eco/tb/rau_tb.sv"
     ],
     "inc": [],
     "data": [

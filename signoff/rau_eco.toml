@@ -34,7 +34,7 @@ name = "rau_lane"
 lef = "build/rau_lane_eco/rau_lane.lef"
 gds = "build/rau_lane_eco/final.gds"
 lib = { slow = "build/rau_lane_eco/rau_lane_SS.lib", typical = "build/rau_lane_eco/rau_lane_TT.lib", fast = "build/rau_lane_eco/rau_lane_FF.lib" }
-report = "build/so_lane_eco/report.json"
+report = "build/signoff/rau_lane_eco/report.json"
 
 # Memories inside the partitions
 [[macro]]
