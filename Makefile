@@ -116,10 +116,11 @@ ci:
 model:
 	bash model/murphi/run.sh
 
-# Sign-off of every level, partitions first, then the project's own checks
+# Sign-off of every level, partitions first, then the project's own checks,
+# then the ECO's lane and top with their checks
 # Every level is run even when one fails, and what failed is listed at the end.
 signoff: all
-	bash scripts/signoff.sh
+	THREADS=$(THREADS) bash scripts/signoff.sh
 
 # Checks that sign-off does not make
 include scripts/checks.mk
