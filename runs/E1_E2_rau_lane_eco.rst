@@ -96,3 +96,116 @@ The project's own checks on E1 pass::
 
 The top's ECO (``make eco-rau_top``) and its sign-off have not run, because
 the top's routed database does not exist in this build.
+
+E3, sign-off of the lane's ECO on the patched bench
+---------------------------------------------------
+
+E3 repeats E2 with the ECO's design files naming the patched testbench
+(``build/eco/tb/rau_tb.sv``, which ``make eco-tb`` writes from
+``eco/tb.patch``). At commit 2441bc1 the stage was built again with ``make
+eco-rau_lane THREADS=4`` on a copy of the frozen lane's build, and then
+signed off with ``signoff run signoff/rau_lane_eco.toml --record -j 4``
+(into ``build/signoff/rau_lane_eco``). The sign-off took 33 minutes.
+
+The stage reproduced E1 exactly. It used the same 18 spare gates and spare
+buffer, and its detailed route went through the same counts (424, 281, 273,
+1, 0 violations) in 62 minutes. Its ``final.def``, ``final.v`` and
+``rau_lane.lef`` are byte for byte those of E1, and its GDS differs only in
+the date fields of its library and structure records::
+
+  FLOW summary eco: ... cells 23582 ... setup_wns_SS_ps 32.0 setup_tns_SS_ps 0.0 hold_wns_FF_ps 6.4 hold_tns_FF_ps 0.0 ...
+  FLOW supply drop VDD: 3.25e-03 V, 0.46 %
+
+Verdict::
+
+  SIGNOFF PASS rau_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+
+Every check that E2 failed now passes. All twelve bench runs end in BENCH
+PASS on the four lanes, gate-level simulation passes 24 of 24, and the
+planted fault (``lane_entry_kept``) is caught by the latency run::
+
+  PASS  bench        15 of 15 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+        note: survivor 2 (all): .../eco/rtl/rau_lane.v:294: '!lookup_fadd' stuck at 1 in 'lookup_execute & !lookup_fadd', in the logic of execute_write
+
+The frozen lane was also run again at 2441bc1 on the frozen testbench, with
+``signoff run signoff/rau_lane.toml --only power,ir -j 4`` and ``--only
+coverage,mutants``, each into a folder of its own. These runs give the
+middle column, against which the ECO can be judged on the same testbench
+revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S10, frozen lane
+     - Frozen lane at 2441bc1
+     - E3
+   * - setup WNS at SS (ps)
+     - 32.2
+     - --
+     - 32.0 (``update_take`` to ``u_fadd.shift1[2]``)
+   * - hold WNS at FF (ps)
+     - 6.4
+     - --
+     - 6.4
+   * - hold WNS, worst corner (ps)
+     - 2.0 at SS
+     - --
+     - 1.8 at SS (``scan_in[2]`` to a scan input)
+   * - power on the workload, TT (mW)
+     - 12.77
+     - 12.97
+     - 12.95
+   * - static drop VDD, VSS
+     - 0.30% (2.1 mV), --
+     - 0.30%, 0.26%
+     - 0.30% (2.13 mV), 0.26% (1.81 mV)
+   * - lines, branches covered
+     - passed
+     - 280 of 280, 117 of 117
+     - 281 of 281, 117 of 117
+   * - mutants caught, all and control
+     - passed
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - synthesised cells
+     - 21,402
+     - --
+     - 21,519
+   * - wire length (um)
+     - 185,793
+     - --
+     - 186,245
+
+The rise of 0.18 mW from S10 does not come from the ECO. S10 ran at
+8c76cee, before the workload run was split into eight windows and the
+sequencer's history queue was changed, and both change the lane's activity
+in the workload run. The frozen lane reads 12.97 mW at 2441bc1, and the
+ECO's lane on the patched testbench reads 0.02 mW less, although part of its
+workload traffic now uses code 11.
+
+The one surviving mutant keeps ``execute_write`` set for FADD operations.
+It lies on a line that the ECO does not change, and the frozen lane's run
+draws and leaves the same mutant. The bars pass with it, but it still needs
+a test.
+
+The following items are left unchecked or open:
+
+- Record was not compared, because the E3 figures are the first
+  ``rau_lane_eco`` rows in ``runs/signoff.csv``.
+- Lock found no locked files to compare from this tree, so it went
+  unchecked here, while S10 passed it. Antenna, rebuilt and levels had
+  nothing to judge, as in S10.
+- The drc deck ran on 36 of the die's 110 windows, as the command draws
+  them. The other windows were not checked in this run.
+- ``make signoff`` with the ECO steps has not been run end to end. It has
+  been exercised only by ``bash -n`` on ``scripts/signoff.sh``, by ``make
+  -n``, and by a run of the script against stand-in commands.
+- The top's ECO (``make eco-rau_top``) and the ``rau_eco`` sign-off have
+  still not run, because this build has no routed top. For the same reason,
+  the top's checks in ``make eco-checks`` have not run.
+
+The project's own lane checks on the ECO's lane give the same results as in
+E1 (scan 8 of 8 chains, SLVT 3.1%, insertion and skew at every corner).

@@ -47,6 +47,31 @@ rau_lane,setup_slack_ns,0.032234
 rau_lane,synth_cells,21402
 rau_lane,timed_endpoints,19202
 rau_lane,wire_length_um,185793
+rau_lane_eco,bench_burst_rate_pct,100
+rau_lane_eco,bench_cycles,19896
+rau_lane_eco,bench_fp_latency_cycles,17
+rau_lane_eco,bench_history_queue_rate_pct,100
+rau_lane_eco,bench_int_latency_cycles,13
+rau_lane_eco,bench_lane_fadd_interleave_rate_pct,100
+rau_lane_eco,bench_reorder_rate_pct,100
+rau_lane_eco,bench_same_word_fadd_interval_cycles,5
+rau_lane_eco,bench_same_word_fadd_paced_latency_cycles,17
+rau_lane_eco,bench_same_word_int_rate_pct,100
+rau_lane_eco,bench_same_word_int_spaced_latency_cycles,13
+rau_lane_eco,bench_same_word_sat_rate_pct,100
+rau_lane_eco,bench_throughput_pct,100
+rau_lane_eco,cell_area_um2,3598.8
+rau_lane_eco,core_area_um2,8808.65
+rau_lane_eco,die_area_um2,9641
+rau_lane_eco,excepted_endpoints,0
+rau_lane_eco,exceptions,1
+rau_lane_eco,hold_slack_ns,0.001847
+rau_lane_eco,period_ns,1.176
+rau_lane_eco,power_mw,12.9529
+rau_lane_eco,setup_slack_ns,0.032019
+rau_lane_eco,synth_cells,21519
+rau_lane_eco,timed_endpoints,19202
+rau_lane_eco,wire_length_um,186245
 rau_seq,bench_burst_rate_pct,100
 rau_seq,bench_cycles,19899
 rau_seq,bench_fp_latency_cycles,17
