@@ -42,9 +42,8 @@ place stage's judge, but the sequencer and the top have not been built on it
 yet, so `make signoff` at the current commit rebuilds them. The saturating
 fetch-add ECO has its specification, review, RTL patch, bench patch, layout
 stage and sign-off configurations in the repository. The lane's ECO stage
-has run (E1, metal-only, setup +32.0 ps at SS); its sign-off (E2) waits for
-the ECO's design files to name the patched bench, and the top's ECO is not
-run. The
+has run (E1, metal-only, setup +32.0 ps at SS), and its sign-off on the
+patched bench passes (E3). The top's ECO is not run. The
 figures below name the run and commit that gave them.
 
 ## Targets and results
@@ -91,7 +90,7 @@ The open sign-off items stand in `signoff/pending` with their figures.
 | flat timing across both levels | func setup -1.9 ps at SS on 1 endpoint and func hold -27.3 ps at FF on 371 endpoints on T18 (the worst are the sequencer's own S11 misses); `make check-flat-timing`, 8c76cee |
 | clock tree targets | met by the lane; missed by the sequencer after more than three structures (C9, C10a to C10c, C11 T1 to T4) and so at the top |
 | history queue throughput (DR-17) | fixed in the RTL and bench at fc1870e; layouts not yet rebuilt on it |
-| ECO (saturating unsigned fetch-add) | specification, review, RTL and bench patches (bench passes on the patched lane, fails on the frozen one), layout stage and configurations in the repository; the lane's ECO (E1) is metal-only on 18 spare gates and a buffer, setup +32.0 ps at SS and hold +6.4 ps at FF; its sign-off E2 passes equivalence, frozen, drc, lvs, routing, slack and clocks and fails on bench and gate-level simulation, because the ECO's design files still name the frozen bench in place of the patched one; the top's ECO is not run |
+| ECO (saturating unsigned fetch-add) | specification, review, RTL and bench patches (bench passes on the patched lane, fails on the frozen one), layout stage and configurations in the repository; the lane's ECO (E1) is metal-only on 18 spare gates and a buffer, setup +32.0 ps at SS and hold +6.4 ps at FF; its sign-off on the patched bench is SIGNOFF PASS (E3, 12.95 mW, drop 0.30%); the top's ECO is not run |
 | hand-off views and integration notes | `make handoff-LEVEL` tested on the lane; `doc/integration.rst` with its release figures still to fill |
 | release 1.0 | open |
 
@@ -109,11 +108,12 @@ are on the build machine, and `rumur` (Debian package) for `make model`.
 | `make ci` | the checks that CI runs; this is the test command |
 | `make synth` | synthesis of every level |
 | `make place PARTITION_STAGE=place` | every level through placement, the top on abstracts of the partitions' placements; without the setting the top's floorplan waits for the partitions' finish views |
-| `make signoff` | every level to GDS and the whole sign-off runs |
+| `make signoff` | every level to GDS and the whole sign-off runs, then the ECO's lane and top built and signed off, and `make eco-checks` |
 | `make finish-rau PARTITION_STAGE=cts` | the top to GDS without building the partitions: it reads a partition's finish views where they exist, and otherwise abstracts of its database of the named stage |
 | `make hold-probe-rau` | plants a hold delay cell in front of every load of the rsp_ready input in the top's tree stage, and passes only if the stage's hold cell audit takes it out |
 | `make eco-rau` | the top's post-route repair and finish again on its routed database, with the partitions' current views (add `PARTITION_STAGE=cts` as above) |
 | `make eco-rtl` | the RTL with the saturating fetch-add ECO (`eco/rtl.patch`) applied, in `build/eco/rtl` |
+| `make eco-tb` | the testbench with the ECO's changes (`eco/tb.patch`) applied, in `build/eco/tb`, which the ECO's design files name |
 | `make eco-rau_lane` | the ECO stage on the lane's signed-off database: spare gates rewired, changed nets routed again, layout, views and the patched lane's synthesis in `build/rau_lane_eco` |
 | `make eco-rau_top` | the top's post-route repair and finish again from `build/rau/route.odb` on the ECO lane, in `build/rau_eco` |
 | `make eco-checks` | the project's own checks on the ECO lane and top |
