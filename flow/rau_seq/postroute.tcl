@@ -28,21 +28,122 @@ puts "FLOW slew drivers: [speed_slow_drivers] swap(s)"
 puts "FLOW setup paths: [speed_setup_paths] swap(s)"
 puts "FLOW hold paths: [slow_hold_paths] swap(s)"
 
-# Mend the slews and hold misses that swaps leave, and route the new cells
+# Record the cells as they stand
+# Cells that keep their place and master are locked while the new and
+# resized ones are legalised, so that no clock buffer or register moves and
+# the tree keeps its wires. With every cell free, the router redrew clock
+# nets too, and hold read -6.5 ps at FF after cells mended it to 5 ps
+# (trial on R9).
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# Size up the drivers of the slews that swaps leave
+# repair_design on the extracted wires buffers with wire load models for
+# the new nets (EST-0027), and its buffers' routed nets read up to 560 ps
+# with setup at -159.9 ps (trial on R9). A larger driver keeps its net.
+step sizing
+
+# Pins over their slew limit, with the limit
+proc slew_violators {} {
+  tee -quiet -variable log "report_check_types -max_slew -violators"
+  set pins [dict create]
+  foreach line [split $log "\n"] {
+    lassign $line name limit
+    if {[string first / $name] > 0 && [string is double -strict $limit] && [llength [get_pins -quiet $name]]} {
+      if {![dict exists $pins $name] || $limit < [dict get $pins $name]} {
+        dict set pins $name $limit
+      }
+    }
+  }
+  return $pins
+}
+
+# Same cell in larger drives of its own flavour, smallest first
+# Registers and clock gates keep their cells, and the search stops at
+# five sizes up.
+proc stronger_cells {cell} {
+  set name [get_name $cell]
+  if {![regexp {^([A-Z0-9]+)x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} $name -> base flavour]
+      || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $base]} {
+    return {}
+  }
+  set area [get_property [lindex [get_lib_cells */$name] 0] area]
+  set ranked {}
+  foreach other [get_lib_cells */${base}x*_ASAP7_75t_$flavour] {
+    set other_name [get_name $other]
+    if {[regexp "^${base}x\\d+(p\\d+)?f?_ASAP7_75t_$flavour\$" $other_name]} {
+      set other_area [get_property $other area]
+      if {$other_area > $area} {
+        lappend ranked [list $other_area $other_name]
+      }
+    }
+  }
+  return [lrange [lmap entry [lsort -real -index 0 [lsort -unique -index 1 $ranked]] {lindex $entry 1}] 0 4]
+}
+
+# Size up the driver of each net over the slew limit
+# A candidate is kept once every pin of the net is under its limit and
+# neither worst slack has become worse or negative.
+proc size_slow_drivers {} {
+  set violators [slew_violators]
+  set drivers [dict create]
+  dict for {name limit} $violators {
+    set net [get_nets -of_objects [get_pins $name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      dict lappend drivers [get_full_name [$driver instance]] [list $name $limit]
+    }
+  }
+  set resized 0
+  dict for {inst_name pins} $drivers {
+    set inst [get_cells $inst_name]
+    set old [get_name [$inst liberty_cell]]
+    lassign [worst_slacks] setup_before hold_before
+    set kept 0
+    foreach master [stronger_cells [$inst liberty_cell]] {
+      replace_cell $inst_name $master
+      set over 0
+      foreach entry $pins {
+        lassign $entry name limit
+        if {[get_property [get_pins $name] slew_max] > $limit} {
+          incr over
+        }
+      }
+      lassign [worst_slacks] setup_after hold_after
+      if {!$over && !($setup_after < 0 && $setup_after < $setup_before - 1e-13)
+          && !($hold_after < 0 && $hold_after < $hold_before - 1e-13)} {
+        puts "FLOW resize $inst_name $old -> $master"
+        set kept 1
+        break
+      }
+    }
+    if {$kept} {
+      incr resized
+    } else {
+      replace_cell $inst_name $old
+      puts "FLOW resize $inst_name $old: no larger cell clears its net"
+    }
+  }
+  return $resized
+}
+
+set resized [size_slow_drivers]
+puts "FLOW slew drivers resized: $resized, pins over the limit: [dict size [slew_violators]]"
+
+# Mend the hold misses that swaps leave, and route the new cells
 # A scan input behind a long gated leaf still missed hold by 44 ps after
 # the route stage's repair (runs R5), and a path from one flop's QN to the
-# next one's SI has no cell to slow. Slew is repaired on the extracted
-# wires, which read up to 30% over the global route's estimate (runs S11).
-# Hold is mended to 5 ps, since flat timing reads hold inside a block a few
-# ps worse than the block alone. The wires of every net that a new, resized
-# or moved cell touches are removed, so that the router draws them afresh
-# rather than mending a wire that ends at an old pin.
+# next one's SI has no cell to slow. Hold is mended to 8 ps, since flat
+# timing reads hold inside a block a few ps worse than the block alone. The
+# wires of every net that a new, resized or moved cell touches are removed,
+# so that the router draws them afresh rather than mending a wire that ends
+# at an old pin.
 step repair
 source flow/rau/hold.tcl
-tee -quiet -variable log "report_check_types -max_slew -max_capacitance -violators"
-set slews [regexp -all -line {VIOLATED} $log]
-set misses [llength [find_timing_paths -path_delay min -slack_max 5 -group_path_count 1000 -endpoint_path_count 1]]
-puts "FLOW after swaps: $slews slew or capacitance violation(s), $misses hold endpoint(s) under 5 ps"
+set misses [llength [find_timing_paths -path_delay min -slack_max 8 -group_path_count 1000 -endpoint_path_count 1]]
+puts "FLOW hold endpoints under 8 ps: $misses"
 # Leave the cells out of a layout that the router left with many violations,
 # because the router would then work on all of them again, for about a
 # quarter of an hour each iteration (runs R7). A few stubborn markers at
@@ -50,35 +151,44 @@ puts "FLOW after swaps: $slews slew or capacitance violation(s), $misses hold en
 set file [open $build/reports/route/route_violations.txt]
 set routed_violations [string trim [read $file]]
 close $file
-set repaired [expr {($misses || $slews) && $routed_violations <= 20}]
-if {($misses || $slews) && !$repaired} {
-  puts "FLOW warning: $slews slew and $misses hold miss(es) left, since the route stage left $routed_violations violation(s)"
+set repaired [expr {($misses || $resized) && $routed_violations <= 20}]
+if {($misses || $resized) && !$repaired} {
+  puts "FLOW warning: $misses hold miss(es) and $resized resized cell(s) left out, since the route stage left $routed_violations violation(s)"
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [lindex [dict get $before $name] 1]
+    if {[[$inst getMaster] getName] ne $master} {
+      replace_cell $name $master
+    }
+  }
 }
 if {$repaired} {
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
   global_route -start_incremental
-  if {$slews} {
-    repair_design -slew_margin 5 -cap_margin 5
-  }
   if {$misses} {
-    lassign [mend_hold_on_branches 5 20] inserted left
+    lassign [mend_hold_on_branches 8 20] inserted left
     puts "FLOW hold cells: $inserted inserted, $left endpoint(s) left"
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
   }
   detailed_placement
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name]
-        || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] $net
-        }
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] location master status
+      $inst setPlacementStatus $status
+      if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
+        continue
+      }
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
       }
     }
   }
