@@ -13,9 +13,16 @@ step scan
 scan_replace_flops
 
 # Size the core
-# The sequencer is twice as tall as wide at 52% of cells and macros.
+# The core is the one fixed at RTL freeze, which 52% of that netlist's cells
+# and macros gave at twice as tall as wide. The history queue's later fix
+# added cells, and sized from them the core grew by one 0.432 um step,
+# which moved the east edge's pins under the top's routing and put the die
+# over its area goal (run R10). The figure for the current netlist is
+# printed beside it.
 step floorplan
-lassign [core_size 0.52 2.0] core_width core_height
+core_size 0.52 2.0
+set core_width 130.032
+set core_height 261.36
 make_floorplan $core_width $core_height
 lassign $core core_x0 core_y0 core_x1 core_y1
 
