@@ -60,10 +60,10 @@ Stages
      - 59,613
      - 678 Vt swaps, 7 drivers sized up, 27 hold cells, 69 nets routed again, 0 violations
    * - R10, finish
-     - FINISH_SETUP
-     - FINISH_HOLD
-     - FINISH_CELLS
-     - FINISH_OTHER
+     - +0.2
+     - +5.1
+     - 59,613
+     - 3,408 SLVT (5.7%); 95,587 fill cells; die 134.784 x 265.68 um (see below)
 
 The route stage's hold mend took out 51 hold cells that left a path under
 20 ps of setup and put 227 cells on failing branches, leaving 7 endpoints
@@ -128,6 +128,18 @@ at -6.5 ps in both trials is one capture register whose clock leaf moved
 with the legaliser in R9c; R9d locked the tree's cells and read the same
 figure, so the cause is the reroute of the data nets and is not settled.
 
+The die grew
+------------
+
+The floorplan sized the core from the netlist at 52%, and the history
+queue fix's netlist came out 0.432 um wider than the frozen one's (core
+130.46 um against 130.032). The die is then 134.784 x 265.68 um, 35,809 um2
+against the goal of 35,700 for the outline fixed at RTL freeze, and the
+east edge's pins stand 0.432 um east of where the top's routing (T19)
+meets them. The floorplan now keeps the frozen core (commit e12e6fe), and
+the sequencer is built again on it, so R10 is not the layout that make
+gives at the current commit.
+
 Not run or not read
 -------------------
 
@@ -136,7 +148,7 @@ Not run or not read
   folder for 16 s and was stopped. The stage itself ran once, and its
   reports (``global_route.txt``, congestion map, timing) were written in
   full.
-- Sign-off of this layout is S14.
+- Sign-off of this layout is S14. The top was not built on it.
 
 .. image:: img/rau_seq_finish_r10.png
    :width: 45%
