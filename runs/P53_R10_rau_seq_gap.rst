@@ -148,10 +148,53 @@ Not run or not read
   folder for 16 s and was stopped. The stage itself ran once, and its
   reports (``global_route.txt``, congestion map, timing) were written in
   full.
-- Sign-off of this layout is S14. The top was not built on it.
+- The top was not built on this layout.
 
 .. image:: img/rau_seq_finish_r10.png
    :width: 45%
 
 .. image:: img/rau_seq_route_r10_congestion.png
    :width: 45%
+
+S14, the sequencer's whole sign-off on R10
+------------------------------------------
+
+Run: ``signoff run signoff/rau_seq.toml --record -j 4`` at commit d4e46e9
+on R10, in 56 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S11 on R9
+     - S14 on R10
+   * - routing
+     - 2 markers
+     - passes
+   * - slack
+     - -18.3 ps at SS, -27.3 ps at FF
+     - passes: setup +0.2 ps at SS, hold +8.1 ps at FF (+24.9 at SS)
+   * - electrical
+     - 28 slew pins, worst 416.6 ps
+     - 18 slew pins, worst 596.2 ps; 2 capacitance pins, worst 27.1 fF
+   * - clocks
+     - 1 clock pin at 73.3 ps at TT; port skew on 2 registers
+     - 9 register clock pins up to 201.6 ps at TT; port skew passes
+   * - power, drop
+     - 81.1 mW; 0.46%
+     - 83.5 mW; 0.39% VDD, 0.42% VSS
+   * - drc, lvs, bench, coverage, mutants, gatesim, ir, macros, equiv
+     - pass
+     - pass
+   * - goals
+     - pass
+     - die area 35,809 um2 against 35,700
+
+Routing and slack fail only on their pending rows, which are removed. The
+verdict is SIGNOFF FAIL on the goal; electrical and clocks stay open. The
+9 clock pins over the slew limit (worst
+``u_dispatch.g_lane[3].g_slot[15].number_n[4]``) had not failed before, and
+their cause has not been read. ``make check-clock-rau_seq`` on R10 reads
+188.2 to 365.5 ps at SS with 141.0 ps of skew between registers that talk
+(R9: 184.9 to 410.6 ps, 188.9 ps). The scan shift simulation passes on
+R10 (8 chains, 10,616 flops), and the SLVT share is 5.7%.

@@ -15,36 +15,39 @@ and `doc/plan.rst` says how it is built.
 
 ![Lane after routing, run L8](runs/img/rau_lane_finish_l8.png)
 
-![Sequencer after routing, run R9](runs/img/rau_seq_finish_r9.png)
+![Sequencer after routing, run R10](runs/img/rau_seq_finish_r10.png)
 
-**Status: not signed off.** Every level is routed and streamed, and each has
-a whole sign-off run on the layouts that `make` rebuilt from an empty build
-folder at commit 8c76cee. The lane is signed off: its run S10 gives SIGNOFF
-PASS, and it meets its clock targets. The sequencer now routes on its new
-floorplan (R9: no overflow at full capacity, 2 router violations where R7
-left 25,917). Its run S11 passes drc, lvs, power and drop, and stays open
-on those 2 markers, on setup (-18.3 ps at SS) and hold (-27.3 ps at FF),
-which the post-route stage left without hold cells because of the markers,
-on slew at 28 pins, and on one clock pin's slew and two port registers' skew.
-The top (T18) passes setup, hold, static drop (1.98%, where S9 read 3.55%)
-and lvs in its own run S12, and stays open on slew and capacitance at four
-pins of the lanes' done returns and on the partitions' LEF, which differ from
-the tree-stage abstracts that T18 was drawn on. Its drc had not finished when
-this record was written. Clock insertion and skew miss
-at the sequencer and the top. The scan shift simulation passes at every
-level.
+**Status: not signed off.** The figures below come from commits up to
+8bd3257 and name their runs.
 
-Since that layout, the RTL has one more change, the history write queue
-landing two writes a cycle (DR-17), with a testbench that measures
-throughput in eight windows and loads the queue with aimed replays. The
-bench, coverage and mutants pass on it, and its placement (P52) meets the
-place stage's judge, but the sequencer and the top have not been built on it
-yet, so `make signoff` at the current commit rebuilds them. The saturating
-fetch-add ECO has its specification, review, RTL patch, bench patch, layout
-stage and sign-off configurations in the repository. The lane's ECO stage
-has run (E1, metal-only, setup +32.0 ps at SS), and its sign-off on the
-patched bench passes (E3). The top's ECO is not run. The
-figures below name the run and commit that gave them.
+The lane is signed off: its whole run S13 at d62fbf0 gives SIGNOFF PASS
+(setup +32.2 ps at SS, hold +6.4 ps at FF), and it meets its clock targets.
+
+The sequencer was rebuilt on the history queue fix (DR-17) with the history
+banks 0.48 um apart and new route and post-route repairs (R10). It routes
+with no violation for the first time, and finishes at setup +0.2 ps at SS
+and hold +5.1 ps at FF. Its sign-off S14 passes slack, routing, drc, lvs,
+power, drop, bench, coverage and gate-level simulation, and stays open on
+slew at 18 pins and capacitance at 2, on clock slew at 9 register clock
+pins, and on the clock targets. It fails one goal, the die area (35,809 um2
+against 35,700), for the reason below. R10's die came out 0.432 um
+wider than the outline fixed at RTL freeze, because the floorplan sized the
+core from the netlist. The core is now fixed at the frozen size (e12e6fe),
+so `make` builds the sequencer again and R10 is not the layout that it
+gives at this commit.
+
+The top was routed on the sequencer's previous views (T19, no violation,
++4.5 ps at SS and +1.9 ps at FF after a post-route trial). It has not been
+finished or signed off on a sequencer with the queue fix; its last sign-off
+is S12 on T18 (setup, hold, drop and lvs pass; electrical and macros open).
+Clock insertion and skew miss at the sequencer and the top. The scan shift
+simulation passes at every level.
+
+The saturating fetch-add ECO has its specification, review, RTL patch,
+bench patch, layout stage and sign-off configurations in the repository.
+The lane's ECO stage (E1, metal-only, setup +32.0 ps at SS) and its sign-off
+on the patched bench (E3, SIGNOFF PASS) are on record; `make signoff` builds
+and signs off the ECO after the frozen levels. The top's ECO is not run.
 
 ## Targets and results
 
@@ -55,19 +58,19 @@ figures below name the run and commit that gave them.
 | uncontended FP64 latency | at most 18 cycles | 17 | bench `test=latency`, as above |
 | same-word FP64 sum interval | the adder depth, 5 cycles | 5 | bench `test=same_word`, as above |
 | clock, lane, placed | 1.176 ns at SS, WNS no worse than -59 ps | -18.5 ps | `runs/runs.rst` L1, again in the rebuild at 8c76cee |
-| clock, sequencer, placed | as above | +1.0 ps, no overflow at full capacity | P51, commit 1eca070 (P52 with the queue fix: +4.1 ps) |
+| clock, sequencer, placed | as above | +4.7 ps, no overflow at full capacity | P53, commit b11dfc0 (history queue fix) |
 | clock, top, placed | as above | -0.1 ps | T18, commit 8c76cee |
-| clock, lane, routed | setup at SS and hold at FF met | setup +32.2 ps at SS, hold +6.4 ps at FF (+2.0 at SS) | sign-off S10, commit 8c76cee |
-| clock, sequencer, routed | as above | setup -18.3 ps at SS (31 endpoints), hold -27.3 ps at FF (74 endpoints) | sign-off S11 on R9, commit 8c76cee; R9b with hold cells: -6.0 ps at FF in the flow |
+| clock, lane, routed | setup at SS and hold at FF met | setup +32.2 ps at SS, hold +6.4 ps at FF (+2.0 at SS) | sign-off S13 at d62fbf0 on the layout of 8c76cee |
+| clock, sequencer, routed | as above | met: setup +0.2 ps at SS, hold +5.1 ps at FF in the flow | R10 (d4e46e9), slack passes in sign-off S14 |
 | clock, top, routed | as above | met in the top's own run (T18's finish: setup +0.4 ps at SS, hold +2.3 ps at FF) | sign-off S12 on T18, commit 8c76cee |
 | clock insertion, lane | at most 250 ps | 219.2 ps at SS, 171.9 at TT | `make check-clock-rau_lane`, 8c76cee |
 | clock skew between registers that talk, lane | at most 40 ps | 33.6 ps at SS, 29.9 at FF | as above |
-| clock insertion and skew, sequencer | at most 250 ps, 40 ps | 184.9 to 410.6 ps at SS, skew 188.9 ps | `make check-clock-rau_seq` on R9, 8c76cee; best tree stage C11 T2 at 220.2 to 312.7 ps |
+| clock insertion and skew, sequencer | at most 250 ps, 40 ps | 188.2 to 365.5 ps at SS, skew 141.0 ps | `make check-clock-rau_seq` on R10 (R9: 410.6 ps, 188.9 ps); best tree stage C11 T2 at 220.2 to 312.7 ps |
 | clock insertion and skew, top | at most 400 ps, 40 ps | 382.7 to 641.6 ps at SS flat, skew 189.0 ps (inside the sequencer) | `make check-clock-rau` on T18, 8c76cee |
-| SLVT share per level | at most 25% | lane 3.1%, sequencer 5.7%, top 1.2% | `make check-slvt-LEVEL` on S10's, R9's and T18's layouts, 8c76cee |
+| SLVT share per level | at most 25% | lane 3.1%, sequencer 5.7%, top 1.2% | `make check-slvt-LEVEL` on S10's, R10's and T18's layouts |
 | starting utilisation | sequencer 52%, lane 54% | 52.19%, 53.22% | `make check-utilisation-LEVEL`, 8c76cee |
 | channels between partitions | at most 12 um | 12.000 um | `make check-channels` on T18, 8c76cee |
-| static IR drop | 0.75% in a partition, 2.25% at the top | lane 0.30%, sequencer 0.46%, top 1.98% on VDD and 1.95% on VSS with the partitions' power | sign-off S10, S11 and S12, commit 8c76cee |
+| static IR drop | 0.75% in a partition, 2.25% at the top | lane 0.30%, sequencer 0.42% (VSS; 0.39% VDD), top 1.98% on VDD and 1.95% on VSS with the partitions' power | sign-off S10, S14 on R10, and S12 on T18 (8c76cee) |
 | lane cells (estimate 21,000) | `INFLIGHT_DEPTH` 12 to 24 | 21,402 at 13 | sign-off S10 (synthesis) |
 
 The bench passes at every level and covers every line and branch of the RTL
@@ -83,13 +86,13 @@ The open sign-off items stand in `signoff/pending` with their figures.
 |---|---|
 | specification, review table, model checking | done (`doc/`); DR-13 to DR-17, the reviews of the slot rows, the return stations and the ECO in `doc/design_review.rst` |
 | RTL, reference model, testbench | three reviewed changes since the freeze at e2d0012 (slot rows, return stations, history queue); bench, coverage and mutants pass |
-| sequencer floorplan and route (DR-13) | redrawn; global route without overflow at full capacity (P49, P51); detailed route to 2 markers at history bank pins (R8, R9), whose cause is open |
+| sequencer floorplan and route (DR-13) | redrawn; global route without overflow at full capacity (P49, P51, P53); detailed route with no violation (R10) once the stacked history banks stand 0.48 um apart, where abutted banks left 2 markers (R8, R9); the core is now fixed at the RTL-freeze outline and the sequencer is not yet rebuilt on it |
 | return stations (DR-15) | the top's setup passes (S12) |
 | bump landings (DR-14) | four 1.6 um M9 straps per bump; the top's drop 1.98% (S12); its drc not read yet |
-| whole sign-off runs | lane SIGNOFF PASS (S10); sequencer S11 and top S12 on record with their misses in `signoff/pending` |
+| whole sign-off runs | lane SIGNOFF PASS (S13); sequencer S14 on R10 and top S12 on T18 on record with their misses in `signoff/pending` |
 | flat timing across both levels | func setup -1.9 ps at SS on 1 endpoint and func hold -27.3 ps at FF on 371 endpoints on T18 (the worst are the sequencer's own S11 misses); `make check-flat-timing`, 8c76cee |
 | clock tree targets | met by the lane; missed by the sequencer after more than three structures (C9, C10a to C10c, C11 T1 to T4) and so at the top |
-| history queue throughput (DR-17) | fixed in the RTL and bench at fc1870e; layouts not yet rebuilt on it |
+| history queue throughput (DR-17) | fixed in the RTL and bench at fc1870e; the sequencer is built on it (R10), the top not yet |
 | ECO (saturating unsigned fetch-add) | specification, review, RTL and bench patches (bench passes on the patched lane, fails on the frozen one), layout stage and configurations in the repository; the lane's ECO (E1) is metal-only on 18 spare gates and a buffer, setup +32.0 ps at SS and hold +6.4 ps at FF; its sign-off on the patched bench is SIGNOFF PASS (E3, 12.95 mW, drop 0.30%); the top's ECO is not run |
 | hand-off views and integration notes | `make handoff-LEVEL` tested on the lane; `doc/integration.rst` with its release figures still to fill |
 | release 1.0 | open |
