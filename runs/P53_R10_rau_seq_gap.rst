@@ -194,7 +194,11 @@ Routing and slack fail only on their pending rows, which are removed. The
 verdict is SIGNOFF FAIL on the goal; electrical and clocks stay open. The
 9 clock pins over the slew limit (worst
 ``u_dispatch.g_lane[3].g_slot[15].number_n[4]``) had not failed before, and
-their cause has not been read. ``make check-clock-rau_seq`` on R10 reads
+the worst of them is a slot gate's only register: the ICGx1 of
+``u_dispatch.g_lane[3].g_slot[15]`` stands at x = 111 um and drives its
+register at x = 41 um over 22.6 fF of wire. The tree builds no subtree
+behind the slot gates, so placement must keep each register beside its
+gate; the other eight pins were not read. ``make check-clock-rau_seq`` on R10 reads
 188.2 to 365.5 ps at SS with 141.0 ps of skew between registers that talk
 (R9: 184.9 to 410.6 ps, 188.9 ps). The scan shift simulation passes on
 R10 (8 chains, 10,616 flops), and the SLVT share is 5.7%.
