@@ -1338,6 +1338,20 @@ module rau_tb;
       end
     end
     wait_quiet(4);
+
+    phase("every opcode 1 to 13 cycles behind a sum on its word, both banks of every lane");
+    init_words(96, 128, 1);
+    wait_quiet(4);
+    follow_sums();
+    wait_quiet(4);
+
+    phase("a sum's word and its bank's other words while the bank port is taken");
+    for (integer distance = 1; distance <= 13; distance = distance + 1) begin
+      for (integer pair = 0; pair < 8; pair = pair + 1) begin
+        sum_meets_bank(pair % 4, pair / 4, distance);
+      end
+    end
+    wait_quiet(4);
   endtask
 
   // Largest latency of the released requests from first_uid on
@@ -1351,6 +1365,77 @@ module rau_tb;
     end
     return worst;
   endfunction
+
+  // Operand of an operation that follows a sum on its word
+  function automatic [63:0] follower_operand(input [3:0] opcode, input [10:0] offset, input integer turn);
+    case (opcode)
+      OP_CAS: return (turn % 2 == 0) ? word_value[offset] : word_value[offset] ^ 64'd1;
+      OP_SWAP, OP_FADD: return random_double();
+      OP_SMIN, OP_SMAX, OP_UMIN, OP_UMAX: return (turn % 2 == 0) ? random_double() : random64();
+      default: return random64();
+    endcase
+  endfunction
+
+  // Sums, each followed on its word by one opcode at one distance, then by a read or a sum
+  // A word comes round again at least eleven turns later, after its last response, so that the
+  // lane sees the distance given at the west port. A follower at a distance of 4 or less waits in
+  // the lane's queue for the sum, and one at 9 or more meets the word's write-back or its release
+  // from the in-flight table.
+  task automatic follow_sums();
+    integer turn;
+    integer lane;
+    integer index;
+    reg [3:0] opcode;
+    reg [10:0] offset;
+    turn = 0;
+    for (integer distance = 1; distance <= 13; distance = distance + 1) begin
+      for (integer code = 0; code < 16; code = code + 1) begin
+        lane = (code + distance) % 4;
+        index = 24 + (code / 4 + distance) % 16;
+        offset = word_of(lane, index);
+        opcode = 4'(code);
+
+        // Send the sum, then the follower at the distance
+        op(8'(18 + lane), OP_FADD, offset, random_double(), 64'd0);
+        idle(distance - 1);
+        op(8'(18 + lane), opcode, offset, follower_operand(opcode, offset, turn), random_double());
+
+        // Read the follower's word right behind it, or add to it
+        if (turn % 2 == 0) begin
+          op(8'(18 + lane), OP_FETCH_ADD, offset, 64'd0, 64'd0);
+        end else begin
+          op(8'(18 + lane), OP_FADD, offset, random_double(), 64'd0);
+        end
+        idle(2);
+        turn = turn + 1;
+      end
+    end
+  endtask
+
+  // One sum on a word of the given lane and bank, then six fresh words of that bank from the
+  // given distance on. Their bank reads hold off the sum's write-back, and the sum's word and
+  // two of the others are read back once all of them have left the in-flight table.
+  task automatic sum_meets_bank(input integer lane, input integer bank, input integer distance);
+    reg [10:0] offset;
+    reg [10:0] other;
+    offset = word_of(lane, 40 + bank);
+    op(8'(22 + bank), OP_FADD, offset, random_double(), 64'd0);
+    idle(distance - 1);
+
+    // Operate on six other words of the bank, one a cycle
+    for (integer k = 0; k < 6; k = k + 1) begin
+      other = word_of(lane, 42 + 2 * k + bank);
+      op(8'(22 + bank), 4'(random_below(10)), other, random64(), random64());
+    end
+
+    // Read the words back from the bank
+    idle(24);
+    op(8'(22 + bank), (distance % 2 == 0) ? OP_OR : OP_FETCH_ADD, offset, 64'd0, 64'd0);
+    op(8'(22 + bank), OP_XOR, word_of(lane, 42 + bank), 64'd0, 64'd0);
+    op(8'(22 + bank), OP_FADD, offset, random_double(), 64'd0);
+    op(8'(22 + bank), OP_AND, word_of(lane, 52 + bank), 64'hFFFF_FFFF_FFFF_FFFF, 64'd0);
+    idle(2);
+  endtask
 
   // Reordered, duplicated, far-ahead, stale and replayed arrivals
   task automatic run_reorder();
