@@ -745,7 +745,10 @@ did not settle them in its time:
      - A sum then also writes its entry from the integer path a cycle after
        execute. The entry is not idle and its word is blocked until the sum
        lands, and the sum's own write replaces the value before anything
-       reads it.
+       reads it. The bench's ``same_word`` test runs every code 1 to 13
+       cycles behind a sum on its word, in both banks of every lane, and a
+       sum whose write-back waits behind six reads of its bank, and the
+       mutant still changes no answer.
    * - top, ``count1[3]`` of the sum's leading zero count stuck at 0
      - It changes the count only for a zero sum, whose result is +0 or -0
        whatever the shift.
