@@ -23,7 +23,7 @@ PNR_INPUTS_rau_seq_postroute += flow/rau/hold.tcl
 # A result repeats exactly only at one thread count. The sequencer's
 # detailed route takes about twice the lane's time per thread.
 THREADS_rau_seq_route := 8
-# Its post-route stage routes twice when the first route leaves hold misses.
+# Its post-route repair routes the changed nets over the whole design.
 THREADS_rau_seq_postroute := 8
 # The top's detailed route took 132 minutes on four threads (runs T15).
 THREADS_rau_route := 8

@@ -28,15 +28,6 @@ puts "FLOW slew drivers: [speed_slow_drivers] swap(s)"
 puts "FLOW setup paths: [speed_setup_paths] swap(s)"
 puts "FLOW hold paths: [slow_hold_paths] swap(s)"
 
-# Place and master of every cell
-proc placement_snapshot {} {
-  set snapshot [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set snapshot [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
-  }
-  return $snapshot
-}
-
 # Record the cells as they stand
 # Cells that keep their place and master are locked while the new and
 # resized ones are legalised, so that no clock buffer or register moves and
@@ -44,7 +35,10 @@ proc placement_snapshot {} {
 # nets too, and hold read -6.5 ps at FF after cells mended it to 5 ps
 # (trial on R9).
 set block [ord::get_db_block]
-set before [placement_snapshot]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
 
 # Size up the drivers of the slews that swaps leave
 # repair_design on the extracted wires buffers with wire load models for
@@ -138,98 +132,14 @@ proc size_slow_drivers {} {
 set resized [size_slow_drivers]
 puts "FLOW slew drivers resized: $resized, pins over the limit: [dict size [slew_violators]]"
 
-# Centre of a cell in database units
-proc cell_centre {inst} {
-  set box [[sta::sta_to_db_inst $inst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-# Stand each clock gate beside the registers that it clocks
-# On R10 the slot gate u_dispatch.g_lane[3].g_slot[15] stood 70 um from its
-# only register, whose clock pin read 201.6 ps at TT against 60, and even
-# ICGx8DC left 100.7 ps on that wire. Moved beside its registers, the gate
-# drives a short net, and the long wire moves to the gate's clock input,
-# which the tree's leaf buffer drives (trial R10a). A gate moves where a
-# register clock pin that it drives is over slew_ps at the slowest corner
-# and its registers stand within spread_um of their centre.
-proc move_gates_to_registers {slew_ps spread_um} {
-  set moved 0
-  set block [ord::get_db_block]
-  set spread [expr {$spread_um * 1000}]
-  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    set output [get_pins -of_objects $gate -filter "direction == output"]
-    set net [get_nets -quiet -of_objects $output]
-    if {$net eq ""} {
-      continue
-    }
-    set sinks [get_pins -of_objects $net -filter "direction == input"]
-    set worst 0
-    set x 0
-    set y 0
-    set registers 1
-    foreach sink $sinks {
-      if {![regexp {^(DFF|SDF)} [get_name [[$sink instance] liberty_cell]]]} {
-        set registers 0
-      }
-      set worst [expr {max($worst, [get_property $sink slew_max])}]
-      lassign [cell_centre [$sink instance]] sx sy
-      set x [expr {$x + $sx}]
-      set y [expr {$y + $sy}]
-    }
-    if {!$registers || ![llength $sinks] || $worst <= $slew_ps} {
-      continue
-    }
-    set centre [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
-    set far 0
-    foreach sink $sinks {
-      set far [expr {max($far, [distance $centre [cell_centre [$sink instance]]])}]
-    }
-    if {$far > $spread} {
-      puts [format "FLOW gate %s: registers spread over %.1f um, left at %.1f ps" [get_full_name $gate] [expr {$far / 1000.0}] $worst]
-      continue
-    }
-    set db_gate [sta::sta_to_db_inst $gate]
-    set from [cell_centre $gate]
-    set width [[$db_gate getMaster] getWidth]
-    $db_gate setPlacementStatus PLACED
-    $db_gate setLocation [expr {[lindex $centre 0] - $width / 2}] [lindex $centre 1]
-
-    # Drive the moved enable from where the gate stood
-    # The enable net also feeds the gate's clones, and on R10 with the gate
-    # moved alone it read up to 369.5 ps at SS (trial R10a).
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins -of_objects $gate -filter "name == ENA"] \
-      -location [list [expr {[lindex $from 0] / 1000.0}] [expr {[lindex $from 1] / 1000.0}]] \
-      -buffer_name gate_enable_ -net_name gate_enable_net_
-    puts [format "FLOW gate %s moved %.1f um to its %d register(s), clock pin slew %.1f ps" [get_full_name $gate] \
-      [expr {[distance $from $centre] / 1000.0}] [llength $sinks] $worst]
-    incr moved
-  }
-  return $moved
-}
-
-step gates
-
-# Only on a route that the repair's route may mend, since a moved gate can
-# not be taken back (see the repair step)
-set file [open $build/reports/route/route_violations.txt]
-set routed_violations [string trim [read $file]]
-close $file
-set moved_gates 0
-if {$routed_violations <= 20} {
-  set moved_gates [move_gates_to_registers 60 10]
-}
-puts "FLOW clock gates moved: $moved_gates"
-
 # Mend the hold misses that swaps leave, and route the new cells
 # A scan input behind a long gated leaf still missed hold by 44 ps after
 # the route stage's repair (runs R5), and a path from one flop's QN to the
 # next one's SI has no cell to slow. Hold is mended to 8 ps, since flat
 # timing reads hold inside a block a few ps worse than the block alone. The
-# nets of the new, resized and moved cells are routed again (route_changes).
+# wires of every net that a new, resized or moved cell touches are removed,
+# so that the router draws them afresh rather than mending a wire that ends
+# at an old pin.
 step repair
 source flow/rau/hold.tcl
 set misses [llength [find_timing_paths -path_delay min -slack_max 8 -group_path_count 1000 -endpoint_path_count 1]]
@@ -238,9 +148,11 @@ puts "FLOW hold endpoints under 8 ps: $misses"
 # because the router would then work on all of them again, for about a
 # quarter of an hour each iteration (runs R7). A few stubborn markers at
 # macro pins cost seconds an iteration, and hold must not wait for them.
-set changed [expr {$resized + $moved_gates}]
-set repaired [expr {($misses || $changed) && $routed_violations <= 20}]
-if {($misses || $changed) && !$repaired} {
+set file [open $build/reports/route/route_violations.txt]
+set routed_violations [string trim [read $file]]
+close $file
+set repaired [expr {($misses || $resized) && $routed_violations <= 20}]
+if {($misses || $resized) && !$repaired} {
   puts "FLOW warning: $misses hold miss(es) and $resized resized cell(s) left out, since the route stage left $routed_violations violation(s)"
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -250,17 +162,15 @@ if {($misses || $changed) && !$repaired} {
     }
   }
 }
-
-# Legalise the new and changed cells and route the nets that they touch
-# Cells that keep their place and master are locked meanwhile, and the
-# wires of every touched net are removed, so that the router draws them
-# afresh rather than mending a wire that ends at an old pin.
-proc route_changes {before routed_violations} {
-  set block [ord::get_db_block]
+if {$repaired} {
+  global_route -start_incremental
+  if {$misses} {
+    lassign [mend_hold_on_branches 8 20] inserted left
+    puts "FLOW hold cells: $inserted inserted, $left endpoint(s) left"
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getLocation]
-        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -290,63 +200,23 @@ proc route_changes {before routed_violations} {
   }
   puts "FLOW repair: [dict size $touched] net(s) to route again"
   global_route -end_incremental -allow_congestion
-  file mkdir $::build/reports/postroute
-  route_in_detail $::build/reports/postroute 20
-  puts "FLOW repair route: $::route_violations violation(s), route stage $routed_violations"
-  if {$::route_violations > $routed_violations} {
-    flow_error "the repair's route left $::route_violations violation(s), more than the route stage's $routed_violations"
+  file mkdir $build/reports/postroute
+  route_in_detail $build/reports/postroute 20
+  puts "FLOW repair route: $route_violations violation(s), route stage $routed_violations"
+  if {$route_violations > $routed_violations} {
+    flow_error "the repair's route left $route_violations violation(s), more than the route stage's $routed_violations"
   }
   connect_supplies
-}
-
-# Extract the saved stage and time it
-proc read_postroute_parasitics {} {
-  set ::env(FLOW_STAGE) postroute
-  exec openroad -no_init -exit -threads $::env(THREADS) flow/lib/spef.tcl >@ stdout 2>@ stderr
-  foreach corner $::corners {
-    read_spef -corner $corner $::build/postroute.spef
-  }
-}
-
-if {$repaired} {
-  global_route -start_incremental
-  if {$misses} {
-    lassign [mend_hold_on_branches 8 20] inserted left
-    puts "FLOW hold cells: $inserted inserted, $left endpoint(s) left"
-  }
-  route_changes $before $routed_violations
 }
 
 # Save
 step save
 save_stage postroute
 if {$repaired} {
-  read_postroute_parasitics
-
-  # Mend what the new wires left
-  # The moved gates and the hold cells were timed on the route stage's
-  # wires until the router drew theirs. On R10 the moved gates clocked their
-  # registers about 30 ps earlier, and a scan path from one of them missed
-  # hold by 7.2 ps at FF after Vt swaps (trial R10a). Swaps keep every wire,
-  # and hold cells need a second route of their nets.
-  set swaps [expr {[speed_setup_paths] + [slow_hold_paths]}]
-  puts "FLOW swaps on the repaired route: $swaps"
-  set late [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
-  puts "FLOW hold endpoints under 0 ps on the repaired route: $late"
-  if {$late} {
-    step second_repair
-    set before [placement_snapshot]
-    global_route -start_incremental
-    lassign [mend_hold_on_branches 8 20] inserted left
-    puts "FLOW hold cells on the repaired route: $inserted inserted, $left endpoint(s) left"
-    route_changes $before $routed_violations
-    save_stage postroute
-    read_postroute_parasitics
-    set swaps [expr {[speed_setup_paths] + [slow_hold_paths]}]
-    puts "FLOW swaps on the second route: $swaps"
-  }
-  if {$swaps || $late} {
-    save_stage postroute
+  set ::env(FLOW_STAGE) postroute
+  exec openroad -no_init -exit -threads $::env(THREADS) flow/lib/spef.tcl >@ stdout 2>@ stderr
+  foreach corner $corners {
+    read_spef -corner $corner $build/postroute.spef
   }
 }
 stage_reports postroute
