@@ -168,11 +168,22 @@ if {$repaired} {
     lassign [mend_hold_on_branches 8 20] inserted left
     puts "FLOW hold cells: $inserted inserted, $left endpoint(s) left"
   }
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
+    } else {
+      lappend changed $inst
     }
+  }
+
+  # Keep two sites free beside each new or resized cell
+  # With the new cells legalised against their neighbours, the repair's
+  # detailed route on R11 stopped with DRT-1231 (a register's scan enable
+  # pin, u_arrival.g_entry[2].entry_data_n[41]/SE, had no access point).
+  if {[llength $changed]} {
+    set_placement_padding -instances [lmap inst $changed {$inst getName}] -left 2 -right 2
   }
   detailed_placement
   set touched [dict create]
