@@ -129,6 +129,78 @@ proc size_slow_drivers {} {
   return $resized
 }
 
+# Move a cell a few sites along its row, where the row has room
+proc shift_in_row {inst} {
+  set block [ord::get_db_block]
+  set site [[[$block getRows] getSite] getWidth]
+  set box [$inst getBBox]
+  set neighbours {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box yMin] == [$box yMin] &&
+        [$other_box xMax] > [$box xMin] - 4 * $site && [$other_box xMin] < [$box xMax] + 4 * $site} {
+      lappend neighbours [list [$other_box xMin] [$other_box xMax]]
+    }
+  }
+  lassign [$inst getLocation] x y
+  foreach sites {2 -2 1 -1 3 -3} {
+    set low [expr {[$box xMin] + $sites * $site}]
+    set high [expr {[$box xMax] + $sites * $site}]
+    set free 1
+    foreach span $neighbours {
+      if {[lindex $span 1] > $low && [lindex $span 0] < $high} {
+        set free 0
+      }
+    }
+    if {$free} {
+      $inst setLocation [expr {$x + $sites * $site}] $y
+      return $sites
+    }
+  }
+  return 0
+}
+
+# Route in detail, and move a cell whose pin the router can not reach
+# On R11 the repair's route stopped with DRT-1231 on
+# u_arrival.g_entry[2].entry_data_n[41]/SE, a register pin that the route
+# stage had reached and that no new cell stood near, and moved two sites
+# along its row the register routed. The router writes nothing back when
+# it stops, so the cell moves, its nets are routed again, and the route
+# starts over, at most three times. The error carries no pin name, so the
+# pin is read from the stage's log.
+proc route_with_access {dir iterations} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {route_in_detail $dir $iterations} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] || $attempt > 3} {
+      flow_error "detailed route: $message"
+    }
+    set log [open $::build/postroute.log]
+    set text [read $log]
+    close $log
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    set pin [lindex $pins end]
+    if {![regexp {^(.*)/[^/]+$} $pin -> inst_name] || [set inst [$block findInst $inst_name]] eq "NULL"} {
+      flow_error "detailed route stopped on a pin without access, and no cell was found for '$pin' in the stage's log"
+    }
+    global_route -start_incremental
+    set sites [shift_in_row $inst]
+    if {!$sites} {
+      flow_error "detailed route: no room in the row to move $inst_name, whose pin has no access"
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    puts "FLOW detailed route stopped on $pin without access; $inst_name moved $sites site(s), route $attempt started again"
+  }
+}
+
 set resized [size_slow_drivers]
 puts "FLOW slew drivers resized: $resized, pins over the limit: [dict size [slew_violators]]"
 
@@ -212,7 +284,7 @@ if {$repaired} {
   puts "FLOW repair: [dict size $touched] net(s) to route again"
   global_route -end_incremental -allow_congestion
   file mkdir $build/reports/postroute
-  route_in_detail $build/reports/postroute 20
+  route_with_access $build/reports/postroute 20
   puts "FLOW repair route: $route_violations violation(s), route stage $routed_violations"
   if {$route_violations > $routed_violations} {
     flow_error "the repair's route left $route_violations violation(s), more than the route stage's $routed_violations"
