@@ -132,7 +132,7 @@ proc size_slow_drivers {} {
 # Move a cell a few sites along its row, where the row has room
 proc shift_in_row {inst} {
   set block [ord::get_db_block]
-  set site [[[$block getRows] getSite] getWidth]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set box [$inst getBBox]
   set neighbours {}
   foreach other [$block getInsts] {
