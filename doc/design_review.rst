@@ -196,9 +196,10 @@ and the plan was changed for them.
        contiguous logic region of about half the core or more, open to the
        east edge, and the slot array laid out as a structure. Its storage or
        read ports change in the RTL where no floorplan gives it room.
-     - global route at full layer capacity without overflow (P49, P51), a
-       detailed route without violations (R9 leaves 2 markers at history
-       bank pins, open) and the sequencer's whole sign-off run (S11, open)
+     - global route at full layer capacity without overflow (P49, P51,
+       P53), a detailed route without violations (R10, and R11 at the core
+       fixed at RTL freeze) and the sequencer's whole sign-off run (S14 on
+       R10 passes routing and slack, open on slew and clock slew)
    * - DR-14
      - The top's 16 um bump pads break ASAP7's maximum M9 width of 2 um
        (M9.W.5 on 47 pads, run S9).
@@ -244,8 +245,8 @@ and the plan was changed for them.
        streams and requires the lowest.
      - ``test=workload`` (eight windows, each from an empty block, the lowest
        printed), ``test=history`` (queue bursts with aimed replays and
-       ``history_queue_rate_pct``); the sequencer's layout on the change
-       (open)
+       ``history_queue_rate_pct``); the sequencer's layouts on the change
+       (R10, R11), the top's (open)
 
 Reviews of the layout changes
 -----------------------------

@@ -773,8 +773,9 @@ made since, each read by a reviewer with no part in it before it landed:
 - the history write queue landing two writes a cycle, for throughput
   (DR-17).
 
-The sequencer's and the top's layouts on record (R9, T18) were built before
-the third change, so the sequencer and the top must be built again on it.
+The sequencer's and the top's layouts R9 and T18 were built before the third
+change. The sequencer has been built again on it (R10, and R11 at the core
+fixed at RTL freeze), and the top must still be finished on those views.
 
 Saturating fetch-add ECO
 ------------------------

@@ -18,23 +18,28 @@ and `doc/plan.rst` says how it is built.
 ![Sequencer after routing, run R10](runs/img/rau_seq_finish_r10.png)
 
 **Status: not signed off.** The figures below come from commits up to
-8bd3257 and name their runs.
+799350d and name their runs.
 
-The lane is signed off: its whole run S13 at d62fbf0 gives SIGNOFF PASS
-(setup +32.2 ps at SS, hold +6.4 ps at FF), and it meets its clock targets.
+The lane is signed off: its whole run S15 at d9c0e71, on the current bench,
+gives SIGNOFF PASS (setup +32.2 ps at SS, hold +2.0 ps at SS), and it meets
+its clock targets.
 
-The sequencer was rebuilt on the history queue fix (DR-17) with the history
-banks 0.48 um apart and new route and post-route repairs (R10). It routes
-with no violation for the first time, and finishes at setup +0.2 ps at SS
-and hold +5.1 ps at FF. Its sign-off S14 passes slack, routing, drc, lvs,
-power, drop, bench, coverage and gate-level simulation, and stays open on
-slew at 18 pins and capacitance at 2, on clock slew at 9 register clock
-pins, and on the clock targets. It fails one goal, the die area (35,809 um2
-against 35,700), for the reason below. R10's die came out 0.432 um
-wider than the outline fixed at RTL freeze, because the floorplan sized the
-core from the netlist. The core is now fixed at the frozen size (e12e6fe),
-so `make` builds the sequencer again and R10 is not the layout that it
-gives at this commit.
+The sequencer was built again from synthesis at the core fixed at RTL freeze
+(die 35,695 um2 against the 35,700 goal). Its route R11 has no violation.
+Its post-route repair stopped twice in the detailed route with a router
+error (DRT-1231: no access point on one register's scan enable pin, which
+the route stage had reached). Moved two sites along its row in a trial,
+that register routed, so the stage now moves such a cell and starts the
+route again. That run on R11 had not finished when these figures were
+written, so the sequencer has no finished layout at this commit, and the
+top and the ECO's top are not built on it.
+Its last whole sign-off is S14 on R10, whose die was 0.432 um wider
+(35,809 um2). S14 passes slack, routing, drc, lvs, power, drop, bench,
+coverage and gate-level simulation, and stays open on slew at 18 pins and
+capacitance at 2, on clock slew at 9 register clock pins, and on the clock
+targets. A post-route stage that moves the slot gates beside their
+registers cleared the clock slew pins on R10 (trials R10a, R10b), but on
+R11 its route stopped with a router error, so it is not in the flow.
 
 The top was routed on the sequencer's previous views (T19, no violation,
 +4.5 ps at SS and +1.9 ps at FF after a post-route trial). It has not been
@@ -60,7 +65,7 @@ and signs off the ECO after the frozen levels. The top's ECO is not run.
 | clock, lane, placed | 1.176 ns at SS, WNS no worse than -59 ps | -18.5 ps | `runs/runs.rst` L1, again in the rebuild at 8c76cee |
 | clock, sequencer, placed | as above | +4.7 ps, no overflow at full capacity | P53, commit b11dfc0 (history queue fix) |
 | clock, top, placed | as above | -0.1 ps | T18, commit 8c76cee |
-| clock, lane, routed | setup at SS and hold at FF met | setup +32.2 ps at SS, hold +6.4 ps at FF (+2.0 at SS) | sign-off S13 at d62fbf0 on the layout of 8c76cee |
+| clock, lane, routed | setup at SS and hold at FF met | setup +32.2 ps at SS, hold +6.4 ps at FF (+2.0 at SS) | sign-off S15 at d9c0e71 on the layout of 8c76cee |
 | clock, sequencer, routed | as above | met: setup +0.2 ps at SS, hold +5.1 ps at FF in the flow | R10 (d4e46e9), slack passes in sign-off S14 |
 | clock, top, routed | as above | met in the top's own run (T18's finish: setup +0.4 ps at SS, hold +2.3 ps at FF) | sign-off S12 on T18, commit 8c76cee |
 | clock insertion, lane | at most 250 ps | 219.2 ps at SS, 171.9 at TT | `make check-clock-rau_lane`, 8c76cee |
@@ -86,10 +91,10 @@ The open sign-off items stand in `signoff/pending` with their figures.
 |---|---|
 | specification, review table, model checking | done (`doc/`); DR-13 to DR-17, the reviews of the slot rows, the return stations and the ECO in `doc/design_review.rst` |
 | RTL, reference model, testbench | three reviewed changes since the freeze at e2d0012 (slot rows, return stations, history queue); bench, coverage and mutants pass |
-| sequencer floorplan and route (DR-13) | redrawn; global route without overflow at full capacity (P49, P51, P53); detailed route with no violation (R10) once the stacked history banks stand 0.48 um apart, where abutted banks left 2 markers (R8, R9); the core is now fixed at the RTL-freeze outline and the sequencer is not yet rebuilt on it |
+| sequencer floorplan and route (DR-13) | redrawn; global route without overflow at full capacity (P49, P51, P53); detailed route with no violation (R10, and R11 at the core fixed at RTL freeze) once the stacked history banks stand 0.48 um apart, where abutted banks left 2 markers (R8, R9) |
 | return stations (DR-15) | the top's setup passes (S12) |
 | bump landings (DR-14) | four 1.6 um M9 straps per bump; the top's drop 1.98% (S12); its drc not read yet |
-| whole sign-off runs | lane SIGNOFF PASS (S13); sequencer S14 on R10 and top S12 on T18 on record with their misses in `signoff/pending` |
+| whole sign-off runs | lane SIGNOFF PASS (S15); sequencer S14 on R10 and top S12 on T18 on record with their misses in `signoff/pending`; the sequencer at the frozen core (R11) is not signed off yet |
 | flat timing across both levels | func setup -1.9 ps at SS on 1 endpoint and func hold -27.3 ps at FF on 371 endpoints on T18 (the worst are the sequencer's own S11 misses); `make check-flat-timing`, 8c76cee |
 | clock tree targets | met by the lane; missed by the sequencer after more than three structures (C9, C10a to C10c, C11 T1 to T4) and so at the top |
 | history queue throughput (DR-17) | fixed in the RTL and bench at fc1870e; the sequencer is built on it (R10), the top not yet |
