@@ -128,6 +128,44 @@ made.
 The slew pins that remain after sizing are detours rather than long
 straight wires, and no post-route stage here mends them.
 
+The clock tree stage was then tried with the same move (C14a, on P54's
+placement in a scratch folder, the clock tree script patched by
+``runs/trials/C14a_cts.patch``). A gate that drives one or two flops and
+stands more than 10 um from their centre moves there before the tree is
+built, and the stage's own legalisation places it. Six gates moved, the
+same six that R11's post-route stage picked. The register clock pins were
+read with placement parasitics at SS and TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Register clock pins over 60 ps
+     - Worst register clock slew
+     - Register clock at SS
+     - Setup WNS
+     - Hold WNS
+     - Hold buffers
+   * - C14
+     - 6
+     - 183.1 ps (``u_dispatch.g_lane[2].g_slot[2].number_n[1]``)
+     - 218.2 to 347.8 ps
+     - -16.4
+     - -12.8
+     - 1,220
+   * - C14a
+     - 0
+     - 51.3 ps (a history slot's flop)
+     - 218.2 to 317.1 ps
+     - -14.3
+     - -11.3
+     - 1,176
+
+The move clears the slot registers' clock slew at the tree stage and takes
+the latest register clock 30.7 ps earlier. It is not in the flow yet,
+because it means a new tree and route of the sequencer. R11 keeps the tree
+of C14, so that its post-route stage and sign-off can go on.
+
 The post-route stage stops on a pin without access
 ----------------------------------------------------
 
