@@ -37,9 +37,10 @@ Its last whole sign-off is S14 on R10, whose die was 0.432 um wider
 (35,809 um2). S14 passes slack, routing, drc, lvs, power, drop, bench,
 coverage and gate-level simulation, and stays open on slew at 18 pins and
 capacitance at 2, on clock slew at 9 register clock pins, and on the clock
-targets. A post-route stage that moves the slot gates beside their
-registers cleared the clock slew pins on R10 (trials R10a, R10b), but on
-R11 its route stopped with a router error, so it is not in the flow.
+targets. Standing the slot gates beside their registers clears the clock
+slew pins, after routing on R10 (trials R10a, R10b) and before the tree on
+P54 (trial C14a, no register clock pin over 60 ps). It is not in the flow
+yet, because at the tree stage it needs a new tree and route.
 
 The top was routed on the sequencer's previous views (T19, no violation,
 +4.5 ps at SS and +1.9 ps at FF after a post-route trial). It has not been
