@@ -161,6 +161,8 @@ read with placement parasitics at SS and TT:
      - -11.3
      - 1,176
 
+The derated global route of the tree stage's congestion check reads 1,439
+overflows on C14a against 1,423 on C14, so the move adds no congestion.
 The move clears the slot registers' clock slew at the tree stage and takes
 the latest register clock 30.7 ps earlier. It is not in the flow yet,
 because it means a new tree and route of the sequencer. R11 keeps the tree
@@ -190,9 +192,23 @@ the cores.
 The stage now catches the error, reads the pin from its log, moves that
 cell up to three sites along its row where the row has room, routes its
 nets again and starts the detailed route over, at most three times
-(commits 00b47ee and 799350d). Its run on R11 had not finished when this
-record was written, so R11 has no post-route or finish figures yet, and
-the sequencer is not signed off at the frozen core.
+(commits 00b47ee and 799350d). On R11 the move worked, and the error did
+not come back, but the route that followed did not start from the route
+stage's wires. Its first iteration read 29,856 violations, as a route of
+the whole design does (R11's route stage: 29,564), so the stopped route
+had left the database without wires. After its 20 iterations 117
+violations were left, and the stage failed on its own check::
+
+  FLOW detailed route stopped on u_arrival.g_entry\[2\].entry_data_n\[41\]$_DFF_P_/SE without access; u_arrival.g_entry\[2\].entry_data_n\[41\]$_DFF_P_ moved 2 site(s), route 1 started again
+  FLOW detailed route: 117 violation(s)
+  FLOW ERROR: the repair's route left 117 violation(s), more than the route stage's 0
+
+So R11 has no post-route or finish figures, ``make`` at this commit stops
+in the sequencer's post-route stage, and the sequencer is not signed off
+at the frozen core. The retry must start again from the database saved
+before the first detailed route (or move the cell before it), rather
+than from the stopped router's state. That change was not made in this
+run.
 
 S15, the lane's whole sign-off on the current bench
 ---------------------------------------------------

@@ -30,9 +30,12 @@ Its post-route repair stopped twice in the detailed route with a router
 error (DRT-1231: no access point on one register's scan enable pin, which
 the route stage had reached). Moved two sites along its row in a trial,
 that register routed, so the stage now moves such a cell and starts the
-route again. That run on R11 had not finished when these figures were
-written, so the sequencer has no finished layout at this commit, and the
-top and the ECO's top are not built on it.
+route again. On R11 the move worked, but the stopped router had left the
+database without wires, so the route after it started over on the whole
+design and ended at 117 violations, and the stage failed its own check.
+`make` therefore stops in the sequencer's post-route stage at this commit.
+The sequencer has no finished layout at the frozen core, and the top and
+the ECO's top are not built on it.
 Its last whole sign-off is S14 on R10, whose die was 0.432 um wider
 (35,809 um2). S14 passes slack, routing, drc, lvs, power, drop, bench,
 coverage and gate-level simulation, and stays open on slew at 18 pins and
