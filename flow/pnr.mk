@@ -17,7 +17,7 @@ endef
 $(foreach level,rau_lane rau_seq,$(foreach stage,floorplan place cts route postroute finish,$(eval $(call pnr_lists,$(level),$(stage)))))
 # The sequencer's route and post-route stages mend hold with the top's branch cells
 PNR_INPUTS_rau_seq_route += flow/rau/hold.tcl
-PNR_INPUTS_rau_seq_postroute += flow/rau/hold.tcl
+PNR_INPUTS_rau_seq_postroute += flow/rau/hold.tcl flow/rau_seq/postroute_route.tcl
 
 # Thread counts fixed for a stage
 # A result repeats exactly only at one thread count. The sequencer's

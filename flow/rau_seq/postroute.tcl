@@ -129,78 +129,6 @@ proc size_slow_drivers {} {
   return $resized
 }
 
-# Move a cell a few sites along its row, where the row has room
-proc shift_in_row {inst} {
-  set block [ord::get_db_block]
-  set site [[[lindex [$block getRows] 0] getSite] getWidth]
-  set box [$inst getBBox]
-  set neighbours {}
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {$other ne $inst && [$other_box yMin] == [$box yMin] &&
-        [$other_box xMax] > [$box xMin] - 4 * $site && [$other_box xMin] < [$box xMax] + 4 * $site} {
-      lappend neighbours [list [$other_box xMin] [$other_box xMax]]
-    }
-  }
-  lassign [$inst getLocation] x y
-  foreach sites {2 -2 1 -1 3 -3} {
-    set low [expr {[$box xMin] + $sites * $site}]
-    set high [expr {[$box xMax] + $sites * $site}]
-    set free 1
-    foreach span $neighbours {
-      if {[lindex $span 1] > $low && [lindex $span 0] < $high} {
-        set free 0
-      }
-    }
-    if {$free} {
-      $inst setLocation [expr {$x + $sites * $site}] $y
-      return $sites
-    }
-  }
-  return 0
-}
-
-# Route in detail, and move a cell whose pin the router can not reach
-# On R11 the repair's route stopped with DRT-1231 on
-# u_arrival.g_entry[2].entry_data_n[41]/SE, a register pin that the route
-# stage had reached and that no new cell stood near, and moved two sites
-# along its row the register routed. The router writes nothing back when
-# it stops, so the cell moves, its nets are routed again, and the route
-# starts over, at most three times. The error carries no pin name, so the
-# pin is read from the stage's log.
-proc route_with_access {dir iterations} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {route_in_detail $dir $iterations} message]} {
-      return
-    }
-    if {![string match *DRT-1231* $message] || $attempt > 3} {
-      flow_error "detailed route: $message"
-    }
-    set log [open $::build/postroute.log]
-    set text [read $log]
-    close $log
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    set pin [lindex $pins end]
-    if {![regexp {^(.*)/[^/]+$} $pin -> inst_name] || [set inst [$block findInst $inst_name]] eq "NULL"} {
-      flow_error "detailed route stopped on a pin without access, and no cell was found for '$pin' in the stage's log"
-    }
-    global_route -start_incremental
-    set sites [shift_in_row $inst]
-    if {!$sites} {
-      flow_error "detailed route: no room in the row to move $inst_name, whose pin has no access"
-    }
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental -allow_congestion
-    puts "FLOW detailed route stopped on $pin without access; $inst_name moved $sites site(s), route $attempt started again"
-  }
-}
-
 set resized [size_slow_drivers]
 puts "FLOW slew drivers resized: $resized, pins over the limit: [dict size [slew_violators]]"
 
@@ -283,24 +211,63 @@ if {$repaired} {
   }
   puts "FLOW repair: [dict size $touched] net(s) to route again"
   global_route -end_incremental -allow_congestion
-  file mkdir $build/reports/postroute
-  route_with_access $build/reports/postroute 20
-  puts "FLOW repair route: $route_violations violation(s), route stage $routed_violations"
-  if {$route_violations > $routed_violations} {
-    flow_error "the repair's route left $route_violations violation(s), more than the route stage's $routed_violations"
+
+  # Route in detail, in sessions of their own
+  # On R11 the repair's route stopped with DRT-1231 on
+  # u_arrival.g_entry[2].entry_data_n[41]/SE, a register pin that the route
+  # stage had reached and that no new cell stood near. Moved two sites along
+  # its row before the route, the register routed (trial on R11). The
+  # router writes no wire back when it stops and leaves the database in
+  # memory without the routed wires (R11's retry in one session then routed
+  # the whole design again and ended at 117 violations), so every attempt
+  # starts from the database saved here, in a session of its own, which
+  # also saves the stage and writes its reports. A pin that stops an
+  # attempt adds its cell to the list of cells that the next one moves.
+  # The error names no pin, so the pin is read from the stage's log.
+  step save_unrouted
+  write_db $build/postroute_unrouted.odb
+  set moves [list {u_arrival.g_entry\[2\].entry_data_n\[41\]$_DFF_P_}]
+  for {set attempt 1} {1} {incr attempt} {
+    set file [open $build/postroute_moves.txt w]
+    puts $file [join $moves "\n"]
+    close $file
+    set log [open $build/postroute.log]
+    set stops_before [regexp -all {DRT-1231\] Pin} [read $log]]
+    close $log
+    puts "FLOW detailed route, attempt $attempt, cells moved first: [llength $moves]"
+    if {![catch {exec openroad -no_init -exit -threads $::env(THREADS) flow/rau_seq/postroute_route.tcl >@ stdout 2>@ stderr} message options]} {
+      break
+    }
+    set status [lindex [dict get $options -errorcode] 0]
+    set code [lindex [dict get $options -errorcode] 2]
+    if {$status ne "CHILDSTATUS" || $code != 3} {
+      flow_error "detailed route session failed: $message"
+    }
+    set log [open $build/postroute.log]
+    set text [read $log]
+    close $log
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $pins] / 2 <= $stops_before} {
+      flow_error "detailed route stopped on a pin without access point, and the stage's log names no new pin"
+    }
+    set pin [lindex $pins end]
+    if {![regexp {^(.*)/[^/]+$} $pin -> inst_name] || [$block findInst $inst_name] eq "NULL"} {
+      flow_error "detailed route stopped on a pin without access point, and no cell was found for '$pin'"
+    }
+    if {$inst_name in $moves || $attempt >= 4} {
+      flow_error "detailed route stopped on $pin without access point after $attempt attempt(s)"
+    }
+    puts "FLOW detailed route stopped on $pin without access point; $inst_name moves in the next attempt"
+    lappend moves $inst_name
   }
-  connect_supplies
+  puts "FLOW post-route stage saved by the detailed route session"
+  exit 0
 }
 
 # Save
 step save
+# Only a stage that routes nothing again saves here; the route's session
+# saves the others.
 save_stage postroute
-if {$repaired} {
-  set ::env(FLOW_STAGE) postroute
-  exec openroad -no_init -exit -threads $::env(THREADS) flow/lib/spef.tcl >@ stdout 2>@ stderr
-  foreach corner $corners {
-    read_spef -corner $corner $build/postroute.spef
-  }
-}
 stage_reports postroute
 step done

@@ -1,0 +1,114 @@
+# Sequencer post-route repair: detailed route and save, in a session of its own
+# The post-route stage runs this once its new and resized cells are placed
+# and globally routed, and runs it again when the router stops on a pin
+# without access point (DRT-1231). The router writes no wire back when it
+# stops, and leaves the database in memory without the routed wires, so
+# each attempt starts from the database that the stage saved before its
+# first detailed route. The cells listed in postroute_moves.txt move a few
+# sites along their rows first, and their nets are routed again.
+
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source flow/lib/route.tcl
+source flow/lib/eco.tcl
+step load
+read_db $build/postroute_unrouted.odb
+set_repair_defaults
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Move a cell a few sites along its row, where the row has room
+proc shift_in_row {inst} {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set box [$inst getBBox]
+  set neighbours {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box yMin] == [$box yMin] &&
+        [$other_box xMax] > [$box xMin] - 4 * $site && [$other_box xMin] < [$box xMax] + 4 * $site} {
+      lappend neighbours [list [$other_box xMin] [$other_box xMax]]
+    }
+  }
+  lassign [$inst getLocation] x y
+  foreach sites {2 -2 1 -1 3 -3} {
+    set low [expr {[$box xMin] + $sites * $site}]
+    set high [expr {[$box xMax] + $sites * $site}]
+    set free 1
+    foreach span $neighbours {
+      if {[lindex $span 1] > $low && [lindex $span 0] < $high} {
+        set free 0
+      }
+    }
+    if {$free} {
+      $inst setLocation [expr {$x + $sites * $site}] $y
+      return $sites
+    }
+  }
+  return 0
+}
+
+# Move the listed cells and route their nets again
+step moves
+set file [open $build/postroute_moves.txt]
+set moves [split [string trim [read $file]] "\n"]
+close $file
+set moved 0
+global_route -start_incremental
+foreach inst_name $moves {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    puts "FLOW move: no cell $inst_name in this database, left alone"
+    continue
+  }
+  set sites [shift_in_row $inst]
+  if {!$sites} {
+    flow_error "no room in the row to move $inst_name, whose pin has no access point"
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "FLOW move: $inst_name moved $sites site(s)"
+  incr moved
+}
+global_route -end_incremental -allow_congestion
+puts "FLOW moves: $moved of [llength $moves] cell(s) moved"
+
+# Route in detail
+# A stop on a pin without access point ends the session with status 3,
+# and the stage reads the pin from its log.
+step detailed_route
+file mkdir $build/reports/postroute
+file delete $build/reports/postroute/drc.rpt
+if {[catch {route_in_detail $build/reports/postroute 20} message]} {
+  if {[string match *DRT-1231* $message]} {
+    puts "FLOW detailed route stopped on a pin without access point"
+    exit 3
+  }
+  flow_error "detailed route: $message"
+}
+set file [open $build/reports/route/route_violations.txt]
+set routed_violations [string trim [read $file]]
+close $file
+puts "FLOW repair route: $route_violations violation(s), route stage $routed_violations"
+if {$route_violations > $routed_violations} {
+  flow_error "the repair's route left $route_violations violation(s), more than the route stage's $routed_violations"
+}
+connect_supplies
+
+# Save
+step save
+save_stage postroute
+set ::env(FLOW_STAGE) postroute
+exec openroad -no_init -exit -threads $::env(THREADS) flow/lib/spef.tcl >@ stdout 2>@ stderr
+foreach corner $corners {
+  read_spef -corner $corner $build/postroute.spef
+}
+stage_reports postroute
+step done
