@@ -132,6 +132,89 @@ proc size_slow_drivers {} {
 set resized [size_slow_drivers]
 puts "FLOW slew drivers resized: $resized, pins over the limit: [dict size [slew_violators]]"
 
+# Centre of a cell in database units
+proc cell_centre {inst} {
+  set box [[sta::sta_to_db_inst $inst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Stand each clock gate beside the registers that it clocks
+# On R10 the slot gate u_dispatch.g_lane[3].g_slot[15] stood 70 um from its
+# only register, whose clock pin read 201.6 ps at TT against 60, and even
+# ICGx8DC left 100.7 ps on that wire. Moved beside its registers, the gate
+# drives a short net, and the long wire moves to the gate's clock input,
+# which the tree's leaf buffer drives (trial R10a). A gate moves where a
+# register clock pin that it drives is over slew_ps at the slowest corner
+# and its registers stand within spread_um of their centre. A buffer at the
+# gate's old place drives its enable, since the enable net also feeds the
+# gate's clones, and with the gate moved alone it read up to 369.5 ps at SS
+# (trial R10a; with the buffer, R10b).
+proc move_gates_to_registers {slew_ps spread_um} {
+  set moved 0
+  set spread [expr {$spread_um * 1000}]
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq ""} {
+      continue
+    }
+    set sinks [get_pins -of_objects $net -filter "direction == input"]
+    set worst 0
+    set x 0
+    set y 0
+    set registers 1
+    foreach sink $sinks {
+      if {![regexp {^(DFF|SDF)} [get_name [[$sink instance] liberty_cell]]]} {
+        set registers 0
+      }
+      set worst [expr {max($worst, [get_property $sink slew_max])}]
+      lassign [cell_centre [$sink instance]] sx sy
+      set x [expr {$x + $sx}]
+      set y [expr {$y + $sy}]
+    }
+    if {!$registers || ![llength $sinks] || $worst <= $slew_ps} {
+      continue
+    }
+    set centre [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+    set far 0
+    foreach sink $sinks {
+      set far [expr {max($far, [distance $centre [cell_centre [$sink instance]]])}]
+    }
+    if {$far > $spread} {
+      puts [format "FLOW gate %s: registers spread over %.1f um, left at %.1f ps" [get_full_name $gate] [expr {$far / 1000.0}] $worst]
+      continue
+    }
+    set db_gate [sta::sta_to_db_inst $gate]
+    set from [cell_centre $gate]
+    set width [[$db_gate getMaster] getWidth]
+    $db_gate setPlacementStatus PLACED
+    $db_gate setLocation [expr {[lindex $centre 0] - $width / 2}] [lindex $centre 1]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins -of_objects $gate -filter "name == ENA"] \
+      -location [list [expr {[lindex $from 0] / 1000.0}] [expr {[lindex $from 1] / 1000.0}]] \
+      -buffer_name gate_enable_ -net_name gate_enable_net_
+    puts [format "FLOW gate %s moved %.1f um to its %d register(s), clock pin slew %.1f ps" [get_full_name $gate] \
+      [expr {[distance $from $centre] / 1000.0}] [llength $sinks] $worst]
+    incr moved
+  }
+  return $moved
+}
+
+# Only on a route that the repair's route may mend, since a moved gate is
+# not taken back
+step gates
+set file [open $build/reports/route/route_violations.txt]
+set routed_violations [string trim [read $file]]
+close $file
+set moved_gates 0
+if {$routed_violations <= 20} {
+  set moved_gates [move_gates_to_registers 60 10]
+}
+puts "FLOW clock gates moved: $moved_gates"
+
 # Mend the hold misses that swaps leave, and route the new cells
 # A scan input behind a long gated leaf still missed hold by 44 ps after
 # the route stage's repair (runs R5), and a path from one flop's QN to the
@@ -148,10 +231,7 @@ puts "FLOW hold endpoints under 8 ps: $misses"
 # because the router would then work on all of them again, for about a
 # quarter of an hour each iteration (runs R7). A few stubborn markers at
 # macro pins cost seconds an iteration, and hold must not wait for them.
-set file [open $build/reports/route/route_violations.txt]
-set routed_violations [string trim [read $file]]
-close $file
-set repaired [expr {($misses || $resized) && $routed_violations <= 20}]
+set repaired [expr {($misses || $resized || $moved_gates) && $routed_violations <= 20}]
 if {($misses || $resized) && !$repaired} {
   puts "FLOW warning: $misses hold miss(es) and $resized resized cell(s) left out, since the route stage left $routed_violations violation(s)"
   foreach inst [$block getInsts] {
@@ -171,7 +251,8 @@ if {$repaired} {
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getLocation]
+        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
     } else {
       lappend changed $inst

@@ -102,13 +102,96 @@ if {$route_violations > $routed_violations} {
 }
 connect_supplies
 
+# Extract the saved stage and time it
+proc read_postroute_parasitics {} {
+  set ::env(FLOW_STAGE) postroute
+  exec openroad -no_init -exit -threads $::env(THREADS) flow/lib/spef.tcl >@ stdout 2>@ stderr
+  foreach corner $::corners {
+    read_spef -corner $corner $::build/postroute.spef
+  }
+}
+
 # Save
 step save
 save_stage postroute
-set ::env(FLOW_STAGE) postroute
-exec openroad -no_init -exit -threads $::env(THREADS) flow/lib/spef.tcl >@ stdout 2>@ stderr
-foreach corner $corners {
-  read_spef -corner $corner $build/postroute.spef
+read_postroute_parasitics
+
+# Mend what the new wires left
+# The moved gates and the hold cells were timed on the route stage's wires
+# until the router drew theirs. On R10 the moved gates clocked their
+# registers about 30 ps earlier, and a scan path from one of them missed
+# hold by 7.2 ps at FF after Vt swaps (trial R10a). Swaps keep every wire;
+# hold cells need a second route of their nets, in this session, from the
+# wires of the first.
+step swaps
+set swaps [expr {[speed_setup_paths] + [slow_hold_paths]}]
+puts "FLOW swaps on the repaired route: $swaps"
+set late [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
+puts "FLOW hold endpoints under 0 ps on the repaired route: $late"
+if {$late} {
+  step second_repair
+  source flow/rau/hold.tcl
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  global_route -start_incremental
+  lassign [mend_hold_on_branches 8 20] inserted left
+  puts "FLOW hold cells on the repaired route: $inserted inserted, $left endpoint(s) left"
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      lappend changed [$inst getName]
+    }
+  }
+  if {[llength $changed]} {
+    set_placement_padding -instances $changed -left 2 -right 2
+  }
+  detailed_placement
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] location master status
+      $inst setPlacementStatus $status
+      if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
+        continue
+      }
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "FLOW second repair: [dict size $touched] net(s) to route again"
+  global_route -end_incremental -allow_congestion
+  file delete $build/reports/postroute/drc.rpt
+  if {[catch {route_in_detail $build/reports/postroute 20} message]} {
+    flow_error "second detailed route: $message"
+  }
+  puts "FLOW second repair route: $route_violations violation(s), route stage $routed_violations"
+  if {$route_violations > $routed_violations} {
+    flow_error "the second repair's route left $route_violations violation(s), more than the route stage's $routed_violations"
+  }
+  connect_supplies
+  save_stage postroute
+  read_postroute_parasitics
+  set swaps [expr {[speed_setup_paths] + [slow_hold_paths]}]
+  puts "FLOW swaps on the second route: $swaps"
+}
+if {$swaps || $late} {
+  save_stage postroute
 }
 stage_reports postroute
 step done
