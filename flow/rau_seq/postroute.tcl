@@ -264,7 +264,9 @@ if {$repaired} {
   # detailed route on R11 stopped with DRT-1231 (a register's scan enable
   # pin, u_arrival.g_entry[2].entry_data_n[41]/SE, had no access point).
   if {[llength $changed]} {
-    set_placement_padding -instances [lmap inst $changed {$inst getName}] -left 2 -right 2
+    foreach inst $changed {
+      dpl::set_padding_inst $inst 2 2
+    }
   }
   detailed_placement
   set touched [dict create]

@@ -144,11 +144,11 @@ if {$late} {
     if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
     } else {
-      lappend changed [$inst getName]
+      lappend changed $inst
     }
   }
-  if {[llength $changed]} {
-    set_placement_padding -instances $changed -left 2 -right 2
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 2 2
   }
   detailed_placement
   set touched [dict create]
