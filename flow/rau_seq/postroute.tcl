@@ -132,6 +132,58 @@ proc size_slow_drivers {} {
 set resized [size_slow_drivers]
 puts "FLOW slew drivers resized: $resized, pins over the limit: [dict size [slew_violators]]"
 
+# Buffer the far loads of a net that sizing leaves over the slew limit
+# On R11 the BUFx2 _39816_ drives six loads beside it and five 45 um to its
+# south (net _09226_, 509.6 ps at SS), and hold23351, an HB4xp67, drives one
+# load 29 um away (344.0 ps); neither has a larger cell of its kind that
+# clears its net (runs R11). A BUFx6f beside the driver takes every load
+# more than far_um away, so that the driver sees one short wire and a strong
+# cell drives the long one. A net is left alone where a far load's slack is
+# under slack_ps, since the buffer adds its delay to their paths.
+proc buffer_far_loads {far_um slack_ps} {
+  set buffered 0
+  set nets [dict create]
+  dict for {name limit} [slew_violators] {
+    set net [get_nets -of_objects [get_pins $name]]
+    dict set nets [get_full_name $net] $net
+  }
+  dict for {net_name net} $nets {
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      puts "FLOW far loads $net_name: [llength $drivers] drivers, left"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin [lindex $drivers 0]] getAvgXY] ok dx dy
+    set far {}
+    set worst 1e9
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] ok lx ly
+      if {abs($lx - $dx) + abs($ly - $dy) > $far_um * 1000} {
+        lappend far $load
+        set worst [expr {min($worst, [get_property $load slack_max])}]
+      }
+    }
+    if {![llength $far]} {
+      puts "FLOW far loads $net_name: none beyond $far_um um, left"
+      continue
+    }
+    if {$worst < $slack_ps} {
+      puts [format "FLOW far loads %s: slack %.1f ps at a far load, left" $net_name $worst]
+      continue
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $far \
+      -location [list [expr {$dx / 1000.0}] [expr {$dy / 1000.0}]] \
+      -buffer_name far_load_ -net_name far_load_net_
+    puts [format "FLOW far loads %s: %d load(s) beyond %d um behind a BUFx6f, slack %.1f ps" $net_name [llength $far] $far_um $worst]
+    incr buffered
+  }
+  return $buffered
+}
+
+step far_loads
+set far_buffers [buffer_far_loads 15 40]
+puts "FLOW far-load buffers: $far_buffers"
+
 # Centre of a cell in database units
 proc cell_centre {inst} {
   set box [[sta::sta_to_db_inst $inst] getBBox]
@@ -215,6 +267,29 @@ if {$routed_violations <= 20} {
 }
 puts "FLOW clock gates moved: $moved_gates"
 
+# Route again the clock nets whose register pins stay over the limit
+# On R11, with the slot gates moved, a BUFx12f leaf of the gate of
+# u_dispatch.g_entry[7] drove seven registers 25 to 32 um away over 17.1 fF
+# of wire, and their clock pins read 92.6 ps at TT against 60: the routed
+# wire is about four times their span (trial on R11). The wires of such a
+# net are removed, so that the repair's route draws it again.
+proc slow_clock_nets {slew_ps} {
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $slew_ps} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+step clock_nets
+set clock_nets [slow_clock_nets 60]
+puts "FLOW clock nets to route again: [dict size $clock_nets]"
+
 # Mend the hold misses that swaps leave, and route the new cells
 # A scan input behind a long gated leaf still missed hold by 44 ps after
 # the route stage's repair (runs R5), and a path from one flop's QN to the
@@ -231,7 +306,7 @@ puts "FLOW hold endpoints under 8 ps: $misses"
 # because the router would then work on all of them again, for about a
 # quarter of an hour each iteration (runs R7). A few stubborn markers at
 # macro pins cost seconds an iteration, and hold must not wait for them.
-set repaired [expr {($misses || $resized || $moved_gates) && $routed_violations <= 20}]
+set repaired [expr {($misses || $resized || $moved_gates || $far_buffers || [dict size $clock_nets]) && $routed_violations <= 20}]
 if {($misses || $resized) && !$repaired} {
   puts "FLOW warning: $misses hold miss(es) and $resized resized cell(s) left out, since the route stage left $routed_violations violation(s)"
   foreach inst [$block getInsts] {
@@ -285,6 +360,9 @@ if {$repaired} {
         dict set touched [$net getName] $net
       }
     }
+  }
+  dict for {name net} $clock_nets {
+    dict set touched $name $net
   }
   dict for {name net} $touched {
     set wire [$net getWire]

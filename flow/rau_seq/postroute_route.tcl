@@ -19,6 +19,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set setup_margin_ps 15
 
 # Move a cell a few sites along its row, where the row has room
 proc shift_in_row {inst} {
@@ -190,7 +191,26 @@ if {$late} {
   set swaps [expr {[speed_setup_paths] + [slow_hold_paths]}]
   puts "FLOW swaps on the second route: $swaps"
 }
-if {$swaps || $late} {
+
+# Keep a margin on setup at the slowest corner
+# Port budgets count from the register clock pin nearest the mean arrival
+# at every corner, and that pin changes with small changes of the tree's
+# arrivals. On R11 it moved 14 ps at SS between this stage and the finish,
+# where scan_out[6] went from +0.4 to -6.4 ps, and sign-off's own run read
+# arr_data[160] into the state RAM's address at -0.6 ps (runs R11). Swaps
+# keep every wire.
+step margin
+set margin_swaps 0
+foreach instances [lmap path_end [find_timing_paths -path_delay max -slack_max $setup_margin_ps -group_path_count 500 -endpoint_path_count 1] {path_data_instances $path_end}] {
+  foreach inst $instances {
+    set master [vt_neighbour [get_name [$inst liberty_cell]] $::vt_faster]
+    if {$master ne ""} {
+      incr margin_swaps [try_swap $inst $master]
+    }
+  }
+}
+puts "FLOW swaps for $setup_margin_ps ps of setup margin: $margin_swaps"
+if {$swaps || $late || $margin_swaps} {
   save_stage postroute
 }
 stage_reports postroute
