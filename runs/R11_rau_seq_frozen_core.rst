@@ -203,12 +203,77 @@ violations were left, and the stage failed on its own check::
   FLOW detailed route: 117 violation(s)
   FLOW ERROR: the repair's route left 117 violation(s), more than the route stage's 0
 
-So R11 has no post-route or finish figures, ``make`` at this commit stops
-in the sequencer's post-route stage, and the sequencer is not signed off
-at the frozen core. The retry must start again from the database saved
-before the first detailed route (or move the cell before it), rather
-than from the stopped router's state. That change was not made in this
-run.
+At commit 7705694 R11 therefore had no post-route or finish figures, and
+``make`` stopped in the sequencer's post-route stage.
+
+The post-route stage in sessions of its own
+-------------------------------------------
+
+From commit afd9e95 the stage saves its database before the first detailed
+route (``postroute_unrouted.odb``) and runs each route attempt in an
+OpenROAD session of its own (``flow/rau_seq/postroute_route.tcl``), which
+starts from that database, first moves the cells listed for it, routes,
+saves the stage and writes its reports. A stop on DRT-1231 ends the
+session with status 3; the stage reads the pin from its log, adds its cell
+to the list and starts a new session, at most four times. The register of
+R11's stop is on the list from the start. R11's post-route stage at
+afd9e95 (R11 postroute, run 1) moved that register two sites and routed in
+the first attempt, with no violation, in 17 minutes::
+
+  FLOW detailed route: 0 violation(s)
+  FLOW summary postroute: ... setup_wns_SS_ps 0.4 ... hold_wns_FF_ps 8.0 ...
+
+Its finish read -6.4 ps at SS on ``scan_out[6]``: the port budgets count
+from the register clock pin nearest the mean arrival at every corner, and
+that pin was another one at the finish, 14.1 ps later at SS (1,457.6 ps
+against 1,471.7 ps in the capture clock). Sign-off's own timing on that
+layout (``--only timing``) read setup -0.6 ps at SS on one endpoint
+(``arr_data[160]`` into ``u_state.u_macro/raddr_in[0]``), slew over 320 ps
+on 7 pins at SS, and 12 register clock pins over 60 ps at TT (worst
+``g_lane[2].g_slot[0].number_n[1]``, 196.0 ps).
+
+The 7 slew pins were two nets. ``_09226_``, behind the BUFx2 ``_39816_``,
+has six loads beside its driver and five 45 um to its south (509.6 ps);
+``net23343``, behind the hold cell ``hold23351`` (HB4xp67), has one load
+29 um away (344.0 ps). No larger cell of either kind clears them.
+
+A trial on a copy of R11's route (branch of commit afd9e95 with the slot
+gate moves of R10b, run in a folder of its own) moved the same six slot
+gates as the trial of commit 241b556 and routed with no violation in the
+first attempt (+0.4 ps at SS, +6.4 ps at FF, no hold miss after the
+route). Register clock pins over 60 ps at TT fell from 12 to 6 (worst
+92.6 ps). The six left are ``u_dispatch.g_entry[7].stored_op_n`` registers
+behind one BUFx12f leaf of their entry's gate, 25 to 32 um away, with
+17.1 fF of wire. At about 0.2 fF per um that is some 85 um of wire for a
+span of about 35 um; this is an estimate from the capacitance, and the
+wire's length was not read.
+
+Commit 0e588f1 takes the gate moves into the flow and adds three steps:
+before the repair, a BUFx6f beside the driver takes the loads more than
+15 um away of each net that sizing leaves over the slew limit, where their
+slack is at least 40 ps; the wires of every clock net with a register pin
+over 60 ps at SS are removed, so that the repair's route draws them again;
+and after the route, Vt swaps keep 15 ps of setup at SS where they can.
+R11's post-route stage at 0e588f1 (R11 postroute, run 2)::
+
+  FLOW far loads _09226_: 5 load(s) beyond 15 um behind a BUFx6f, slack 72.4 ps
+  FLOW far loads net23343: 1 load(s) beyond 15 um behind a BUFx6f, slack 260.0 ps
+  FLOW clock gates moved: 6
+  FLOW clock nets to route again: 21
+  FLOW hold cells: 23 inserted, 0 endpoint(s) left
+  FLOW repair: 96 net(s) to route again
+  FLOW detailed route: 0 violation(s)
+  FLOW swaps for 15 ps of setup margin: 171
+
+It reads setup +4.2 ps at SS and hold +1.9 ps at FF, with no slew or
+capacitance violation in the stage's report. The margin swaps could not
+reach 15 ps on every path and took 4.5 ps of hold at FF (6.4 ps before
+them). The rerouted clock nets did not get shorter: the entry gate's leaf
+of ``g_entry[7]`` reads 98.7 ps at TT on its seven registers and the one
+of ``g_entry[6]`` 61.0 ps on three, so 9 register clock pins stay over
+60 ps at TT, the worst now 98.7 ps instead of 196.0 ps. Moving such a leaf
+buffer to its registers before the tree is built, as C14a does for the
+slot gates, is the next step.
 
 S15, the lane's whole sign-off on the current bench
 ---------------------------------------------------

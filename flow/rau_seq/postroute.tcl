@@ -180,8 +180,25 @@ proc buffer_far_loads {far_um slack_ps} {
   return $buffered
 }
 
+# Start the incremental global route before the first new cell or move
+# A net that a new buffer drives is routed only if the global router sees
+# it made or changed. In R11's post-route run 2 the enable net of a moved
+# slot gate (gate_enable_net_24461), made by insert_buffer before the
+# incremental route began, got no route and no guide, since legalisation
+# did not move the gate again; the detailed route reported no violation,
+# and sign-off's lvs found the net open (run S16).
+set file [open $build/reports/route/route_violations.txt]
+set routed_violations [string trim [read $file]]
+close $file
+if {$routed_violations <= 20} {
+  global_route -start_incremental
+}
+
 step far_loads
-set far_buffers [buffer_far_loads 15 40]
+set far_buffers 0
+if {$routed_violations <= 20} {
+  set far_buffers [buffer_far_loads 15 40]
+}
 puts "FLOW far-load buffers: $far_buffers"
 
 # Centre of a cell in database units
@@ -258,9 +275,6 @@ proc move_gates_to_registers {slew_ps spread_um} {
 # Only on a route that the repair's route may mend, since a moved gate is
 # not taken back
 step gates
-set file [open $build/reports/route/route_violations.txt]
-set routed_violations [string trim [read $file]]
-close $file
 set moved_gates 0
 if {$routed_violations <= 20} {
   set moved_gates [move_gates_to_registers 60 10]
@@ -318,7 +332,6 @@ if {($misses || $resized) && !$repaired} {
   }
 }
 if {$repaired} {
-  global_route -start_incremental
   if {$misses} {
     lassign [mend_hold_on_branches 8 20] inserted left
     puts "FLOW hold cells: $inserted inserted, $left endpoint(s) left"

@@ -101,6 +101,25 @@ puts "FLOW repair route: $route_violations violation(s), route stage $routed_vio
 if {$route_violations > $routed_violations} {
   flow_error "the repair's route left $route_violations violation(s), more than the route stage's $routed_violations"
 }
+
+# Every signal net with two pins or more has wires
+# The router counts no violation on a net that it was never given (run S16).
+proc unrouted_nets {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  return $unrouted
+}
+set unrouted [unrouted_nets]
+if {[llength $unrouted]} {
+  flow_error "[llength $unrouted] net(s) without wires after the repair's route: [lrange $unrouted 0 9]"
+}
 connect_supplies
 
 # Extract the saved stage and time it
@@ -184,6 +203,10 @@ if {$late} {
   puts "FLOW second repair route: $route_violations violation(s), route stage $routed_violations"
   if {$route_violations > $routed_violations} {
     flow_error "the second repair's route left $route_violations violation(s), more than the route stage's $routed_violations"
+  }
+  set unrouted [unrouted_nets]
+  if {[llength $unrouted]} {
+    flow_error "[llength $unrouted] net(s) without wires after the second repair's route: [lrange $unrouted 0 9]"
   }
   connect_supplies
   save_stage postroute
