@@ -198,8 +198,10 @@ and the plan was changed for them.
        read ports change in the RTL where no floorplan gives it room.
      - global route at full layer capacity without overflow (P49, P51,
        P53), a detailed route without violations (R10, and R11 at the core
-       fixed at RTL freeze) and the sequencer's whole sign-off run (S14 on
-       R10 passes routing and slack, open on slew and clock slew)
+       fixed at RTL freeze) and the sequencer's whole sign-off run (S16 on
+       R11's post-route run 2 passes slack, slew and drc; one unrouted net,
+       routed in run 3, and clock slew at 9 register pins stay open; S19 on
+       run 3 in the runs table)
    * - DR-14
      - The top's 16 um bump pads break ASAP7's maximum M9 width of 2 um
        (M9.W.5 on 47 pads, run S9).
@@ -229,7 +231,8 @@ and the plan was changed for them.
      - Each partition meets 250 ps of insertion itself, and the top is built
        on views that do.
      - the project's clock check at every level, flat (open: the sequencer
-       reads 410.6 ps at SS on R9 after nine tree structures)
+       reads 410.6 ps at SS on R9 after nine tree structures, and 188.4 to
+       344.6 ps with 123.6 ps of skew on R11's post-route run 3)
    * - DR-17
      - The history write queue lands one write a cycle and takes one a
        cycle, so under steady traffic its count never falls. Each cycle in
@@ -246,7 +249,7 @@ and the plan was changed for them.
      - ``test=workload`` (eight windows, each from an empty block, the lowest
        printed), ``test=history`` (queue bursts with aimed replays and
        ``history_queue_rate_pct``); the sequencer's layouts on the change
-       (R10, R11), the top's (open)
+       (R10, R11), the top's (T21 on R11's views)
 
 Reviews of the layout changes
 -----------------------------

@@ -275,6 +275,45 @@ of ``g_entry[6]`` 61.0 ps on three, so 9 register clock pins stay over
 buffer to its registers before the tree is built, as C14a does for the
 slot gates, is the next step.
 
+S16, the sequencer's whole sign-off on R11's post-route run 2
+--------------------------------------------------------------
+
+Run: ``signoff run signoff/rau_seq.toml --record -j 4`` at commit 0e588f1 on
+the layout of R11's post-route run 2 and its finish::
+
+  SIGNOFF FAIL rau_seq (not signed off): 23 passed; failed: routing, lvs, parasitics, electrical, goals; open: clocks; not applicable: frozen, antenna, rebuilt, levels, record
+
+Setup is +3.6 ps at SS and hold +1.9 ps at FF (+19.4 ps at SS), with no
+slew or capacitance violation; power 83.85 mW, of which the SRAMs' typical
+estimate is 55.15 mW; static drop 0.40%; drc, bench, coverage, mutants,
+gate-level simulation and equivalence pass. ``electrical`` and ``goals``
+fail only because their pending rows had nothing left under them (slew and
+the die area pass), so those rows were removed. Clock slew stays open at
+98.7 ps at TT on 9 register clock pins, the entry gate leaves described
+above.
+
+``routing``, ``lvs`` and ``parasitics`` fail on one net::
+
+  fail opens: 1 of 59987 nets open: gate_enable_net_24461 (u_dispatch.g_lane[2].g_slot[3].u_gate.u_icg/ENA on M1 at 34.047 259.875 um does not reach gate_enable_24469/Y)
+
+That net is the enable of a moved slot gate, made by ``insert_buffer``.
+In the database it has neither wires nor a route guide. The buffer was
+inserted before ``global_route -start_incremental``, so the global router
+saw the net neither made nor changed; legalisation did not move that gate
+again, so no later change marked it; and the detailed router, which counts
+violations only on the nets that it is given, reported none. The other
+five gates moved in legalisation and their nets were routed. The project's
+own clock and flat timing checks failed on the same net (a loaded driver
+without parasitics), as they should.
+
+Commit 343f7c6 starts the incremental global route before the first new
+cell or move, and the route's session now fails the stage on any signal
+net of two pins or more without wires. That check, run on run 2's
+database, names exactly ``gate_enable_net_24461``. R11's post-route run 3
+(commit 343f7c6) routes with no violation and no net without wires: setup
++4.2 ps at SS, hold +1.9 ps at FF at the stage, +1.9 and +0.1 ps after the
+finish's extraction.
+
 S15, the lane's whole sign-off on the current bench
 ---------------------------------------------------
 

@@ -11,52 +11,67 @@ partition `rau_seq`, four execute lane partitions `rau_lane` and 21 SRAM
 macros. `doc/interface.rst` is the specification of what you see at the ports
 and `doc/plan.rst` says how it is built.
 
-![Top level after routing, run T18](runs/img/rau_finish_t18.png)
+![Top level after routing, run T21](runs/img/rau_finish_t21.png)
 
 ![Lane after routing, run L8](runs/img/rau_lane_finish_l8.png)
 
-![Sequencer after routing, run R10](runs/img/rau_seq_finish_r10.png)
+![Sequencer after routing, R11 post-route run 3](runs/img/rau_seq_finish_r11.png)
 
 **Status: not signed off.** The figures below come from commits up to
-799350d and name their runs.
+343f7c6 and name their runs.
 
 The lane is signed off: its whole run S15 at d9c0e71, on the current bench,
 gives SIGNOFF PASS (setup +32.2 ps at SS, hold +2.0 ps at SS), and it meets
-its clock targets.
+its clock targets. The lane with the saturating fetch-add ECO is signed off
+too: E4 at 0e588f1 gives SIGNOFF PASS (setup +32.0 ps at SS, hold +1.8 ps
+at FF, 12.95 mW).
 
-The sequencer was built again from synthesis at the core fixed at RTL freeze
-(die 35,695 um2 against the 35,700 goal). Its route R11 has no violation.
-Its post-route repair stopped twice in the detailed route with a router
-error (DRT-1231: no access point on one register's scan enable pin, which
-the route stage had reached). Moved two sites along its row in a trial,
-that register routed, so the stage now moves such a cell and starts the
-route again. On R11 the move worked, but the stopped router had left the
-database without wires, so the route after it started over on the whole
-design and ended at 117 violations, and the stage failed its own check.
-`make` therefore stops in the sequencer's post-route stage at this commit.
-The sequencer has no finished layout at the frozen core, and the top and
-the ECO's top are not built on it.
-Its last whole sign-off is S14 on R10, whose die was 0.432 um wider
-(35,809 um2). S14 passes slack, routing, drc, lvs, power, drop, bench,
-coverage and gate-level simulation, and stays open on slew at 18 pins and
-capacitance at 2, on clock slew at 9 register clock pins, and on the clock
-targets. Standing the slot gates beside their registers clears the clock
-slew pins, after routing on R10 (trials R10a, R10b) and before the tree on
-P54 (trial C14a, no register clock pin over 60 ps). It is not in the flow
-yet, because at the tree stage it needs a new tree and route.
+The sequencer is built at the core fixed at RTL freeze (die 35,695 um2
+against the 35,700 goal) and routed with no violation (R11). Its post-route
+stage now runs each detailed route in a session of its own from the
+database saved before it, which cured the router stop (DRT-1231) that had
+halted it, and it stands the far slot gates beside their registers,
+buffers the far loads of slow nets and keeps setup margin by Vt swaps.
+Its whole sign-off S16 on the post-route run 2 passes slack (setup +3.6 ps
+at SS, hold +1.9 ps at FF), slew and capacitance, drop (0.40%), drc, lvs
+apart from one net, power, bench, coverage, mutants and gate-level
+simulation. It fails on that one net, a moved gate's enable left unrouted,
+which the flow now routes and checks (run 3), and stays open on clock slew:
+9 register clock pins at 98.7 ps at TT against 60, behind two entry gate
+leaves whose routed wires are long. Its sign-off S19 on run 3 (in the
+gm build folder, commit a4318d9) had passed slack (36 of 36), slew,
+capacitance, parasitics, drop and the rest read so far, and failed only
+clock slew (7 pins at 98.7 ps at TT), when this commit was made; its drc,
+mutants and verdict had not ended, so it is not on record.
 
-The top was routed on the sequencer's previous views (T19, no violation,
-+4.5 ps at SS and +1.9 ps at FF after a post-route trial). It has not been
-finished or signed off on a sequencer with the queue fix; its last sign-off
-is S12 on T18 (setup, hold, drop and lvs pass; electrical and macros open).
-Clock insertion and skew miss at the sequencer and the top. The scan shift
-simulation passes at every level.
+The top is routed (T19) and was finished on the sequencer's R11 views (T21:
+setup +4.5 ps at SS, hold +1.9 ps at FF, no slew or capacitance pin). Its
+whole sign-off S17 at a4318d9 had passed routing, slack (30 of 30),
+electrical, lvs, drop and power, gate-level simulation and the rest read so
+far, with macros open (the sequencer's LEF differs in 12 items, the Vt
+layers' obstructions among them, from the abstract that T19 was routed
+on), when this commit was made; its drc and verdict had not ended, so it is
+not on record, and the levels check fails at the top while the
+sequencer's own run fails.
+
+Clock insertion and skew miss at the sequencer and the top, after more
+than three tree structures. Flat timing on T21 with the sequencer's run 3
+(`make check-flat-timing`, 343f7c6) misses func setup at SS by 55.1 ps on
+`req_ready`, whose budget counts from a lane register in the flat design
+where the top's own run counts from a top register, and func hold at FF by
+17.9 ps on 434 endpoints; shift setup at SS passes, and shift hold had not
+been read. The scan shift simulation
+passes at every level.
 
 The saturating fetch-add ECO has its specification, review, RTL patch,
 bench patch, layout stage and sign-off configurations in the repository.
-The lane's ECO stage (E1, metal-only, setup +32.0 ps at SS) and its sign-off
-on the patched bench (E3, SIGNOFF PASS) are on record; `make signoff` builds
-and signs off the ECO after the frozen levels. The top's ECO is not run.
+The lane's ECO stage (E1, metal-only, setup +32.0 ps at SS) is signed off
+(E4, above); the top's ECO (E5, the routed top on the four changed lanes)
+reads setup +4.5 ps at SS and hold +1.9 ps at FF in the flow. Its whole sign-off S18 (`signoff/rau_eco.toml`, a4318d9) had
+passed slack, electrical, lvs, drop, bench and gate-level simulation and
+failed macros (the same 12 LEF differences) when this commit was made; its
+drc and verdict had not ended.
+`make signoff` builds and signs off the ECO after the frozen levels.
 
 ## Targets and results
 
@@ -70,16 +85,16 @@ and signs off the ECO after the frozen levels. The top's ECO is not run.
 | clock, sequencer, placed | as above | +4.7 ps, no overflow at full capacity | P53, commit b11dfc0 (history queue fix) |
 | clock, top, placed | as above | -0.1 ps | T18, commit 8c76cee |
 | clock, lane, routed | setup at SS and hold at FF met | setup +32.2 ps at SS, hold +6.4 ps at FF (+2.0 at SS) | sign-off S15 at d9c0e71 on the layout of 8c76cee |
-| clock, sequencer, routed | as above | met: setup +0.2 ps at SS, hold +5.1 ps at FF in the flow | R10 (d4e46e9), slack passes in sign-off S14 |
-| clock, top, routed | as above | met in the top's own run (T18's finish: setup +0.4 ps at SS, hold +2.3 ps at FF) | sign-off S12 on T18, commit 8c76cee |
+| clock, sequencer, routed | as above | met: setup +3.6 ps at SS, hold +1.9 ps at FF | sign-off S16 at 0e588f1 on R11 post-route run 2; run 3 (343f7c6): +1.9 ps and +0.1 ps after the finish in the flow, S19 in `runs/runs.rst` |
+| clock, top, routed | as above | met in the top's own run: slack passes in sign-off S17 (T21's finish: setup +4.5 ps at SS, hold +1.9 ps at FF) | sign-off S17 at a4318d9 on T21 |
 | clock insertion, lane | at most 250 ps | 219.2 ps at SS, 171.9 at TT | `make check-clock-rau_lane`, 8c76cee |
 | clock skew between registers that talk, lane | at most 40 ps | 33.6 ps at SS, 29.9 at FF | as above |
-| clock insertion and skew, sequencer | at most 250 ps, 40 ps | 188.2 to 365.5 ps at SS, skew 141.0 ps | `make check-clock-rau_seq` on R10 (R9: 410.6 ps, 188.9 ps); best tree stage C11 T2 at 220.2 to 312.7 ps |
-| clock insertion and skew, top | at most 400 ps, 40 ps | 382.7 to 641.6 ps at SS flat, skew 189.0 ps (inside the sequencer) | `make check-clock-rau` on T18, 8c76cee |
-| SLVT share per level | at most 25% | lane 3.1%, sequencer 5.7%, top 1.2% | `make check-slvt-LEVEL` on S10's, R10's and T18's layouts |
-| starting utilisation | sequencer 52%, lane 54% | 52.19%, 53.22% | `make check-utilisation-LEVEL`, 8c76cee |
-| channels between partitions | at most 12 um | 12.000 um | `make check-channels` on T18, 8c76cee |
-| static IR drop | 0.75% in a partition, 2.25% at the top | lane 0.30%, sequencer 0.42% (VSS; 0.39% VDD), top 1.98% on VDD and 1.95% on VSS with the partitions' power | sign-off S10, S14 on R10, and S12 on T18 (8c76cee) |
+| clock insertion and skew, sequencer | at most 250 ps, 40 ps | missed: 188.4 to 344.6 ps at SS, skew 123.6 ps (TT 280.9 ps, FF 248.9 ps) | `make check-clock-rau_seq` on R11 post-route run 3, 343f7c6 (R10: 365.5 ps, 141.0 ps); best tree stage C11 T2 at 220.2 to 312.7 ps |
+| clock insertion and skew, top | at most 400 ps, 40 ps | missed: 229.0 to 630.3 ps at SS flat, skew 336.1 ps (TT 490.8 ps, 250.6 ps) | `make check-clock-rau` on T21 with R11 run 3, 343f7c6 (T18: 641.6 ps, 189.0 ps) |
+| SLVT share per level | at most 25% | lane 3.1%, sequencer 6.4%, top 1.0% | `make check-slvt-LEVEL` on S10's layout, R11 post-route run 2 and T21, 0e588f1 |
+| starting utilisation | sequencer 52%, lane 54% | 52.55%, 53.22% | `make check-utilisation-LEVEL` on R11 and S10's layout, 0e588f1 |
+| channels between partitions | at most 12 um | 12.000 um | `make check-channels` on T21, 0e588f1 |
+| static IR drop | 0.75% in a partition, 2.25% at the top | lane 0.30%, sequencer 0.40%, top passes (S17, figure in its report, not read) | sign-off S10, S16 on R11 post-route run 2, and S17 on T21 |
 | lane cells (estimate 21,000) | `INFLIGHT_DEPTH` 12 to 24 | 21,402 at 13 | sign-off S10 (synthesis) |
 
 The bench passes at every level and covers every line and branch of the RTL
@@ -98,11 +113,11 @@ The open sign-off items stand in `signoff/pending` with their figures.
 | sequencer floorplan and route (DR-13) | redrawn; global route without overflow at full capacity (P49, P51, P53); detailed route with no violation (R10, and R11 at the core fixed at RTL freeze) once the stacked history banks stand 0.48 um apart, where abutted banks left 2 markers (R8, R9) |
 | return stations (DR-15) | the top's setup passes (S12) |
 | bump landings (DR-14) | four 1.6 um M9 straps per bump; the top's drop 1.98% (S12); its drc not read yet |
-| whole sign-off runs | lane SIGNOFF PASS (S15); sequencer S14 on R10 and top S12 on T18 on record with their misses in `signoff/pending`; the sequencer at the frozen core (R11) is not signed off yet |
-| flat timing across both levels | func setup -1.9 ps at SS on 1 endpoint and func hold -27.3 ps at FF on 371 endpoints on T18 (the worst are the sequencer's own S11 misses); `make check-flat-timing`, 8c76cee |
+| whole sign-off runs | lane SIGNOFF PASS (S15), ECO lane SIGNOFF PASS (E4); sequencer S16 on R11 run 2 on record (fails on one unrouted net, which run 3 routes, open on clock slew); S19 on run 3, S17 on the top (T21) and S18 on the ECO's top had not ended at 343f7c6's records |
+| flat timing across both levels | func setup -55.1 ps at SS on 1 endpoint (`req_ready`) and func hold -17.9 ps at FF on 434 endpoints on T21 with R11 run 3; shift setup passes; `make check-flat-timing`, 343f7c6 |
 | clock tree targets | met by the lane; missed by the sequencer after more than three structures (C9, C10a to C10c, C11 T1 to T4) and so at the top |
-| history queue throughput (DR-17) | fixed in the RTL and bench at fc1870e; the sequencer is built on it (R10), the top not yet |
-| ECO (saturating unsigned fetch-add) | specification, review, RTL and bench patches (bench passes on the patched lane, fails on the frozen one), layout stage and configurations in the repository; the lane's ECO (E1) is metal-only on 18 spare gates and a buffer, setup +32.0 ps at SS and hold +6.4 ps at FF; its sign-off on the patched bench is SIGNOFF PASS (E3, 12.95 mW, drop 0.30%); the top's ECO is not run |
+| history queue throughput (DR-17) | fixed in the RTL and bench at fc1870e; the sequencer (R10, R11) and the top (T21) are built on it |
+| ECO (saturating unsigned fetch-add) | specification, review, RTL and bench patches (bench passes on the patched lane, fails on the frozen one), layout stage and configurations in the repository; the lane's ECO (E1) is metal-only on 18 spare gates and a buffer, setup +32.0 ps at SS and hold +6.4 ps at FF; its sign-off on the patched bench is SIGNOFF PASS (E3, and E4 on the current bench: 12.95 mW, drop 0.30%); the top's ECO (E5) is built, its sign-off S18 had not ended |
 | hand-off views and integration notes | `make handoff-LEVEL` tested on the lane; `doc/integration.rst` with its release figures still to fill |
 | release 1.0 | open |
 
