@@ -284,9 +284,9 @@ puts "FLOW clock gates moved: $moved_gates"
 # Route again the clock nets whose register pins stay over the limit
 # On R11, with the slot gates moved, a BUFx12f leaf of the gate of
 # u_dispatch.g_entry[7] drove seven registers 25 to 32 um away over 17.1 fF
-# of wire, and their clock pins read 92.6 ps at TT against 60: the routed
-# wire is about four times their span (trial on R11). The wires of such a
-# net are removed, so that the repair's route draws it again.
+# of wire, and their clock pins read 92.6 ps at TT against 60 (trial on
+# R11). The wires of such a net are removed, so that the repair's route
+# draws it again. On R11 (run 2) that did not shorten them: 98.7 ps.
 proc slow_clock_nets {slew_ps} {
   set nets [dict create]
   foreach pin [all_registers -clock_pins] {
