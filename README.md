@@ -50,8 +50,8 @@ whole sign-off S17 at a4318d9 had passed routing, slack (30 of 30),
 electrical, lvs, drop and power, gate-level simulation and the rest read so
 far, with macros open (the sequencer's LEF differs in 12 items, the Vt
 layers' obstructions among them, from the abstract that T19 was routed
-on), when this commit was made; its drc and verdict had not ended, so it is
-not on record, and the levels check fails at the top while the
+on), when it was stopped in its drc check to free the cores before
+landing, so it has no verdict and is not on record, and the levels check fails at the top while the
 sequencer's own run fails.
 
 Clock insertion and skew miss at the sequencer and the top, after more
@@ -69,8 +69,8 @@ The lane's ECO stage (E1, metal-only, setup +32.0 ps at SS) is signed off
 (E4, above); the top's ECO (E5, the routed top on the four changed lanes)
 reads setup +4.5 ps at SS and hold +1.9 ps at FF in the flow. Its whole sign-off S18 (`signoff/rau_eco.toml`, a4318d9) had
 passed slack, electrical, lvs, drop, bench and gate-level simulation and
-failed macros (the same 12 LEF differences) when this commit was made; its
-drc and verdict had not ended.
+failed macros (the same 12 LEF differences) when it was stopped in its drc
+check, with no verdict.
 `make signoff` builds and signs off the ECO after the frozen levels.
 
 ## Targets and results
