@@ -41,8 +41,8 @@ which the flow now routes and checks (run 3), and stays open on clock slew:
 leaves whose routed wires are long. Its sign-off S19 on run 3 (in the
 gm build folder, commit a4318d9) had passed slack (36 of 36), slew,
 capacitance, parasitics, drop and the rest read so far, and failed only
-clock slew (7 pins at 98.7 ps at TT), when this commit was made; its drc,
-mutants and verdict had not ended, so it is not on record.
+clock slew (7 pins at 98.7 ps at TT), when it was stopped in its drc check
+at landing; it has no verdict and is not on record.
 
 The top is routed (T19) and was finished on the sequencer's R11 views (T21:
 setup +4.5 ps at SS, hold +1.9 ps at FF, no slew or capacitance pin). Its
