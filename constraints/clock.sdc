@@ -25,11 +25,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan enable
-if {$sdc_signoff} {
-  # Hold scan_en at 0 in func and at 1 in shift, because each sign-off mode
-  # times only its own mux input of every scan flop. Clock gates pass the
-  # clock while scan_en is 1.
-  set_case_analysis [dict get {func 0 shift 1} $sdc_mode] [get_ports scan_en]
+# In func, sign-off holds scan_en at 0, as the block's user must, so each
+# scan flop's SI input is untimed there. In shift it is a data input with
+# its 40% budget, timed at the shift period to the SE pin of every scan
+# flop and clock gate, for setup and hold; the functional paths are timed
+# there too. The flow reads func with scan_en free, so that paths from it
+# get hold repair as well.
+if {$sdc_signoff && $sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Drive and load of every pin

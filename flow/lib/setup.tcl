@@ -127,10 +127,11 @@ proc read_constraints {} {
   }
 
   # Drop setup from scan_en while repairing
-  # The SDC leaves scan_en free in the flow, so that shift paths get hold
-  # repair. Sign-off holds it at 0 in func and times it at 10 ns in shift,
-  # so its setup at the functional period never applies, and repairing it
-  # spends SLVT cells on the clock gates' SE pins. Timing views keep it.
+  # The flow times the functional period only, and the SDC leaves scan_en
+  # free there, so that paths from it get hold repair. Its setup applies
+  # only in shift, which sign-off times at 10 ns with its 40% budget;
+  # repaired at the functional period it would spend SLVT cells on the
+  # clock gates' SE pins. Timing views keep it.
   if {![info exists ::timing_model_view] || !$::timing_model_view} {
     set_false_path -setup -from [get_ports scan_en]
   }
