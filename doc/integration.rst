@@ -481,8 +481,8 @@ edge. While ``rst_n`` is low, ``req_ready`` is 0, and ``rsp_valid`` is 0 from
 the first edge with ``rst_n`` low. After ``rst_n`` rises, ``req_ready`` stays
 low until the sequencer has cleared its state memory, at most 160 cycles.
 Reset drops every request that has not left the east port. The window and
-history are disabled after reset. The SRAMs keep their contents through
-reset, and after power-up they are unknown until written.
+history are disabled after reset. After power-up and after a reset, the SRAM
+contents, the window words among them, are unknown until written.
 
 Saturating fetch-add ECO
 ------------------------

@@ -34,10 +34,11 @@ Port              Dir    Width   Function
 ``scan_out``      out    8       scan chain outputs
 ================  =====  ======  ==========================================
 
-A beat moves on an edge where both valid and ready are 1. ``req_ready`` is
-the registered ready ANDed with ``rst_n``, so no beat is taken on an edge
-where ``rst_n`` is low. ``rsp_valid`` and ``rsp_data`` stay stable while
-``rsp_ready`` is 0. ``req_ready`` does not depend on ``req_valid``.
+A beat moves on an edge where both valid and ready are 1. ``req_valid`` may
+fall and ``req_data`` may change on an edge where the beat is not taken.
+``req_ready`` is the registered ready ANDed with ``rst_n``, so no beat is
+taken on an edge where ``rst_n`` is low. ``rsp_valid`` and ``rsp_data`` stay
+stable while ``rsp_ready`` is 0. ``req_ready`` does not depend on ``req_valid``.
 
 Request beat
 ~~~~~~~~~~~~
@@ -122,16 +123,18 @@ Code    Name                Action
 ======  ==================  ====================================================
 
 After it takes a configuration packet, the block takes no further beat until
-the change has been applied. It first lets every released operation finish
-and applies the history writes of their responses, so that the change never
-applies to part of the traffic in flight. Requests
-that wait in the reorder store stay there. A sequence reset answers each
+the change has been applied. It first waits until the response of every
+request taken before the packet, apart from those that wait in the reorder
+store, has left the east port and any history write for it has been applied,
+so that the change never applies to part of the traffic in flight. Requests that wait
+in the reorder store stay there. Codes 3 to 15 change nothing, but the block
+holds them in the same way as the others. A sequence reset answers each
 request of its source that waits in the reorder store with DISCARDED, and
 marks every history slot of the source as holding no result. Each
 configuration packet gets one response with status CONFIG_ACK (or
 UNKNOWN_OPCODE), its own ``source`` and ``seq``, and value 0. The
 acknowledgement may leave the east port before or after the DISCARDED
-responses of the same sequence reset.
+responses of the same sequence reset, and after later beats have been taken.
 
 Response beat
 ~~~~~~~~~~~~~
@@ -185,10 +188,10 @@ Releasing a request moves the expected number past it and past every request
 that waits for the numbers directly after it, in one step. Those requests are
 released in sequence order, right behind it. A waiting request never
 overtakes a gap: it stays until the gap is filled or its source is reset.
-Every released request gets exactly one response. It is executed with status
-OK, or answered with WINDOW_OFF when the window is disabled at its release,
-or with UNKNOWN_OPCODE for an unassigned opcode (11 to 15 in the frozen
-design, 12 to 15 in the ECO's).
+Every released request gets exactly one response. It is answered with
+WINDOW_OFF, whatever its opcode, when the window is disabled at its release.
+Otherwise it is executed with status OK, or answered with UNKNOWN_OPCODE for
+an unassigned opcode (11 to 15 in the frozen design, 12 to 15 in the ECO's).
 
 A replay is answered from the history slot of ``(source, seq[1:0])``:
 
@@ -203,16 +206,20 @@ no result kept                            NO_RESULT
 
 A slot awaits a result from the release of its request, if history is enabled
 at that release. Otherwise, and after reset or a sequence reset of its source,
-it keeps no result. The result is recorded when the response leaves the east
-port, a few cycles later (see `Ordering`_). A replay that arrives while the
-response is still on its way therefore gets RETRY or REPLAY. Both are correct.
+it keeps no result. A replay accepted 3 or more edges after the response of
+its request left the east port gets REPLAY (or REPLAY_NOT_EXECUTED). The
+exception is a history write that waits for its bank because replays of other
+results read that bank. A replay of its result then gets RETRY until the write
+lands, and each replay answered with RETRY lets a waiting write land. An
+earlier replay gets RETRY or REPLAY, and both are correct (see `Ordering`_).
 A replay never reports the original status, only whether the request was
 executed.
 
 Reset
 ~~~~~
 
-Reset acts on the whole block. While ``rst_n`` is low, ``req_ready`` is 0.
+Reset acts on the whole block, and one edge with ``rst_n`` low is a full
+reset. While ``rst_n`` is low, ``req_ready`` is 0.
 ``rsp_valid`` is 0 after the first edge at which ``rst_n`` is low, so a
 response shown before that edge may still be taken on it. Nothing in flight
 survives. After ``rst_n`` rises:
@@ -241,8 +248,9 @@ different words                                        order of effect is free
 the east port                                          response order is free
 a slot of the reorder store                            the second copy gets RETRY, the first stays
 a history slot, replay and its own result              RETRY or REPLAY (free)
-a configuration packet and traffic in flight           the change applies after every released
-                                                       operation has finished
+a configuration packet and traffic in flight           the change applies after every earlier
+                                                       request not waiting in the reorder store
+                                                       has been answered
 =====================================================  ===============================================
 
 Release order is the order in which the sequencer classifies arrivals, which
@@ -255,7 +263,8 @@ Throughput and latency
 The block takes one request and returns one response per cycle when the words
 in use spread over the lanes. One word takes an integer operation every cycle
 and an FADD every 5 cycles. FETCH_ADD_SAT counts as an integer operation,
-for its rate on one word as for its latency. An uncontended integer request is answered at
+for its rate on one word as for its latency. A single lane keeps these one-word
+rates, and its rate over many words is free. An uncontended integer request is answered at
 most 14 cycles after the edge that accepts it, and an FADD at most 18. Each
 lane interleaves operations on independent words around a word that waits for
 its FADD result.
@@ -276,7 +285,10 @@ Internal links
 
 Every partition port is registered inside its partition, so no path crosses a
 boundary without a register at each end. Credits are single-cycle pulses, one
-for each entry freed, and each sender starts with the full count after reset.
+for each entry freed. A partition acts on ``rst_n`` one edge late, so its
+logic is in reset on every edge that follows an edge with ``rst_n`` low, and
+its outputs carry no transfer on those edges. Each sender starts with the full
+count and sends from the second edge with ``rst_n`` high.
 
 Sequencer ``rau_seq``
 ~~~~~~~~~~~~~~~~~~~~~
@@ -427,8 +439,9 @@ Memories
 
 Each SRAM macro stands behind a project wrapper. Reads are synchronous: data
 appears after the edge that takes the address and holds until the next read.
-A read of the address being written returns the old data. Contents are
-unknown after power-up and are kept through reset.
+A read of the address being written returns the old data. Contents, the
+window words among them, are unknown after power-up and after a reset until
+they are written.
 
 ===============================  ======================  =====  ==========
 Use                              Macro                   Count  Level

@@ -147,11 +147,13 @@ operation.
 Decisions
 ---------
 
-The interface leaves these points open. The models assume the choice given.
+The models assume the choices below, where the interface leaves a point open
+or states it in other terms.
 
 - A sequence reset is sent to the sequencer only after the history writes of
   every response that left the east port before it have been applied. The
-  interface only asks that released operations finish.
+  interface asks this for the responses of every request taken before a
+  configuration packet, apart from those that wait in the reorder store.
 - The history write test accepts ``(expected - seq) mod 256`` from 1 to 4.
   It is exact while fewer than 256 releases of the source follow a request
   before its write is applied. The figure of 252 in the interface is on the
