@@ -15,22 +15,24 @@ start() {
   local name=$1
   shift
   echo "ci: start $name"
-  ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.rc" ) &
+  ( begin=$SECONDS; "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.rc"
+    echo $((SECONDS - begin)) > "$out/$name.seconds" ) &
 }
 
 # Wait for the named checks and count them
 finish() {
   wait
-  local name rc
+  local name rc seconds
   for name in "$@"; do
     rc=$(cat "$out/$name.rc" 2>/dev/null || echo 99)
+    seconds=$(cat "$out/$name.seconds" 2>/dev/null || echo 0)
     if [ "$rc" = 0 ]; then
       passed=$((passed + 1))
-      echo "ci: PASS $name"
+      echo "ci: PASS $name ($seconds s)"
     else
       failed=$((failed + 1))
       failures+=("$name")
-      echo "ci: FAIL $name (exit $rc), last lines of $out/$name.log:"
+      echo "ci: FAIL $name (exit $rc, $seconds s), last lines of $out/$name.log:"
       tail -n 15 "$out/$name.log" | sed 's/^/    /'
     fi
   done
@@ -47,6 +49,29 @@ signoff_check() {
   return $rc
 }
 
+# Start an ECO check only when the ECO preparation is complete
+# A patch that fails can leave part of build/eco in place, so the check is
+# not run on it but failed, with the preparation's log.
+start_eco() {
+  local name=$1
+  if [ "$(cat "$out/eco_prepare.rc")" = 0 ]; then
+    start "$@"
+    return
+  fi
+  echo "ci: not run $name, the ECO preparation failed"
+  { cat "$out/eco_prepare.log"
+    echo "ci: $name not run, because the ECO preparation (make eco-rtl eco-tb) failed"
+  } > "$out/$name.log"
+  echo 1 > "$out/$name.rc"
+}
+
+# ECO preparation: rtl/ and the bench with the ECO's patches, in build/eco
+echo "ci: start eco_prepare"
+begin=$SECONDS
+make --no-print-directory eco-rtl eco-tb > "$out/eco_prepare.log" 2>&1
+echo $? > "$out/eco_prepare.rc"
+echo $((SECONDS - begin)) > "$out/eco_prepare.seconds"
+
 # Reference model, four-state reset check, and the bench with coverage and mutants
 start model python3 model/test_rau_model.py
 start xcheck bash scripts/xcheck.sh
@@ -61,9 +86,19 @@ for level in rau_lane rau_seq; do
     --only faults --out "build/signoff/$level.faults"
 done
 
+# The ECO's lane and top: reset check, function and the lane's bench fault
+start_eco xcheck_eco bash scripts/xcheck.sh build/eco/rtl build/xcheck_eco
+for level in rau_lane_eco rau_eco; do
+  start_eco "function_$level" signoff_check "$out/function_$level" "signoff/$level.toml" \
+    --only lock,design,bench,coverage,mutants --out "build/signoff/$level.ci"
+done
+start_eco faults_rau_lane_eco signoff_check "$out/faults_rau_lane_eco" signoff/rau_lane_eco.toml \
+  --only faults --out build/signoff/rau_lane_eco.faults
+
 # Flow of the lane through global placement, and synthesis of the others
 start flow make ci-flow synth-rau_seq synth-rau THREADS=4
-finish model xcheck function_rau_lane function_rau_seq function_rau faults_rau_lane faults_rau_seq flow
+finish eco_prepare model xcheck function_rau_lane function_rau_seq function_rau faults_rau_lane faults_rau_seq \
+  xcheck_eco function_rau_lane_eco function_rau_eco faults_rau_lane_eco flow
 
 # Constraints and taps of every level, and the lane's floorplan
 if [ -f build/rau_lane/place.odb ]; then
@@ -75,6 +110,6 @@ start early_rau_seq signoff_check "$out/early_rau_seq" signoff/rau_seq.toml --ea
 start early_rau signoff_check "$out/early_rau" signoff/rau.toml --early build/rau/synth/rau.v
 finish early_rau_lane floorplan floorplan_fault early_rau_seq early_rau
 
-echo "ci: ${failures[*]:-no failures}"
+echo "ci: ${failures[*]:-no failures}, $SECONDS s in all"
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]

@@ -1,14 +1,15 @@
 #!/bin/bash
 # Four-state reset check of the top level in Icarus
 #
-# Usage: scripts/xcheck.sh [RTL_DIR]
-# RTL_DIR holds the RTL of every level (default rtl).
+# Usage: scripts/xcheck.sh [RTL_DIR [OUT_DIR]]
+# RTL_DIR holds the RTL of every level (default rtl), and OUT_DIR takes the
+# logs (default build/xcheck).
 
 set -u
 cd "$(dirname "$0")/.."
 
 rtl_dir=${1:-rtl}
-out=build/xcheck
+out=${2:-build/xcheck}
 mkdir -p "$out"
 cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
