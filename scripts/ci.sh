@@ -59,17 +59,24 @@ start_eco() {
     return
   fi
   echo "ci: not run $name, the ECO preparation failed"
-  { cat "$out/eco_prepare.log"
+  { cat "$out/eco_prepare.errors"
     echo "ci: $name not run, because the ECO preparation (make eco-rtl eco-tb) failed"
   } > "$out/$name.log"
   echo 1 > "$out/$name.rc"
 }
 
 # ECO preparation: rtl/ and the bench with the ECO's patches, in build/eco
+# Both patches are tried even when one fails. Make's list of the partial
+# files that it deletes is left out of the summary, so that the patch's own
+# messages stay in the last lines of the log.
 echo "ci: start eco_prepare"
 begin=$SECONDS
-make --no-print-directory eco-rtl eco-tb > "$out/eco_prepare.log" 2>&1
+make -k --no-print-directory eco-rtl eco-tb > "$out/eco_prepare.log" 2>&1
 echo $? > "$out/eco_prepare.rc"
+if [ "$(cat "$out/eco_prepare.rc")" != 0 ]; then
+  grep -v "Deleting file" "$out/eco_prepare.log" > "$out/eco_prepare.errors"
+  { echo "ci: make eco-rtl eco-tb failed:"; cat "$out/eco_prepare.errors"; } >> "$out/eco_prepare.log"
+fi
 echo $((SECONDS - begin)) > "$out/eco_prepare.seconds"
 
 # Reference model, four-state reset check, and the bench with coverage and mutants
