@@ -138,8 +138,8 @@ eco-rau_top: $(ECO_TB)
 # The project's own checks on the ECO's lane and top
 # Utilisation is left out, because it is a figure of the floorplan, which
 # the ECO keeps.
-ECO_CHECKS := check-scan-rau_lane check-slvt-rau_lane check-clock-rau_lane \
-  check-scan-rau check-slvt-rau check-clock-rau check-flat-timing
+ECO_CHECKS := check-scan-rau_lane check-scan-enable-rau_lane check-slvt-rau_lane check-clock-rau_lane \
+  check-scan-rau check-scan-enable-rau check-slvt-rau check-clock-rau check-flat-timing
 
 .PHONY: eco-checks
 eco-checks: | $(ECO_ROOT)/.links

@@ -7,11 +7,14 @@
 CHECK_PARTITIONS := rau_lane rau_seq
 CHECK_LEVELS := $(CHECK_PARTITIONS) rau
 
-# Scan shift simulation, SLVT share and clock tree of every level
+# Scan shift simulation, scan enable timing, SLVT share and clock tree of
+# every level
 define check_level_rules
-.PHONY: check-scan-$(1) check-slvt-$(1) check-clock-$(1)
+.PHONY: check-scan-$(1) check-scan-enable-$(1) check-slvt-$(1) check-clock-$(1)
 check-scan-$(1):
 	python3 scripts/scan_shift.py $(1)
+check-scan-enable-$(1):
+	bash scripts/check_scan_enable.sh $(1)
 check-slvt-$(1):
 	python3 scripts/check_slvt.py $(1)
 check-clock-$(1):
@@ -35,17 +38,20 @@ check-flat-timing:
 	bash scripts/flat_timing.sh rau
 
 CHECKS := $(addprefix check-scan-,$(CHECK_LEVELS)) \
+  $(addprefix check-scan-enable-,$(CHECK_LEVELS)) \
   $(addprefix check-slvt-,$(CHECK_LEVELS)) \
   $(addprefix check-utilisation-,$(CHECK_PARTITIONS)) \
   $(addprefix check-clock-,$(CHECK_LEVELS)) \
   check-channels check-flat-timing
 
 # Bad inputs, each of which its check must fail on
-CHECKS_BAD := check-scan-bad check-slvt-bad check-utilisation-bad check-clock-bad \
+CHECKS_BAD := check-scan-bad check-scan-enable-bad check-slvt-bad check-utilisation-bad check-clock-bad \
   check-channels-bad check-flat-timing-bad
 .PHONY: $(CHECKS_BAD)
 check-scan-bad:
 	bash scripts/scan_shift_bad.sh rau_lane
+check-scan-enable-bad:
+	bash scripts/check_scan_enable_bad.sh rau_lane
 check-slvt-bad:
 	bash scripts/check_slvt_bad.sh rau_lane
 check-utilisation-bad:
