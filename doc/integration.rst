@@ -132,7 +132,7 @@ every port of every level:
    * - on-chip variation
      - 5% early and late on cells and nets, 10% on the SRAMs
    * - ``scan_en``
-     - 0 in ``func`` and 1 in ``shift``
+     - held at 0 in ``func``, timed as a data input in ``shift``
 
 The top's ports:
 
@@ -448,10 +448,14 @@ in a chain, in the sequencer only for gates of up to 16 flops. Each set's
 scan order file lists every chain position.
 
 In ``shift``, ``scan_en`` is 1, the clock runs at 100 MHz and every clock
-gate passes the clock. In ``func``, ``scan_en`` must be held at 0, because it
-is timed only in ``shift``. Every pin has 40% of the 10 ns period outside in
-``shift``. ``make check-scan-LEVEL`` simulates a shift through every chain
-of the final netlist.
+gate passes the clock. Every pin has 40% of the 10 ns period outside in
+``shift``, and ``scan_en`` is timed there as a data input to the SE pin of
+every scan flop and clock gate, for setup and hold. In ``func``, ``scan_en``
+must be held at 0, and sign-off holds it there by case analysis.
+``make check-scan-LEVEL`` simulates a shift through every chain of the final
+netlist. ``make check-scan-enable-LEVEL`` fails unless every one of those SE
+pins has a timed path from ``scan_en`` in ``shift`` without negative slack,
+for setup at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
