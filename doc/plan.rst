@@ -730,10 +730,11 @@ fault for each (an entry that is never released, answers sent to lanes 2 and 3
 alone), and ``signoff run signoff/rau_lane.toml --only faults`` and its
 sequencer counterpart must see them caught.
 
-CI runs the bench at every level with coverage and mutants. Every level covers
-all of its lines and branches, so no exclusion is needed. The mutants that
-survive change no output, for the reasons below, although the sign-off's proof
-did not settle them in its time:
+CI runs the bench at every level with coverage and mutants, the ECO's lane
+and top included. Every level covers all of its lines and branches, so no
+exclusion is needed. The mutants that survive change no output, for the
+reasons below, although the sign-off's proof did not settle them in its time.
+The ECO's lane and top leave the same survivors as the frozen ones.
 
 .. list-table::
    :header-rows: 1

@@ -45,7 +45,7 @@ rau_lane,period_ns,1.176
 rau_lane,power_mw,12.9681
 rau_lane,setup_slack_ns,0.032234
 rau_lane,synth_cells,21402
-rau_lane,timed_endpoints,19202
+rau_lane,timed_endpoints,23891
 rau_lane,wire_length_um,185793
 rau_lane_eco,bench_burst_rate_pct,100
 rau_lane_eco,bench_cycles,19896

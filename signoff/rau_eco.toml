@@ -11,7 +11,7 @@ gds = "build/rau_eco/final.gds"
 # views. Its post-route repair swaps Vt flavours in place, so cells keep
 # their places while their implants may change.
 [frozen]
-start = "build/rau/final.odb"
+start = "build/rau/route.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 [[mode]]
