@@ -59,10 +59,11 @@ synthesis at 169211c with ``make finish-rau_lane THREADS=4`` and
 R12's route was killed by the kernel's out-of-memory handler 98 minutes in
 (``Out of memory: Killed process 14119 (openroad.bin)``, 12.7 GB resident),
 while the lane's route and a CI dry run with 22 compilers ran beside it. It
-was started again from the clock tree database, and the layout runs are now
-the last that the handler picks. The route, post-route and finish of R12
-are not finished at the commit of this record, and the top and the ECO's top
-are not built on this round.
+was started again from the clock tree database, with the layout runs made
+the last that the handler picks. Memory still ran out beside a second CI
+dry run and the ECO lane's sign-off, and every run was then stopped (see
+below). The route, post-route and finish of R12 are not finished, and the
+top and the ECO's top are not built on this round.
 
 Lane sign-off
 -------------
@@ -92,7 +93,17 @@ chains, 4,658 flops), SLVT 3.1%, utilisation 53.22%, and the clock
 (insertion 143.8 to 219.2 ps at SS with 33.6 ps of skew, 104.4 to
 171.9 ps and 28.1 ps at TT, 83.1 to 148.5 ps and 29.9 ps at FF).
 
-@ECO@
+ECO lane
+--------
+
+E8, ``make eco-rau_lane THREADS=4`` at 8deb4cf on L9, rewired the spares as
+E1 and E6 did: 23,582 cells, setup +32.0 ps at SS and hold +6.4 ps at FF in
+the flow. Its sign-off S26 (``signoff run signoff/rau_lane_eco.toml
+--record -j 4``) passed lock, placement, grid, size, structure, design,
+frozen, lvs and crossings, and was then stopped with every other run of the
+machine, so it gave no verdict. R12's second route was stopped with it,
+after its repair and global route (``route_repaired.odb``) and before the
+end of its detailed route.
 
 Not run
 -------
