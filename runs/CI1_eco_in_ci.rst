@@ -111,3 +111,6 @@ which need the frozen lane's and top's databases. The ECO top's
 configuration has no bench fault of its own. The mutant runs pass with
 survivors noted (one in the ECO lane, at ``lookup_execute & !lookup_fadd``
 in ``rau_lane.v``), which the function groups report but do not fail.
+
+A later dry run on c0c1ed9, with no layout run beside it, passed 18 of 18 in
+1,159 s (``real 19m19.279s``), within the 20-minute aim.
