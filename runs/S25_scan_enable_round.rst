@@ -74,7 +74,7 @@ S25, ``signoff run signoff/rau_lane.toml --record -j 4`` at 8deb4cf on L9::
   PASS  ir           2 of 2 items passed, 1395 s
   SIGNOFF PASS rau_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-Setup +32.2 ps at SS and hold +2.0 ps at FF in ``func``, 12.97 mW, drop
+Setup +32.2 ps at SS and hold +2.0 ps at SS (+6.4 ps at FF) in ``func``, 12.97 mW, drop
 0.30% on VDD. In ``shift`` the timing report now holds a path from
 ``scan_en`` to each of the 4,689 SE pins, setup and hold, and the worst
 setup path of the mode is one of them::
@@ -101,9 +101,15 @@ E1 and E6 did: 23,582 cells, setup +32.0 ps at SS and hold +6.4 ps at FF in
 the flow. Its sign-off S26 (``signoff run signoff/rau_lane_eco.toml
 --record -j 4``) passed lock, placement, grid, size, structure, design,
 frozen, lvs and crossings, and was then stopped with every other run of the
-machine, so it gave no verdict. R12's second route was stopped with it,
-after its repair and global route (``route_repaired.odb``) and before the
-end of its detailed route.
+machine. R12's second route was stopped with it, after its repair and
+global route (``route_repaired.odb``) and before the end of its detailed
+route. S26 was run again alone at 0984fef with ``-j 8``::
+
+  slack setup/shift/SS 5.4551 ns (at least 0), scan_en to u_fadd.u_stage_gate.u_icg/SE
+  SIGNOFF PASS rau_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Setup +32.0 ps at SS, hold +1.8 ps at SS (+6.4 ps at FF), 12.95 mW, drop
+0.30% on VDD.
 
 Not run
 -------

@@ -70,7 +70,7 @@ rau_lane_eco,period_ns,1.176
 rau_lane_eco,power_mw,12.9529
 rau_lane_eco,setup_slack_ns,0.032019
 rau_lane_eco,synth_cells,21519
-rau_lane_eco,timed_endpoints,19202
+rau_lane_eco,timed_endpoints,23891
 rau_lane_eco,wire_length_um,186245
 rau_seq,bench_burst_rate_pct,100
 rau_seq,bench_cycles,19899

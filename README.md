@@ -28,14 +28,14 @@ made without those paths and no longer count. The record of this round is
 The lane was built again from synthesis at 169211c (L9) and matches L8 to
 the cell (23,582 cells, setup +32.2 ps at SS and hold +6.4 ps at FF in the
 flow). Its sign-off S25 at 8deb4cf gives
-SIGNOFF PASS (setup +32.2 ps at SS, hold +2.0 ps at FF, 12.97 mW, drop
-0.30%); in `shift` its worst setup path runs from `scan_en` to a clock
+SIGNOFF PASS (setup +32.2 ps at SS, hold +2.0 ps at SS and +6.4 ps at FF,
+12.97 mW, drop 0.30%); in `shift` its worst setup path runs from `scan_en` to a clock
 gate's SE pin, with 5,456.1 ps of slack. The ECO's lane was
 built again on L9 (E8, `make eco-rau_lane THREADS=4` at 8deb4cf: setup
-+32.0 ps at SS, hold +6.4 ps at FF in the flow). Its sign-off S26 was
-stopped with every other run of the machine after nine checks had passed
-(lock, placement, grid, size, structure, design, frozen, lvs and crossings),
-so it is not signed off on this round.
++32.0 ps at SS, hold +6.4 ps at FF in the flow). Its first sign-off was
+stopped with every other run of the machine. S26 at 0984fef gives SIGNOFF
+PASS (setup +32.0 ps at SS, hold +1.8 ps at SS and +6.4 ps at FF,
+12.95 mW, drop 0.30%, frozen passes).
 
 The sequencer was started again from synthesis at 169211c (R12). Its
 placement and clock tree match P54 and C14 of R11 to the figure. Its route
@@ -69,7 +69,7 @@ for the layout itself. It has not run since, so its pending row stays.
 | clock, lane, placed | 1.176 ns at SS, WNS no worse than -59 ps | -18.5 ps | L9 placement, 169211c (L1 and L8 alike) |
 | clock, sequencer, placed | as above | -1.3 ps | P54 (R11), again in R12 at 169211c |
 | clock, top, placed | as above | -0.1 ps | T22 placement, 3f32e68 |
-| clock, lane, routed | setup at SS and hold at FF met in func and shift | met: setup +32.2 ps at SS, hold +2.0 ps at FF; in shift from `scan_en`, setup +5,456.1 ps at SS | sign-off S25 at 8deb4cf on L9 |
+| clock, lane, routed | setup at SS and hold at FF met in func and shift | met: setup +32.2 ps at SS, hold +2.0 ps at SS and +6.4 ps at FF; in shift from `scan_en`, setup +5,456.1 ps at SS | sign-off S25 at 8deb4cf on L9 |
 | clock, sequencer, routed | as above | not run with `scan_en` timed; S22 (before it): setup +2.5 ps at SS, hold +1.9 ps at FF | sign-off S22 at 7a9cd30 on R11 post-route run 4 |
 | clock, top, routed | as above | not run with `scan_en` timed; S23 (before it): setup +2.6 ps at SS, hold +2.7 ps at FF; flat: setup +2.6 ps at SS, hold +1.6 ps at FF in func | sign-off S23 at 0139850 on T22; `make check-flat-timing` on T22, 3f32e68 |
 | clock insertion, lane | at most 250 ps | 219.2 ps at SS, 171.9 at TT, 148.5 at FF | `make check-clock-rau_lane` on L9, 8deb4cf |
@@ -101,11 +101,11 @@ The open sign-off items stand in `signoff/pending` with their figures.
 | sequencer floorplan and route (DR-13) | redrawn; global route without overflow at full capacity (P49, P51, P53); detailed route with no violation (R10, R11 at the core fixed at RTL freeze); R11 post-route run 4 passed sign-off S22 before `scan_en` was timed in `shift`; its rebuild R12 is not finished |
 | return stations (DR-15) | the top's setup passes (S12) |
 | bump landings (DR-14) | four 1.6 um M9 straps per bump; the top's drc and drop in S23 (`runs/R11r4_T22_closure.rst`) |
-| whole sign-off runs | with `scan_en` timed in `shift`: lane S25 SIGNOFF PASS, ECO lane S26 stopped after nine checks passed; sequencer, top and ECO top not run; the passes S21, S22, S23 and E6 were made before it |
+| whole sign-off runs | with `scan_en` timed in `shift`: lane S25 SIGNOFF PASS, ECO lane S26 SIGNOFF PASS; sequencer, top and ECO top not run; the passes S21, S22, S23 and E6 were made before it |
 | flat timing across both levels (DR-18) | passes on T22 in func and shift (setup +2.6 ps at SS, hold +1.6 ps at FF in func), with `scan_en` still held at 1 in shift; `make check-flat-timing`, 3f32e68; not run with `scan_en` timed |
 | clock tree targets | met by the lane; missed by the sequencer after more than three structures (C9, C10a to C10c, C11 T1 to T4; 347.7 ps and 126.7 ps of skew on R11 run 4) and so at the top (580.6 ps, 195.9 ps on T22) |
 | history queue throughput (DR-17) | fixed in the RTL and bench at fc1870e; the sequencer (R10, R11) and the top (T22) are built on it |
-| ECO (saturating unsigned fetch-add) | specification, review, RTL and bench patches (bench passes on the patched lane, fails on the frozen one), layout stage and configurations in the repository; the lane's ECO is metal-only on 18 spare gates and a buffer (E1, again in E6 on the new views), setup +32.0 ps at SS and hold +6.4 ps at FF in the flow; its sign-off E6 is SIGNOFF PASS (12.95 mW); the ECO's top E7 (the T22 route on the four ECO lanes) reads +8.7 ps and +2.7 ps in the flow, and its sign-off S24 is in `runs/R11r4_T22_closure.rst`; on this round E8 built the lane's ECO again on L9 (+32.0 ps at SS, +6.4 ps at FF in the flow), and its sign-off S26 was stopped before a verdict |
+| ECO (saturating unsigned fetch-add) | specification, review, RTL and bench patches (bench passes on the patched lane, fails on the frozen one), layout stage and configurations in the repository; the lane's ECO is metal-only on 18 spare gates and a buffer (E1, again in E6 on the new views), setup +32.0 ps at SS and hold +6.4 ps at FF in the flow; its sign-off E6 is SIGNOFF PASS (12.95 mW); the ECO's top E7 (the T22 route on the four ECO lanes) reads +8.7 ps and +2.7 ps in the flow, and its sign-off S24 is in `runs/R11r4_T22_closure.rst`; on this round E8 built the lane's ECO again on L9 (+32.0 ps at SS, +6.4 ps at FF in the flow), and its sign-off S26 gives SIGNOFF PASS |
 | hand-off views and integration notes | no hand-off set is written from this round's layouts; `doc/integration.rst` has the flat timing of T22, and its clock and power tables still read "figure from the release run" |
 | scan enable timing (shift) | timed at every level by the constraints (169211c); `make check-scan-enable-LEVEL` passes on the lane (L9) and fails, as it must, with `scan_en` held at 1; not run on the sequencer and the top |
 | CI | also prepares the ECO's RTL and bench and runs the function levels of the ECO's lane and top, the ECO lane's bench fault and the reset check on the ECO's RTL; a patch that no longer applies fails it (record CI1); 18 of 18 pass in 1,159 s on an idle machine (CI dry run on c0c1ed9), against the 20-minute aim |
