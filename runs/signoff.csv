@@ -89,10 +89,10 @@ rau_seq,core_area_um2,33985.2
 rau_seq,die_area_um2,35694.6
 rau_seq,excepted_endpoints,0
 rau_seq,exceptions,1
-rau_seq,hold_slack_ns,0.001929
+rau_seq,hold_slack_ns,0.00189
 rau_seq,period_ns,1.176
-rau_seq,power_mw,83.8527
-rau_seq,setup_slack_ns,0.002549
+rau_seq,power_mw,83.853
+rau_seq,setup_slack_ns,0.003616
 rau_seq,synth_cells,47041
-rau_seq,timed_endpoints,48352
-rau_seq,wire_length_um,838382
+rau_seq,timed_endpoints,60172
+rau_seq,wire_length_um,838441

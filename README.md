@@ -15,15 +15,15 @@ and `doc/plan.rst` says how it is built.
 
 ![Lane after routing, run L8, which L9 repeats to the cell](runs/img/rau_lane_finish_l8.png)
 
-![Sequencer after routing, R11 post-route run 4](runs/img/rau_seq_finish_r11_run4.png)
+![Sequencer after routing, run R12](runs/img/rau_seq_finish_r12.png)
 
 **Status: not signed off.** Sign-off now times `scan_en` as a data input in
 `shift`, with its 40% budget, to the SE pin of every scan flop and clock gate
 (169211c). It had been held at 1 there, so no path from it was timed in any
 mode. Every level therefore needs a new sign-off. The earlier passes of the
 lane (S21), the sequencer (S22), the top (S23) and the ECO's lane (E6) were
-made without those paths and no longer count. The record of this round is
-`runs/S25_scan_enable_round.rst`.
+made without those paths and no longer count. The records of this round are
+`runs/S25_scan_enable_round.rst` and `runs/R12_S27_sequencer_round.rst`.
 
 The lane was built again from synthesis at 169211c (L9) and matches L8 to
 the cell (23,582 cells, setup +32.2 ps at SS and hold +6.4 ps at FF in the
@@ -37,18 +37,24 @@ stopped with every other run of the machine. S26 at 0984fef gives SIGNOFF
 PASS (setup +32.0 ps at SS, hold +1.8 ps at SS and +6.4 ps at FF,
 12.95 mW, drop 0.30%, frozen passes).
 
-The sequencer was started again from synthesis at 169211c (R12). Its
-placement and clock tree match P54 and C14 of R11 to the figure. Its route
-was stopped twice, once by the kernel's out-of-memory handler and once with
-every other run of the machine, so it is not finished and its sign-off is
-not run. The top
-(needing the sequencer's views) and the ECO's top are not built on this
-round, and their sign-offs are not run. Release 1.0 is not named.
+The sequencer was built again from synthesis (R12: placement and tree at
+169211c, route to finish at 5099e0a, with the same flow). It repeats R11
+and its post-route run 4 within a few ps (finish +2.8 ps at SS and +0.1 ps
+at FF in the flow, 59,344 cells, 2,367 hold buffers). Its sign-off S27 at
+5099e0a gives SIGNOFF PASS (setup +3.6 ps at SS, hold +1.9 ps at FF,
+83.85 mW, drop 0.40%); in `shift` its worst setup path runs from `scan_en`
+to a clock gate's SE pin, with 4,972.1 ps of slack.
 
-The figures of the sequencer and the top in the table below are those of
-the delivered layouts, R11 post-route run 4 and T22, from the project's own
-checks at 3f32e68 and sign-off S22 and S23, which ran before `scan_en` was
-timed in `shift`. Flat timing in `shift` on T22 held `scan_en` at 1 too.
+The top was started again on R12's views at 5099e0a (T23). Its floorplan,
+placement and clock tree repeat T22's figures; its route, post-route repair
+and finish are not finished on this round. The top's and the ECO top's
+sign-offs with `scan_en` timed are therefore not run, nor the top's project
+checks. Release 1.0 is not named.
+
+The figures of the top in the table below are those of the delivered
+layout T22, from the project's own checks at 3f32e68 and sign-off S23,
+which ran before `scan_en` was timed in `shift`. Flat timing in `shift` on
+T22 held `scan_en` at 1 too.
 
 Clock insertion and skew miss at the sequencer and the top, after more than
 three tree structures. They stand in `signoff/pending` as the project's own
@@ -70,18 +76,18 @@ for the layout itself. It has not run since, so its pending row stays.
 | clock, sequencer, placed | as above | -1.3 ps | P54 (R11), again in R12 at 169211c |
 | clock, top, placed | as above | -0.1 ps | T22 placement, 3f32e68 |
 | clock, lane, routed | setup at SS and hold at FF met in func and shift | met: setup +32.2 ps at SS, hold +2.0 ps at SS and +6.4 ps at FF; in shift from `scan_en`, setup +5,456.1 ps at SS | sign-off S25 at 8deb4cf on L9 |
-| clock, sequencer, routed | as above | not run with `scan_en` timed; S22 (before it): setup +2.5 ps at SS, hold +1.9 ps at FF | sign-off S22 at 7a9cd30 on R11 post-route run 4 |
+| clock, sequencer, routed | as above | met: setup +3.6 ps at SS, hold +1.9 ps at FF; in shift from `scan_en`, setup +4,972.1 ps at SS | sign-off S27 at 5099e0a on R12 |
 | clock, top, routed | as above | not run with `scan_en` timed; S23 (before it): setup +2.6 ps at SS, hold +2.7 ps at FF; flat: setup +2.6 ps at SS, hold +1.6 ps at FF in func | sign-off S23 at 0139850 on T22; `make check-flat-timing` on T22, 3f32e68 |
 | clock insertion, lane | at most 250 ps | 219.2 ps at SS, 171.9 at TT, 148.5 at FF | `make check-clock-rau_lane` on L9, 8deb4cf |
 | clock skew between registers that talk, lane | at most 40 ps | 33.6 ps at SS, 28.1 at TT, 29.9 at FF | as above |
-| clock insertion and skew, sequencer | at most 250 ps, 40 ps | missed: 188.4 to 347.7 ps at SS, skew 126.7 ps (TT 276.8 ps and 103.6 ps, FF 239.9 ps and 90.9 ps) | `make check-clock-rau_seq` on R11 post-route run 4, 3f32e68 |
+| clock insertion and skew, sequencer | at most 250 ps, 40 ps | missed: 188.3 to 347.7 ps at SS, skew 126.6 ps (TT 276.8 ps and 103.6 ps, FF 240.0 ps and 90.9 ps) | `make check-clock-rau_seq` on R12, 5099e0a |
 | clock insertion and skew, top | at most 400 ps, 40 ps | missed: 320.1 to 580.6 ps at SS flat, skew 195.9 ps (TT 239.4 to 454.5 ps and 147.7 ps, FF 194.8 to 393.7 ps and 117.3 ps) | `make check-clock-rau` on T22 with R11 post-route run 4, 3f32e68 |
-| SLVT share per level | at most 25% | lane 3.1%, sequencer 6.4%, top 1.2% | `make check-slvt-LEVEL` on L9 (8deb4cf), R11 post-route run 4 and T22 (3f32e68) |
-| starting utilisation | sequencer 52%, lane 54% | 52.55%, 53.22% | `make check-utilisation-LEVEL` on R11 post-route run 4 (3f32e68) and L9 (8deb4cf) |
+| SLVT share per level | at most 25% | lane 3.1%, sequencer 6.4%, top 1.2% | `make check-slvt-LEVEL` on L9 (8deb4cf), R12 (5099e0a) and T22 (3f32e68) |
+| starting utilisation | sequencer 52%, lane 54% | 52.55%, 53.22% | `make check-utilisation-LEVEL` on R12 (5099e0a) and L9 (8deb4cf) |
 | channels between partitions | at most 12 um | 12.000 um | `make check-channels` on T22, 3f32e68 |
-| static IR drop | 0.75% in a partition, 2.25% at the top | lane 0.30%, sequencer 0.40%, top 2.05% | sign-off S25 on L9, S22 on R11 post-route run 4, S23 on T22 |
+| static IR drop | 0.75% in a partition, 2.25% at the top | lane 0.30%, sequencer 0.40%, top 2.05% | sign-off S25 on L9, S27 on R12, S23 on T22 |
 | lane cells (estimate 21,000) | `INFLIGHT_DEPTH` 12 to 24 | 21,402 at 13 | L9 synthesis, 169211c |
-| scan enable timed in shift, every level | setup and hold met from `scan_en` to every SE pin | lane: 4,658 flop and 31 clock gate SE pins timed, worst setup slack 5,455.6 ps at SS, hold 24.0 ps at FF; sequencer and top not run on this round | `make check-scan-enable-rau_lane` on L9, 8deb4cf |
+| scan enable timed in shift, every level | setup and hold met from `scan_en` to every SE pin | lane: 4,658 flop and 31 clock gate SE pins timed, worst setup slack 5,455.6 ps at SS, hold 24.0 ps at FF; sequencer: 10,616 flop and 1,204 clock gate SE pins, 4,971.5 ps and 60.4 ps; top not run on this round | `make check-scan-enable-LEVEL` on L9 (8deb4cf) and R12 (5099e0a) |
 
 The bench passes at every level, the ECO's lane and top included, and
 covers every line and branch of the RTL at each, with no exclusion. The
@@ -98,16 +104,16 @@ The open sign-off items stand in `signoff/pending` with their figures.
 |---|---|
 | specification, review table, model checking | done (`doc/`); DR-13 to DR-18, the reviews of the slot rows, the return stations and the ECO in `doc/design_review.rst` |
 | RTL, reference model, testbench | three reviewed changes since the freeze at e2d0012 (slot rows, return stations, history queue); bench, coverage and mutants pass |
-| sequencer floorplan and route (DR-13) | redrawn; global route without overflow at full capacity (P49, P51, P53); detailed route with no violation (R10, R11 at the core fixed at RTL freeze); R11 post-route run 4 passed sign-off S22 before `scan_en` was timed in `shift`; its rebuild R12 is not finished |
+| sequencer floorplan and route (DR-13) | redrawn; global route without overflow at full capacity (P49, P51, P53); detailed route with no violation (R10, R11 at the core fixed at RTL freeze); its rebuild R12 repeats R11 post-route run 4 and passes sign-off S27 with `scan_en` timed |
 | return stations (DR-15) | the top's setup passes (S12) |
 | bump landings (DR-14) | four 1.6 um M9 straps per bump; the top's drc and drop in S23 (`runs/R11r4_T22_closure.rst`) |
-| whole sign-off runs | with `scan_en` timed in `shift`: lane S25 SIGNOFF PASS, ECO lane S26 SIGNOFF PASS; sequencer, top and ECO top not run; the passes S21, S22, S23 and E6 were made before it |
+| whole sign-off runs | with `scan_en` timed in `shift`: lane S25, ECO lane S26 and sequencer S27 SIGNOFF PASS; top and ECO top not run; the passes S21, S22, S23 and E6 were made before it |
 | flat timing across both levels (DR-18) | passes on T22 in func and shift (setup +2.6 ps at SS, hold +1.6 ps at FF in func), with `scan_en` still held at 1 in shift; `make check-flat-timing`, 3f32e68; not run with `scan_en` timed |
-| clock tree targets | met by the lane; missed by the sequencer after more than three structures (C9, C10a to C10c, C11 T1 to T4; 347.7 ps and 126.7 ps of skew on R11 run 4) and so at the top (580.6 ps, 195.9 ps on T22) |
+| clock tree targets | met by the lane; missed by the sequencer after more than three structures (C9, C10a to C10c, C11 T1 to T4; 347.7 ps and 126.6 ps of skew on R12) and so at the top (580.6 ps, 195.9 ps on T22) |
 | history queue throughput (DR-17) | fixed in the RTL and bench at fc1870e; the sequencer (R10, R11) and the top (T22) are built on it |
 | ECO (saturating unsigned fetch-add) | specification, review, RTL and bench patches (bench passes on the patched lane, fails on the frozen one), layout stage and configurations in the repository; the lane's ECO is metal-only on 18 spare gates and a buffer (E1, again in E6 on the new views), setup +32.0 ps at SS and hold +6.4 ps at FF in the flow; its sign-off E6 is SIGNOFF PASS (12.95 mW); the ECO's top E7 (the T22 route on the four ECO lanes) reads +8.7 ps and +2.7 ps in the flow, and its sign-off S24 is in `runs/R11r4_T22_closure.rst`; on this round E8 built the lane's ECO again on L9 (+32.0 ps at SS, +6.4 ps at FF in the flow), and its sign-off S26 gives SIGNOFF PASS |
-| hand-off views and integration notes | no hand-off set is written from this round's layouts; `doc/integration.rst` has the flat timing of T22, and its clock and power tables still read "figure from the release run" |
-| scan enable timing (shift) | timed at every level by the constraints (169211c); `make check-scan-enable-LEVEL` passes on the lane (L9) and fails, as it must, with `scan_en` held at 1; not run on the sequencer and the top |
+| hand-off views and integration notes | `make handoff-rau_lane`, `handoff-rau_lane_eco` and `handoff-rau_seq` write the sets of L9, E8 and R12 (5099e0a); the top's and the ECO top's are not written on this round; `doc/integration.rst` has the flat timing of T22, and its clock and power tables still read "figure from the release run" |
+| scan enable timing (shift) | timed at every level by the constraints (169211c); `make check-scan-enable-LEVEL` passes on the lane (L9), the ECO lane (E8) and the sequencer (R12), and fails, as it must, with `scan_en` held at 1; not run on the top |
 | CI | also prepares the ECO's RTL and bench and runs the function levels of the ECO's lane and top, the ECO lane's bench fault and the reset check on the ECO's RTL; a patch that no longer applies fails it (record CI1); 18 of 18 pass in 1,159 s on an idle machine (CI dry run on c0c1ed9), against the 20-minute aim |
 | release 1.0 | open |
 
