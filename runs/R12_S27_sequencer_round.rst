@@ -4,7 +4,7 @@ R12, S27 and T23, the sequencer with scan enable timed in shift
 This record covers the sequencer built again from synthesis (R12), its
 sign-off with ``scan_en`` timed as a data input in ``shift`` (S27), its
 project checks and hand-off set, the project checks of the ECO's lane on
-E8, and the start of the top's rebuild on R12's views (T23). Every stage
+E8, and the top built again on R12's views (T23). Every stage
 ran in the project's build folder from a clean checkout of the commit
 named.
 
@@ -121,4 +121,84 @@ The hand-off sets ``make handoff-rau_lane`` (L9) and
 T23, top
 --------
 
-T23_RESULT
+Run: ``make finish-rau THREADS=4`` (route on eight threads as pinned) at
+5099e0a, on R12's views and L9's, from the floorplan on.
+
+.. list-table:: Flow figures at SS for setup and FF for hold (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+     - Cells
+     - Buffers, hold buffers
+     - T22
+   * - place
+     - -0.1
+     - +15.0
+     - 10,685
+     - 1,466, 0
+     - alike
+   * - cts
+     - -21.4
+     - +4.9
+     - 12,496
+     - 3,134, 1,269
+     - alike
+   * - route
+     - -86.4 (``req_ready``)
+     - -1.1
+     - 13,726
+     - 4,364, 2,318
+     - -74.6, -1.9, 13,728
+   * - postroute
+     - +5.9
+     - +2.3
+     - 13,726
+     - 4,364, 2,318
+     - +2.2, +2.7
+   * - finish
+     - +3.0
+     - +2.3
+     - 13,726
+     - 4,364, 2,318
+     - +8.7, +2.7
+
+The global route has no overflow and the detailed route no violation. The
+top's registers are clocked at 471.1 to 570.6 ps at SS in the flow.
+The flow's drop estimate reads 9.45 mV on VDD and 5.43 mV on VSS at TT.
+
+.. image:: img/rau_finish_t23.png
+
+Project checks on T23 with R12 and L9 (5099e0a)::
+
+  PASS scan_enable rau shift SS: setup from scan_en to 32949/32949 flop and 1352/1352 clock gate SE pins timed, worst slack 4078.8 ps (flops 4439.2 ps, clock gates 4078.8 ps)
+  PASS scan_enable rau shift FF: hold from scan_en to 32949/32949 flop and 1352/1352 clock gate SE pins timed, worst slack 35.4 ps (flops 35.4 ps, clock gates 334.0 ps)
+  FAIL clock rau func SS: insertion 570.6 ps over 400, skew 186.8 ps over 40; insertion 320.1 to 570.6 ps (limit 400), skew 186.8 ps between registers that talk (limit 40)
+  FAIL clock rau func TT: insertion 451.9 ps over 400, skew 139.6 ps over 40; insertion 239.4 to 451.9 ps (limit 400), skew 139.6 ps between registers that talk (limit 40)
+  FAIL clock rau func FF: skew 113.0 ps over 40; insertion 194.8 to 391.3 ps (limit 400), skew 113.0 ps between registers that talk (limit 40)
+
+The scan enable check times the whole design flat, with the partitions'
+netlists and parasitics. The clock check misses as on T22 (pending row
+``clock_insertion``). Flat timing (``make check-flat-timing``) passed its
+first corner and was stopped with the round's runs in its second, so it
+is not finished::
+
+  PASS flat rau func SS: setup func at SS: WNS 6.4 ps, TNS 0.0 ps, 0 failing endpoints
+
+The scan shift, SLVT and channel checks of T23 were not run.
+
+S28, ``signoff run signoff/rau.toml --record -j 6`` at f45da3f on T23,
+passed lock, size, structure, design, equiv, crossings, electrical,
+parasitics, slack, corners, placement, exceptions, constrained, clocks,
+grid, coverage, sdc, bench, rtl, power, routing, gatesim, macros, ir and
+mutants (25 checks; the drop reads 2.05% on VDD in its ``ir/VDD.log``), and
+was stopped with the round's runs before lvs and drc had ended. The
+top is therefore not signed off, and no figure of S28 is in
+``runs/signoff.csv``.
+
+E9, ``make eco-rau_top THREADS=4`` at f45da3f, repaired and finished T23's
+route on the four E8 lanes in ``build/rau_eco``: +5.9 ps at SS and +2.3 ps
+at FF after the post-route repair, +3.0 ps and +2.3 ps at the finish, 13,726
+cells. Its sign-off, with the ``[frozen]`` start on the top's routed
+database, is not run.

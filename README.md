@@ -11,7 +11,7 @@ partition `rau_seq`, four execute lane partitions `rau_lane` and 21 SRAM
 macros. `doc/interface.rst` is the specification of what you see at the ports
 and `doc/plan.rst` says how it is built.
 
-![Top level after routing, run T22](runs/img/rau_finish_t22.png)
+![Top level after routing, run T23](runs/img/rau_finish_t23.png)
 
 ![Lane after routing, run L8, which L9 repeats to the cell](runs/img/rau_lane_finish_l8.png)
 
@@ -45,16 +45,23 @@ at FF in the flow, 59,344 cells, 2,367 hold buffers). Its sign-off S27 at
 83.85 mW, drop 0.40%); in `shift` its worst setup path runs from `scan_en`
 to a clock gate's SE pin, with 4,972.1 ps of slack.
 
-The top was started again on R12's views at 5099e0a (T23). Its floorplan,
-placement and clock tree repeat T22's figures; its route, post-route repair
-and finish are not finished on this round. The top's and the ECO top's
-sign-offs with `scan_en` timed are therefore not run, nor the top's project
-checks. Release 1.0 is not named.
+The top was built again on R12's and L9's views at 5099e0a (T23): its
+placement and tree repeat T22's figures, and it finishes at +3.0 ps at SS
+and +2.3 ps at FF in the flow (13,726 cells). In `shift`, `scan_en` meets
+setup and hold at all 32,949 flop and 1,352 clock gate SE pins in flat
+timing (`make check-scan-enable-rau`: 4,078.8 ps at SS, 35.4 ps at FF).
+The top's sign-off on T23 (S28) passed 25 checks, slack, clocks, ir and
+mutants among them, and was stopped with the round's runs before its lvs
+and drc checks ended, so the top is not signed off with `scan_en` timed.
+The ECO top was built on T23's route (E9, `make eco-rau_top`: +3.0 ps at
+SS, +2.3 ps at FF in the flow); its sign-off is not run. Release 1.0 is not
+named.
 
-The figures of the top in the table below are those of the delivered
-layout T22, from the project's own checks at 3f32e68 and sign-off S23,
-which ran before `scan_en` was timed in `shift`. Flat timing in `shift` on
-T22 held `scan_en` at 1 too.
+The top's clock figures in the table below are T23's. Its SLVT share,
+channels, drop and flat timing are those of the delivered layout T22, from
+the project's own checks at 3f32e68 and sign-off S23, which ran before
+`scan_en` was timed in `shift`; flat timing in `shift` on T22 held
+`scan_en` at 1.
 
 Clock insertion and skew miss at the sequencer and the top, after more than
 three tree structures. They stand in `signoff/pending` as the project's own
@@ -81,13 +88,13 @@ for the layout itself. It has not run since, so its pending row stays.
 | clock insertion, lane | at most 250 ps | 219.2 ps at SS, 171.9 at TT, 148.5 at FF | `make check-clock-rau_lane` on L9, 8deb4cf |
 | clock skew between registers that talk, lane | at most 40 ps | 33.6 ps at SS, 28.1 at TT, 29.9 at FF | as above |
 | clock insertion and skew, sequencer | at most 250 ps, 40 ps | missed: 188.3 to 347.7 ps at SS, skew 126.6 ps (TT 276.8 ps and 103.6 ps, FF 240.0 ps and 90.9 ps) | `make check-clock-rau_seq` on R12, 5099e0a |
-| clock insertion and skew, top | at most 400 ps, 40 ps | missed: 320.1 to 580.6 ps at SS flat, skew 195.9 ps (TT 239.4 to 454.5 ps and 147.7 ps, FF 194.8 to 393.7 ps and 117.3 ps) | `make check-clock-rau` on T22 with R11 post-route run 4, 3f32e68 |
+| clock insertion and skew, top | at most 400 ps, 40 ps | missed: 320.1 to 570.6 ps at SS flat, skew 186.8 ps (TT 239.4 to 451.9 ps and 139.6 ps, FF 194.8 to 391.3 ps and 113.0 ps) | `make check-clock-rau` on T23 with R12, 5099e0a |
 | SLVT share per level | at most 25% | lane 3.1%, sequencer 6.4%, top 1.2% | `make check-slvt-LEVEL` on L9 (8deb4cf), R12 (5099e0a) and T22 (3f32e68) |
 | starting utilisation | sequencer 52%, lane 54% | 52.55%, 53.22% | `make check-utilisation-LEVEL` on R12 (5099e0a) and L9 (8deb4cf) |
 | channels between partitions | at most 12 um | 12.000 um | `make check-channels` on T22, 3f32e68 |
 | static IR drop | 0.75% in a partition, 2.25% at the top | lane 0.30%, sequencer 0.40%, top 2.05% | sign-off S25 on L9, S27 on R12, S23 on T22 |
 | lane cells (estimate 21,000) | `INFLIGHT_DEPTH` 12 to 24 | 21,402 at 13 | L9 synthesis, 169211c |
-| scan enable timed in shift, every level | setup and hold met from `scan_en` to every SE pin | lane: 4,658 flop and 31 clock gate SE pins timed, worst setup slack 5,455.6 ps at SS, hold 24.0 ps at FF; sequencer: 10,616 flop and 1,204 clock gate SE pins, 4,971.5 ps and 60.4 ps; top not run on this round | `make check-scan-enable-LEVEL` on L9 (8deb4cf) and R12 (5099e0a) |
+| scan enable timed in shift, every level | setup and hold met from `scan_en` to every SE pin | lane: 4,658 flop and 31 clock gate SE pins timed, worst setup slack 5,455.6 ps at SS, hold 24.0 ps at FF; sequencer: 10,616 flop and 1,204 clock gate SE pins, 4,971.5 ps and 60.4 ps; top, flat: 32,949 flop and 1,352 clock gate SE pins, 4,078.8 ps and 35.4 ps | `make check-scan-enable-LEVEL` on L9 (8deb4cf), R12 and T23 (5099e0a) |
 
 The bench passes at every level, the ECO's lane and top included, and
 covers every line and branch of the RTL at each, with no exclusion. The
@@ -107,13 +114,13 @@ The open sign-off items stand in `signoff/pending` with their figures.
 | sequencer floorplan and route (DR-13) | redrawn; global route without overflow at full capacity (P49, P51, P53); detailed route with no violation (R10, R11 at the core fixed at RTL freeze); its rebuild R12 repeats R11 post-route run 4 and passes sign-off S27 with `scan_en` timed |
 | return stations (DR-15) | the top's setup passes (S12) |
 | bump landings (DR-14) | four 1.6 um M9 straps per bump; the top's drc and drop in S23 (`runs/R11r4_T22_closure.rst`) |
-| whole sign-off runs | with `scan_en` timed in `shift`: lane S25, ECO lane S26 and sequencer S27 SIGNOFF PASS; top and ECO top not run; the passes S21, S22, S23 and E6 were made before it |
+| whole sign-off runs | with `scan_en` timed in `shift`: lane S25, ECO lane S26 and sequencer S27 SIGNOFF PASS; the top's S28 on T23 stopped after 25 passing checks, before lvs and drc ended; ECO top (E9) not run; the passes S21, S22, S23 and E6 were made before it |
 | flat timing across both levels (DR-18) | passes on T22 in func and shift (setup +2.6 ps at SS, hold +1.6 ps at FF in func), with `scan_en` still held at 1 in shift; `make check-flat-timing`, 3f32e68; not run with `scan_en` timed |
-| clock tree targets | met by the lane; missed by the sequencer after more than three structures (C9, C10a to C10c, C11 T1 to T4; 347.7 ps and 126.6 ps of skew on R12) and so at the top (580.6 ps, 195.9 ps on T22) |
+| clock tree targets | met by the lane; missed by the sequencer after more than three structures (C9, C10a to C10c, C11 T1 to T4; 347.7 ps and 126.6 ps of skew on R12) and so at the top (570.6 ps, 186.8 ps on T23) |
 | history queue throughput (DR-17) | fixed in the RTL and bench at fc1870e; the sequencer (R10, R11) and the top (T22) are built on it |
 | ECO (saturating unsigned fetch-add) | specification, review, RTL and bench patches (bench passes on the patched lane, fails on the frozen one), layout stage and configurations in the repository; the lane's ECO is metal-only on 18 spare gates and a buffer (E1, again in E6 on the new views), setup +32.0 ps at SS and hold +6.4 ps at FF in the flow; its sign-off E6 is SIGNOFF PASS (12.95 mW); the ECO's top E7 (the T22 route on the four ECO lanes) reads +8.7 ps and +2.7 ps in the flow, and its sign-off S24 is in `runs/R11r4_T22_closure.rst`; on this round E8 built the lane's ECO again on L9 (+32.0 ps at SS, +6.4 ps at FF in the flow), and its sign-off S26 gives SIGNOFF PASS |
 | hand-off views and integration notes | `make handoff-rau_lane`, `handoff-rau_lane_eco` and `handoff-rau_seq` write the sets of L9, E8 and R12 (5099e0a); the top's and the ECO top's are not written on this round; `doc/integration.rst` has the flat timing of T22, and its clock and power tables still read "figure from the release run" |
-| scan enable timing (shift) | timed at every level by the constraints (169211c); `make check-scan-enable-LEVEL` passes on the lane (L9), the ECO lane (E8) and the sequencer (R12), and fails, as it must, with `scan_en` held at 1; not run on the top |
+| scan enable timing (shift) | timed at every level by the constraints (169211c); `make check-scan-enable-LEVEL` passes on the lane (L9), the ECO lane (E8), the sequencer (R12) and the top (T23, flat), and fails, as it must, with `scan_en` held at 1 |
 | CI | also prepares the ECO's RTL and bench and runs the function levels of the ECO's lane and top, the ECO lane's bench fault and the reset check on the ECO's RTL; a patch that no longer applies fails it (record CI1); 18 of 18 pass in 1,159 s on an idle machine (CI dry run on c0c1ed9), against the 20-minute aim |
 | release 1.0 | open |
 
