@@ -207,13 +207,16 @@ no result kept                            NO_RESULT
 A slot awaits a result from the release of its request, if history is enabled
 at that release. Otherwise, and after reset or a sequence reset of its source,
 it keeps no result. A replay accepted 3 or more edges after the response of
-its request left the east port gets REPLAY (or REPLAY_NOT_EXECUTED). The
-exception is a history write that waits for its bank because replays of other
-results read that bank. A replay of its result then gets RETRY until the write
-lands, and each replay answered with RETRY lets a waiting write land. An
-earlier replay gets RETRY or REPLAY, and both are correct (see `Ordering`_).
-A replay never reports the original status, only whether the request was
-executed.
+its request left the east port gets REPLAY (or REPLAY_NOT_EXECUTED), unless
+the history write for its slot still waits. History writes are applied in the
+order in which their responses left, each in a cycle in which no replay reads
+its history bank (``seq[1:0]`` of the result). A replay answered with REPLAY
+reads that bank, so replays of other results can hold a write, and every write
+behind it, for as long as they arrive. A replay of a slot whose write waits
+gets RETRY, and each replay answered with RETRY lets the oldest waiting write
+land. An earlier replay gets RETRY or REPLAY, and both are correct (see
+`Ordering`_). A replay never reports the original status, only whether the
+request was executed.
 
 Reset
 ~~~~~
@@ -286,8 +289,9 @@ Internal links
 Every partition port is registered inside its partition, so no path crosses a
 boundary without a register at each end. Credits are single-cycle pulses, one
 for each entry freed. A partition acts on ``rst_n`` one edge late, so its
-logic is in reset on every edge that follows an edge with ``rst_n`` low, and
-its outputs carry no transfer on those edges. Each sender starts with the full
+logic is in reset on every edge that follows an edge with ``rst_n`` low. On
+those edges its outputs may still show work from before the reset, and the
+receiver takes no transfer from them. Each sender starts with the full
 count and sends from the second edge with ``rst_n`` high.
 
 Sequencer ``rau_seq``
