@@ -116,12 +116,14 @@ build/rau_eco/route.odb: build/rau_eco/route.stamp
 	@echo "eco-rau_top: routed top copied from build/rau"
 	@cp build/rau/route.odb build/rau/route.sdc build/rau_eco/
 
-# The scan chains are stitched at placement, which the ECO keeps, so the
-# top's chain list is the ECO top's too; the scan check and the hand-off
-# read it from the ECO top's build
-build/rau_eco/reports/place/scan_chains.txt: build/rau_eco/route.odb
+# The scan chains are stitched at placement and the bumps drawn at the
+# floorplan, both of which the ECO keeps, so the top's chain list and bump
+# list are the ECO top's too; the scan check and the hand-off read them
+# from the ECO top's build
+ECO_TOP_KEPT := reports/place/scan_chains.txt reports/floorplan/bumps.txt
+$(addprefix build/rau_eco/,$(ECO_TOP_KEPT)): build/rau_eco/%: build/rau_eco/route.odb
 	@mkdir -p $(@D)
-	@cmp -s build/rau/reports/place/scan_chains.txt $@ || cp build/rau/reports/place/scan_chains.txt $@
+	@cmp -s build/rau/$* $@ || cp build/rau/$* $@
 
 define eco_top_rules
 build/rau_eco/$(1).stamp: $$(ECO_TOP_INPUTS_$(1)) $$(SDC_rau) build/rau_eco/$(2).odb FORCE
@@ -140,7 +142,7 @@ $(eval $(call eco_top_rules,finish,postroute))
 .PHONY: eco-rau_top
 eco-rau_top: $(ECO_TB)
 	@test -f build/rau/route.odb || { echo "eco-rau_top: no build/rau/route.odb"; exit 1; }
-	@$(MAKE) --no-print-directory build/rau_eco/finish.odb build/rau_eco/reports/place/scan_chains.txt
+	@$(MAKE) --no-print-directory build/rau_eco/finish.odb $(addprefix build/rau_eco/,$(ECO_TOP_KEPT))
 
 # The project's own checks on the ECO's lane and top
 # Utilisation is left out, because it is a figure of the floorplan, which
