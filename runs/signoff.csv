@@ -11,18 +11,18 @@ rau,bench_same_word_fadd_paced_latency_cycles,17
 rau,bench_same_word_int_rate_pct,100
 rau,bench_same_word_int_spaced_latency_cycles,13
 rau,bench_throughput_pct,100
-rau,cell_area_um2,2374.13
+rau,cell_area_um2,2373.93
 rau,core_area_um2,107841
 rau,die_area_um2,110743
 rau,excepted_endpoints,0
 rau,exceptions,1
-rau,hold_slack_ns,0.002738
+rau,hold_slack_ns,0.002259
 rau,period_ns,1.176
-rau,power_mw,142.33
-rau,setup_slack_ns,0.002559
+rau,power_mw,142.328
+rau,setup_slack_ns,0.006391
 rau,synth_cells,9769
-rau,timed_endpoints,17076
-rau,wire_length_um,172525
+rau,timed_endpoints,20806
+rau,wire_length_um,172530
 rau_lane,bench_burst_rate_pct,100
 rau_lane,bench_cycles,19899
 rau_lane,bench_fp_latency_cycles,17
