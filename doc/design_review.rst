@@ -198,8 +198,8 @@ and the plan was changed for them.
        read ports change in the RTL where no floorplan gives it room.
      - global route at full layer capacity without overflow (P49, P51,
        P53), a detailed route without violations (R10, and R11 at the core
-       fixed at RTL freeze) and the sequencer's whole sign-off run (S22 on
-       R11's post-route run 4: SIGNOFF PASS)
+       fixed at RTL freeze) and the sequencer's whole sign-off run (S27 on
+       R12, its rebuild: SIGNOFF PASS)
    * - DR-14
      - The top's 16 um bump pads break ASAP7's maximum M9 width of 2 um
        (M9.W.5 on 47 pads, run S9).
@@ -229,10 +229,9 @@ and the plan was changed for them.
      - Each partition meets 250 ps of insertion itself, and the top is built
        on views that do.
      - the project's clock check at every level, flat (open: the sequencer
-       reads 410.6 ps at SS on R9 after nine tree structures, and 188.4 to
-       347.7 ps with 126.7 ps of skew on R11's post-route run 4; the top,
-       built on views of the right clock pin load, 320.1 to 580.6 ps with
-       195.9 ps of skew flat on T22)
+       reads 188.3 to 347.7 ps at SS with 126.6 ps of skew on R12 after
+       nine tree structures; the top, built on views of the right clock pin
+       load, 320.1 to 570.6 ps with 186.8 ps of skew flat on T23)
    * - DR-17
      - The history write queue lands one write a cycle and takes one a
        cycle, so under steady traffic its count never falls. Each cycle in
@@ -249,7 +248,7 @@ and the plan was changed for them.
      - ``test=workload`` (eight windows, each from an empty block, the lowest
        printed), ``test=history`` (queue bursts with aimed replays and
        ``history_queue_rate_pct``); the sequencer's layouts on the change
-       (R10, R11), the top's (T21 on R11's views)
+       (R10 to R12), the top's (T21 to T23)
    * - DR-18
      - The partitions' timing views carry the SDC's 10 fF port load: the
        lane's ``clk`` pin reads 15.9 fF where its net holds 5.9, every
@@ -265,11 +264,11 @@ and the plan was changed for them.
        balances the partitions' real clock pin arrivals. Flat timing counts
        the budgets from the top register nearest the mean arrival of the
        top's own registers, as the top's run does.
-     - ``make check-flat-timing`` on the top built on the new views (T22:
-       func setup +2.6 ps at SS, func hold +1.6 ps at FF, shift setup and
-       hold pass; the top's own run reads +2.7 ps of hold at FF); the
-       lane's and sequencer's views in their whole sign-off runs (S21,
-       S22)
+     - ``make check-flat-timing`` on the top built on the new views (T23:
+       func setup +6.4 ps at SS, func hold +1.0 ps at FF, shift setup and
+       hold pass; the top's own run reads +2.3 ps of hold at FF); the
+       lane's and sequencer's views in their whole sign-off runs (S25,
+       S27)
 
 Reviews of the layout changes
 -----------------------------

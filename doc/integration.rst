@@ -10,9 +10,9 @@ only the ports of the top level. The interface specification gives the
 behaviour of those ports, and this guide gives what you need to place,
 clock, power and test the block.
 
-A figure that only the release run can give reads "figure from the release
-run" until that run fills it; the flat timing table gives the run T22 that
-its figures come from. A figure that rests on
+Each table names the runs that its figures come from: the lane's layout L9,
+the sequencer's R12 and the top's T23, with their sign-off runs S25, S27 and
+S29 and their hand-off sets. A figure that rests on
 a partition's abstract or on the SRAMs' typical-only Liberty views is marked
 as an estimate. The SRAMs of the kit have only a typical view, which the
 constraints derate by 10% in place of the 5% of the cells.
@@ -227,9 +227,10 @@ a run of its own for each, and fails when one misses or can't be judged. The
 top's hand-off set carries its reports. All four results are estimates,
 because they rest on the SRAMs' typical views. The port budgets count from
 the top register nearest the mean clock arrival of the top's own registers,
-as in the top's sign-off, where the partitions are macros (505.0 ps at SS on
-T22). On T22 the top's own run with the partitions' timing views reads
-+2.7 ps of hold at FF in the flow, and flat timing +1.6 ps.
+as in the top's sign-off, where the partitions are macros (502.6 ps at SS on
+T23). On T23 the top's own run with the partitions' timing views reads
++2.3 ps of hold at FF in the flow and in sign-off S29, and flat timing
++1.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -245,31 +246,31 @@ T22). On T22 the top's own run with the partitions' timing views reads
    * - ``func``
      - setup
      - SS
-     - +2.6 (estimate)
+     - +6.4 (estimate)
      - 0.0
      - 0
-     - T22, commit 3f32e68
+     - T23, commit da1ad61
    * - ``func``
      - hold
      - FF
-     - +1.6 (estimate)
+     - +1.0 (estimate)
      - 0.0
      - 0
-     - T22, commit 3f32e68
+     - T23, commit da1ad61
    * - ``shift``
      - setup
      - SS
-     - +1,852.3 (estimate)
+     - +1,851.9 (estimate)
      - 0.0
      - 0
-     - T22, commit 3f32e68
+     - T23, commit da1ad61
    * - ``shift``
      - hold
      - FF
-     - +1.9 (estimate)
+     - +1.0 (estimate)
      - 0.0
      - 0
-     - T22, commit 3f32e68
+     - T23, commit da1ad61
 
 Clock
 -----
@@ -304,52 +305,57 @@ corner, and each set's clock report gives the arrivals.
      - Skew between registers that talk (ps)
    * - ``rau``
      - SS
-     - figure from the release run
-     - figure from the release run (estimate)
-     - figure from the release run
+     - 502.6
+     - 127.4 to 341.2 (estimate)
+     - 186.8
    * - ``rau``
      - TT
-     - figure from the release run
-     - figure from the release run (estimate)
-     - figure from the release run
+     - 384.1
+     - 86.0 to 268.7 (estimate)
+     - 139.6
    * - ``rau``
      - FF
-     - figure from the release run
-     - figure from the release run (estimate)
-     - figure from the release run
+     - 317.1
+     - 62.3 to 227.7 (estimate)
+     - 113.0
    * - ``rau_seq``
      - SS
-     - figure from the release run
-     - figure from the release run (estimate)
-     - figure from the release run
+     - 274.9
+     - 21.3 to 86.6 (estimate)
+     - 126.6
    * - ``rau_seq``
      - TT
-     - figure from the release run
-     - figure from the release run (estimate)
-     - figure from the release run
+     - 217.7
+     - 17.5 to 75.2 (estimate)
+     - 103.6
    * - ``rau_seq``
      - FF
-     - figure from the release run
-     - figure from the release run (estimate)
-     - figure from the release run
+     - 188.7
+     - 16.8 to 70.4 (estimate)
+     - 90.9
    * - ``rau_lane``
      - SS
-     - figure from the release run
-     - figure from the release run (estimate)
-     - figure from the release run
+     - 197.8
+     - 53.0 to 54.1 (estimate)
+     - 33.6
    * - ``rau_lane``
      - TT
-     - figure from the release run
-     - figure from the release run (estimate)
-     - figure from the release run
+     - 153.3
+     - 47.8 to 48.9 (estimate)
+     - 28.1
    * - ``rau_lane``
      - FF
-     - figure from the release run
-     - figure from the release run (estimate)
-     - figure from the release run
+     - 130.8
+     - 46.7 to 47.7 (estimate)
+     - 29.9
 
 At the top, the macros are the partitions, and their lead is that of each
-partition's ``clk`` pin.
+partition's ``clk`` pin. The arrivals and leads are those of each set's
+clock report (L9, R12 and T23), and the skews those of ``make
+check-clock-LEVEL`` on the same layouts, the top's measured flat. The
+sequencer's skew, and so the top's, is over the 40 ps target, and the
+sequencer's insertion reaches 347.7 ps at SS and the top's 570.6 ps: the
+clock tree targets are missed there, and the block is not signed off.
 
 Power
 -----
@@ -409,22 +415,22 @@ file), so every power, current and drop figure below is an estimate.
      - Drop on ``VSS``
    * - ``rau``, the block
      - 2.25%
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
+     - 142.3
+     - 203.3
+     - 2.05% (14.3 mV)
+     - 2.02% (14.1 mV)
    * - ``rau_seq``
      - 0.75%
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
+     - 83.85
+     - 119.8
+     - 0.37% (2.57 mV)
+     - 0.40% (2.81 mV)
    * - ``rau_lane``, each
      - 0.75%
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
+     - 12.97
+     - 18.5
+     - 0.30% (2.12 mV)
+     - 0.26% (1.80 mV)
 
 .. list-table::
    :header-rows: 1
@@ -433,9 +439,9 @@ file), so every power, current and drop figure below is an estimate.
    * - Bumps
      - Count
    * - ``VDD``
-     - figure from the release run
+     - 40
    * - ``VSS``
-     - figure from the release run
+     - 48
 
 Scan
 ----
@@ -465,14 +471,14 @@ for setup at SS and hold at FF.
      - Scan flops
      - Longest chain (flops)
    * - ``rau``, whole chains
-     - figure from the release run
-     - figure from the release run
+     - 32,949
+     - 4,664
    * - ``rau_seq``
-     - figure from the release run
-     - figure from the release run
+     - 10,616
+     - 1,330
    * - ``rau_lane``, each
-     - figure from the release run
-     - figure from the release run
+     - 4,658
+     - 715
 
 Reset
 -----
@@ -505,15 +511,17 @@ folders.
    * - Item
      - Value
    * - opcode and specification change
-     - figure from the release run
+     - code 11, FETCH_ADD_SAT: min(old + a, 2^64 - 1), unsigned, with the old value returned (interface specification, Operations)
    * - ECO database and build folder
-     - figure from the release run
+     - E8, from the lane's signed-off database L9 in ``build/rau_lane_eco``; the top E9 from T23's routed database in ``build/rau_eco``
    * - layers changed
-     - figure from the release run
+     - M1 to M6 signal wires and their vias in the lane; 18 spare gates and one spare buffer rewired, no cell added, removed, resized or moved
    * - lane setup at SS and hold at FF after the ECO
-     - figure from the release run
+     - +32.0 ps and +6.4 ps in the flow; sign-off S26: setup +32.0 ps at SS, hold +1.8 ps at SS
    * - flat timing after the ECO
-     - figure from the release run
+     - E9 with E8: setup +6.4 ps at SS and hold +1.4 ps at FF in ``func``,
+       setup +1,851.9 ps and hold +1.4 ps in ``shift`` (estimates, ``make
+       eco-checks``)
 
 Open items
 ----------

@@ -23,6 +23,31 @@ rau,setup_slack_ns,0.006391
 rau,synth_cells,9769
 rau,timed_endpoints,20806
 rau,wire_length_um,172530
+rau_eco,bench_burst_rate_pct,100
+rau_eco,bench_cycles,19896
+rau_eco,bench_fp_latency_cycles,17
+rau_eco,bench_history_queue_rate_pct,100
+rau_eco,bench_int_latency_cycles,13
+rau_eco,bench_lane_fadd_interleave_rate_pct,100
+rau_eco,bench_reorder_rate_pct,100
+rau_eco,bench_same_word_fadd_interval_cycles,5
+rau_eco,bench_same_word_fadd_paced_latency_cycles,17
+rau_eco,bench_same_word_int_rate_pct,100
+rau_eco,bench_same_word_int_spaced_latency_cycles,13
+rau_eco,bench_same_word_sat_rate_pct,100
+rau_eco,bench_throughput_pct,100
+rau_eco,cell_area_um2,2373.93
+rau_eco,core_area_um2,107841
+rau_eco,die_area_um2,110743
+rau_eco,excepted_endpoints,0
+rau_eco,exceptions,1
+rau_eco,hold_slack_ns,0.002259
+rau_eco,period_ns,1.176
+rau_eco,power_mw,142.282
+rau_eco,setup_slack_ns,0.006391
+rau_eco,synth_cells,9769
+rau_eco,timed_endpoints,20806
+rau_eco,wire_length_um,172530
 rau_lane,bench_burst_rate_pct,100
 rau_lane,bench_cycles,19899
 rau_lane,bench_fp_latency_cycles,17

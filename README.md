@@ -17,57 +17,28 @@ and `doc/plan.rst` says how it is built.
 
 ![Sequencer after routing, run R12](runs/img/rau_seq_finish_r12.png)
 
-**Status: not signed off.** Sign-off now times `scan_en` as a data input in
-`shift`, with its 40% budget, to the SE pin of every scan flop and clock gate
-(169211c). It had been held at 1 there, so no path from it was timed in any
-mode. Every level therefore needs a new sign-off. The earlier passes of the
-lane (S21), the sequencer (S22), the top (S23) and the ECO's lane (E6) were
-made without those paths and no longer count. The records of this round are
-`runs/S25_scan_enable_round.rst` and `runs/R12_S27_sequencer_round.rst`.
+**Status: not signed off.** Every level passes its sign-off with `scan_en`
+timed as a data input in `shift`, to the SE pin of every scan flop and clock
+gate: the lane (S25), the ECO's lane (S26), the sequencer (S27), the top
+(S29) and the ECO's top (S30) each give SIGNOFF PASS. The project's own
+checks pass at every level but one: clock insertion and skew miss at the
+sequencer and so at the top, after more than three tree structures, and
+stand in `signoff/pending`. The design is therefore not signed off, and its
+hand-off sets are written from these layouts. The records are
+`runs/S25_scan_enable_round.rst`, `runs/R12_S27_sequencer_round.rst` and
+`runs/S29_S30_top_signoff.rst`.
 
-The lane was built again from synthesis at 169211c (L9) and matches L8 to
-the cell (23,582 cells, setup +32.2 ps at SS and hold +6.4 ps at FF in the
-flow). Its sign-off S25 at 8deb4cf gives
-SIGNOFF PASS (setup +32.2 ps at SS, hold +2.0 ps at SS and +6.4 ps at FF,
-12.97 mW, drop 0.30%); in `shift` its worst setup path runs from `scan_en` to a clock
-gate's SE pin, with 5,456.1 ps of slack. The ECO's lane was
-built again on L9 (E8, `make eco-rau_lane THREADS=4` at 8deb4cf: setup
-+32.0 ps at SS, hold +6.4 ps at FF in the flow). Its first sign-off was
-stopped with every other run of the machine. S26 at 0984fef gives SIGNOFF
-PASS (setup +32.0 ps at SS, hold +1.8 ps at SS and +6.4 ps at FF,
-12.95 mW, drop 0.30%, frozen passes).
+| Level | Layout | Flow, setup at SS and hold at FF | Sign-off |
+|---|---|---|---|
+| lane `rau_lane` | L9, synthesis to finish at 169211c | +32.2 ps, +6.4 ps, 23,582 cells | S25 at 8deb4cf: setup +32.2 ps at SS, hold +2.0 ps at SS, 12.97 mW, drop 0.30% |
+| ECO lane `rau_lane_eco` | E8, metal-only ECO on L9 at 8deb4cf | +32.0 ps, +6.4 ps | S26 at 0984fef: setup +32.0 ps at SS, hold +1.8 ps at SS, 12.95 mW, drop 0.30%, frozen passes |
+| sequencer `rau_seq` | R12, placement and tree at 169211c, route to finish at 5099e0a | +2.8 ps, +0.1 ps, 59,344 cells | S27 at 5099e0a: setup +3.6 ps at SS, hold +1.9 ps at FF, 83.85 mW, drop 0.40% |
+| top `rau` | T23, floorplan to finish at 5099e0a on R12's and L9's views | +3.0 ps, +2.3 ps, 13,726 cells | S29 at 07b8766: setup +6.4 ps at SS, hold +2.3 ps at FF, 142.3 mW, drop 2.05% |
+| ECO top `rau_eco` | E9, post-route repair and finish of T23's route on E8 at f45da3f | +3.0 ps, +2.3 ps, 13,726 cells | S30 at ea33712: setup +6.4 ps at SS, hold +2.3 ps at FF, 142.3 mW, drop 2.05%, frozen passes |
 
-The sequencer was built again from synthesis (R12: placement and tree at
-169211c, route to finish at 5099e0a, with the same flow). It repeats R11
-and its post-route run 4 within a few ps (finish +2.8 ps at SS and +0.1 ps
-at FF in the flow, 59,344 cells, 2,367 hold buffers). Its sign-off S27 at
-5099e0a gives SIGNOFF PASS (setup +3.6 ps at SS, hold +1.9 ps at FF,
-83.85 mW, drop 0.40%); in `shift` its worst setup path runs from `scan_en`
-to a clock gate's SE pin, with 4,972.1 ps of slack.
-
-The top was built again on R12's and L9's views at 5099e0a (T23): its
-placement and tree repeat T22's figures, and it finishes at +3.0 ps at SS
-and +2.3 ps at FF in the flow (13,726 cells). In `shift`, `scan_en` meets
-setup and hold at all 32,949 flop and 1,352 clock gate SE pins in flat
-timing (`make check-scan-enable-rau`: 4,078.8 ps at SS, 35.4 ps at FF).
-The top's sign-off on T23 (S28) passed 25 checks, slack, clocks, ir and
-mutants among them, and was stopped with the round's runs before its lvs
-and drc checks ended, so the top is not signed off with `scan_en` timed.
-The ECO top was built on T23's route (E9, `make eco-rau_top`: +3.0 ps at
-SS, +2.3 ps at FF in the flow); its sign-off is not run. Release 1.0 is not
-named.
-
-The top's clock figures in the table below are T23's. Its SLVT share,
-channels, drop and flat timing are those of the delivered layout T22, from
-the project's own checks at 3f32e68 and sign-off S23, which ran before
-`scan_en` was timed in `shift`; flat timing in `shift` on T22 held
-`scan_en` at 1.
-
-Clock insertion and skew miss at the sequencer and the top, after more than
-three tree structures. They stand in `signoff/pending` as the project's own
-row. The ECO top's `[frozen]` check now starts from the top's routed
-database, since S24's check took the top's final layout, its earlier start,
-for the layout itself. It has not run since, so its pending row stays.
+In `shift`, the worst setup path of each partition runs from `scan_en` to
+a clock gate's SE pin (5,456.1 ps of slack in the lane, 4,972.1 ps in the
+sequencer), and at the top to the sequencer's `scan_en` pin (4,129.7 ps).
 
 `make signoff` builds every level and the ECO and signs them off.
 
@@ -81,18 +52,18 @@ for the layout itself. It has not run since, so its pending row stays.
 | same-word FP64 sum interval | the adder depth, 5 cycles | 5 | bench `test=same_word`, as above |
 | clock, lane, placed | 1.176 ns at SS, WNS no worse than -59 ps | -18.5 ps | L9 placement, 169211c (L1 and L8 alike) |
 | clock, sequencer, placed | as above | -1.3 ps | P54 (R11), again in R12 at 169211c |
-| clock, top, placed | as above | -0.1 ps | T22 placement, 3f32e68 |
+| clock, top, placed | as above | -0.1 ps | T23 placement, 5099e0a |
 | clock, lane, routed | setup at SS and hold at FF met in func and shift | met: setup +32.2 ps at SS, hold +2.0 ps at SS and +6.4 ps at FF; in shift from `scan_en`, setup +5,456.1 ps at SS | sign-off S25 at 8deb4cf on L9 |
 | clock, sequencer, routed | as above | met: setup +3.6 ps at SS, hold +1.9 ps at FF; in shift from `scan_en`, setup +4,972.1 ps at SS | sign-off S27 at 5099e0a on R12 |
-| clock, top, routed | as above | not run with `scan_en` timed; S23 (before it): setup +2.6 ps at SS, hold +2.7 ps at FF; flat: setup +2.6 ps at SS, hold +1.6 ps at FF in func | sign-off S23 at 0139850 on T22; `make check-flat-timing` on T22, 3f32e68 |
+| clock, top, routed | as above | met: setup +6.4 ps at SS, hold +2.3 ps at FF; in shift from `scan_en`, setup +4,129.7 ps at SS; flat, all levels: setup +6.4 ps at SS and hold +1.0 ps at FF in func, setup +1,851.9 ps and hold +1.0 ps in shift | sign-off S29 at 07b8766 on T23; `make check-flat-timing` on T23, da1ad61 |
 | clock insertion, lane | at most 250 ps | 219.2 ps at SS, 171.9 at TT, 148.5 at FF | `make check-clock-rau_lane` on L9, 8deb4cf |
 | clock skew between registers that talk, lane | at most 40 ps | 33.6 ps at SS, 28.1 at TT, 29.9 at FF | as above |
 | clock insertion and skew, sequencer | at most 250 ps, 40 ps | missed: 188.3 to 347.7 ps at SS, skew 126.6 ps (TT 276.8 ps and 103.6 ps, FF 240.0 ps and 90.9 ps) | `make check-clock-rau_seq` on R12, 5099e0a |
 | clock insertion and skew, top | at most 400 ps, 40 ps | missed: 320.1 to 570.6 ps at SS flat, skew 186.8 ps (TT 239.4 to 451.9 ps and 139.6 ps, FF 194.8 to 391.3 ps and 113.0 ps) | `make check-clock-rau` on T23 with R12, 5099e0a |
-| SLVT share per level | at most 25% | lane 3.1%, sequencer 6.4%, top 1.2% | `make check-slvt-LEVEL` on L9 (8deb4cf), R12 (5099e0a) and T22 (3f32e68) |
+| SLVT share per level | at most 25% | lane 3.1%, sequencer 6.4%, top 1.3% | `make check-slvt-LEVEL` on L9 (8deb4cf), R12 (5099e0a) and T23 (da1ad61) |
 | starting utilisation | sequencer 52%, lane 54% | 52.55%, 53.22% | `make check-utilisation-LEVEL` on R12 (5099e0a) and L9 (8deb4cf) |
-| channels between partitions | at most 12 um | 12.000 um | `make check-channels` on T22, 3f32e68 |
-| static IR drop | 0.75% in a partition, 2.25% at the top | lane 0.30%, sequencer 0.40%, top 2.05% | sign-off S25 on L9, S27 on R12, S23 on T22 |
+| channels between partitions | at most 12 um | 12.000 um | `make check-channels` on T23, da1ad61 |
+| static IR drop | 0.75% in a partition, 2.25% at the top | lane 0.30%, sequencer 0.40%, top 2.05% | sign-off S25 on L9, S27 on R12, S29 on T23 |
 | lane cells (estimate 21,000) | `INFLIGHT_DEPTH` 12 to 24 | 21,402 at 13 | L9 synthesis, 169211c |
 | scan enable timed in shift, every level | setup and hold met from `scan_en` to every SE pin | lane: 4,658 flop and 31 clock gate SE pins timed, worst setup slack 5,455.6 ps at SS, hold 24.0 ps at FF; sequencer: 10,616 flop and 1,204 clock gate SE pins, 4,971.5 ps and 60.4 ps; top, flat: 32,949 flop and 1,352 clock gate SE pins, 4,078.8 ps and 35.4 ps | `make check-scan-enable-LEVEL` on L9 (8deb4cf), R12 and T23 (5099e0a) |
 
@@ -113,13 +84,13 @@ The open sign-off items stand in `signoff/pending` with their figures.
 | RTL, reference model, testbench | three reviewed changes since the freeze at e2d0012 (slot rows, return stations, history queue); bench, coverage and mutants pass |
 | sequencer floorplan and route (DR-13) | redrawn; global route without overflow at full capacity (P49, P51, P53); detailed route with no violation (R10, R11 at the core fixed at RTL freeze); its rebuild R12 repeats R11 post-route run 4 and passes sign-off S27 with `scan_en` timed |
 | return stations (DR-15) | the top's setup passes (S12) |
-| bump landings (DR-14) | four 1.6 um M9 straps per bump; the top's drc and drop in S23 (`runs/R11r4_T22_closure.rst`) |
-| whole sign-off runs | with `scan_en` timed in `shift`: lane S25, ECO lane S26 and sequencer S27 SIGNOFF PASS; the top's S28 on T23 stopped after 25 passing checks, before lvs and drc ended; ECO top (E9) not run; the passes S21, S22, S23 and E6 were made before it |
-| flat timing across both levels (DR-18) | passes on T22 in func and shift (setup +2.6 ps at SS, hold +1.6 ps at FF in func), with `scan_en` still held at 1 in shift; `make check-flat-timing`, 3f32e68; not run with `scan_en` timed |
+| bump landings (DR-14) | four 1.6 um M9 straps per bump; the top's drc and drop pass in S29 (`runs/S29_S30_top_signoff.rst`) |
+| whole sign-off runs | with `scan_en` timed in `shift`: lane S25, ECO lane S26, sequencer S27, top S29 and ECO top S30 SIGNOFF PASS; the earlier passes S21 to S24 and E6 timed no path from `scan_en` and no longer count |
+| flat timing across both levels (DR-18) | passes on T23 with `scan_en` timed: setup +6.4 ps at SS and hold +1.0 ps at FF in func, setup +1,851.9 ps and hold +1.0 ps in shift (`make check-flat-timing`, da1ad61), and on the ECO top E9 (setup +6.4 ps and hold +1.4 ps in func, +1,851.9 ps and +1.4 ps in shift; `make eco-checks`, da1ad61) |
 | clock tree targets | met by the lane; missed by the sequencer after more than three structures (C9, C10a to C10c, C11 T1 to T4; 347.7 ps and 126.6 ps of skew on R12) and so at the top (570.6 ps, 186.8 ps on T23) |
-| history queue throughput (DR-17) | fixed in the RTL and bench at fc1870e; the sequencer (R10, R11) and the top (T22) are built on it |
-| ECO (saturating unsigned fetch-add) | specification, review, RTL and bench patches (bench passes on the patched lane, fails on the frozen one), layout stage and configurations in the repository; the lane's ECO is metal-only on 18 spare gates and a buffer (E1, again in E6 on the new views), setup +32.0 ps at SS and hold +6.4 ps at FF in the flow; its sign-off E6 is SIGNOFF PASS (12.95 mW); the ECO's top E7 (the T22 route on the four ECO lanes) reads +8.7 ps and +2.7 ps in the flow, and its sign-off S24 is in `runs/R11r4_T22_closure.rst`; on this round E8 built the lane's ECO again on L9 (+32.0 ps at SS, +6.4 ps at FF in the flow), and its sign-off S26 gives SIGNOFF PASS |
-| hand-off views and integration notes | `make handoff-rau_lane`, `handoff-rau_lane_eco` and `handoff-rau_seq` write the sets of L9, E8 and R12 (5099e0a); the top's and the ECO top's are not written on this round; `doc/integration.rst` has the flat timing of T22, and its clock and power tables still read "figure from the release run" |
+| history queue throughput (DR-17) | fixed in the RTL and bench at fc1870e; the sequencer (R10 to R12) and the top (T21 to T23) are built on it |
+| ECO (saturating unsigned fetch-add) | specification, review, RTL and bench patches (the bench passes on the patched lane and fails on the frozen one), layout stage and configurations in the repository; the lane's ECO E8 on L9 is metal-only on 18 spare gates and a buffer (+32.0 ps at SS, +6.4 ps at FF in the flow) and its sign-off S26 gives SIGNOFF PASS (12.95 mW); the ECO top E9, T23's route repaired and finished again on E8, reads +3.0 ps and +2.3 ps in the flow, and its sign-off S30 gives SIGNOFF PASS (setup +6.4 ps at SS, hold +2.3 ps at FF, frozen passes); `make eco-checks` on E8 and E9 (da1ad61): scan, scan enable, SLVT and flat timing pass, the lane's clock check passes and the top's misses as T23's does (570.6 ps, 186.8 ps at SS); the ECO top's scan check failed there for want of the chain list, which `make eco-rau_top` now copies from the top (01e21a3, e106b4d), and then passed on its own (8 of 8 chains) |
+| hand-off views and integration notes | `make handoff-rau_lane`, `handoff-rau_lane_eco`, `handoff-rau_seq`, `handoff-rau` and `handoff-rau_eco` write the sets of L9, E8, R12 (at 5099e0a), T23 and E9 (at ea33712; 22 files each); `doc/integration.rst` gives the clock, power, scan and flat timing figures of these layouts |
 | scan enable timing (shift) | timed at every level by the constraints (169211c); `make check-scan-enable-LEVEL` passes on the lane (L9), the ECO lane (E8), the sequencer (R12) and the top (T23, flat), and fails, as it must, with `scan_en` held at 1 |
 | CI | also prepares the ECO's RTL and bench and runs the function levels of the ECO's lane and top, the ECO lane's bench fault and the reset check on the ECO's RTL; a patch that no longer applies fails it (record CI1); 18 of 18 pass in 1,159 s on an idle machine (CI dry run on c0c1ed9), against the 20-minute aim |
 | release 1.0 | open |
