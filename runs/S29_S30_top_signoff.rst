@@ -135,4 +135,34 @@ leads ahead of the top's registers (mean 502.6 ps at SS)::
   SS u_lane3/clk                      arrival   375.2 ps, registers   502.6 ps, lead  127.4 ps
   SS u_seq/clk                        arrival   161.4 ps, registers   502.6 ps, lead  341.2 ps
 
-RELEASE_SECTION
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` applies the release bars: no
+open row may match a failing check, and every main figure must lie within
+2% of ``runs/signoff.csv``. Each ran into ``build/signoff/release/NAME``
+on the layouts above::
+
+  SIGNOFF PASS rau_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS rau_lane_eco: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS rau_seq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+REL_TOP
+
+The lane's, the ECO lane's and the sequencer's ran at 93abe2d with two,
+two and three jobs, the top's at ea33712 and the ECO top's at cdbeadd with
+six. Their record checks compare every main figure with the rows of S25,
+S26, S27, S29 and S30 and pass. The one open row, ``clock_insertion``, is
+the project's own (the clock tree targets), which sign-off does not judge,
+so the release runs pass while the design is not signed off.
+
+CI dry run
+----------
+
+A clean clone of ea33712 ran ``.ci/run`` with an empty ``HOME`` beside the
+ECO top's sign-off and the top's and the sequencer's release runs::
+
+  ci: no failures, 2172 s in all
+  18 passed, 0 failed
+
+It took 36 minutes, with a load average of up to 41 on the 15 cores;
+the idle figure is CI1's, 1,159 s.

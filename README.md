@@ -92,7 +92,7 @@ The open sign-off items stand in `signoff/pending` with their figures.
 | ECO (saturating unsigned fetch-add) | specification, review, RTL and bench patches (the bench passes on the patched lane and fails on the frozen one), layout stage and configurations in the repository; the lane's ECO E8 on L9 is metal-only on 18 spare gates and a buffer (+32.0 ps at SS, +6.4 ps at FF in the flow) and its sign-off S26 gives SIGNOFF PASS (12.95 mW); the ECO top E9, T23's route repaired and finished again on E8, reads +3.0 ps and +2.3 ps in the flow, and its sign-off S30 gives SIGNOFF PASS (setup +6.4 ps at SS, hold +2.3 ps at FF, frozen passes); `make eco-checks` on E8 and E9 (da1ad61): scan, scan enable, SLVT and flat timing pass, the lane's clock check passes and the top's misses as T23's does (570.6 ps, 186.8 ps at SS); the ECO top's scan check failed there for want of the chain list, which `make eco-rau_top` now copies from the top (01e21a3, e106b4d), and then passed on its own (8 of 8 chains) |
 | hand-off views and integration notes | `make handoff-rau_lane`, `handoff-rau_lane_eco`, `handoff-rau_seq`, `handoff-rau` and `handoff-rau_eco` write the sets of L9, E8, R12 (at 5099e0a), T23 and E9 (at ea33712; 22 files each); `doc/integration.rst` gives the clock, power, scan and flat timing figures of these layouts |
 | scan enable timing (shift) | timed at every level by the constraints (169211c); `make check-scan-enable-LEVEL` passes on the lane (L9), the ECO lane (E8), the sequencer (R12) and the top (T23, flat), and fails, as it must, with `scan_en` held at 1 |
-| CI | also prepares the ECO's RTL and bench and runs the function levels of the ECO's lane and top, the ECO lane's bench fault and the reset check on the ECO's RTL; a patch that no longer applies fails it (record CI1); 18 of 18 pass in 1,159 s on an idle machine (CI dry run on c0c1ed9), against the 20-minute aim |
+| CI | also prepares the ECO's RTL and bench and runs the function levels of the ECO's lane and top, the ECO lane's bench fault and the reset check on the ECO's RTL; a patch that no longer applies fails it (record CI1); 18 of 18 pass in 1,159 s on an idle machine (CI dry run on c0c1ed9), against the 20-minute aim, and in 2,172 s beside three sign-off runs (CI dry run on ea33712) |
 | release 1.0 | open |
 
 ## Tools
