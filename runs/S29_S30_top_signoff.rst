@@ -146,7 +146,8 @@ on the layouts above::
   SIGNOFF PASS rau_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
   SIGNOFF PASS rau_lane_eco: 31 passed; not applicable: antenna, rebuilt, levels
   SIGNOFF PASS rau_seq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-REL_TOP
+  SIGNOFF PASS rau: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS rau_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 The lane's, the ECO lane's and the sequencer's ran at 93abe2d with two,
 two and three jobs, the top's at ea33712 and the ECO top's at cdbeadd with

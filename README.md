@@ -24,7 +24,10 @@ gate: the lane (S25), the ECO's lane (S26), the sequencer (S27), the top
 checks pass at every level but one: clock insertion and skew miss at the
 sequencer and so at the top, after more than three tree structures, and
 stand in `signoff/pending`. The design is therefore not signed off, and its
-hand-off sets are written from these layouts. The records are
+hand-off sets are written from these layouts. Release 1.0 is made from
+them: the release run (`signoff run --release`) of each of the five
+configurations gives SIGNOFF PASS, with the clock tree miss as its one open
+row. The records are
 `runs/S25_scan_enable_round.rst`, `runs/R12_S27_sequencer_round.rst` and
 `runs/S29_S30_top_signoff.rst`.
 
@@ -93,7 +96,7 @@ The open sign-off items stand in `signoff/pending` with their figures.
 | hand-off views and integration notes | `make handoff-rau_lane`, `handoff-rau_lane_eco`, `handoff-rau_seq`, `handoff-rau` and `handoff-rau_eco` write the sets of L9, E8, R12 (at 5099e0a), T23 and E9 (at ea33712; 22 files each); `doc/integration.rst` gives the clock, power, scan and flat timing figures of these layouts |
 | scan enable timing (shift) | timed at every level by the constraints (169211c); `make check-scan-enable-LEVEL` passes on the lane (L9), the ECO lane (E8), the sequencer (R12) and the top (T23, flat), and fails, as it must, with `scan_en` held at 1 |
 | CI | also prepares the ECO's RTL and bench and runs the function levels of the ECO's lane and top, the ECO lane's bench fault and the reset check on the ECO's RTL; a patch that no longer applies fails it (record CI1); 18 of 18 pass in 1,159 s on an idle machine (CI dry run on c0c1ed9), against the 20-minute aim, and in 2,172 s beside three sign-off runs (CI dry run on ea33712) |
-| release 1.0 | open |
+| release 1.0 | made on L9, E8, R12, T23 and E9: the release runs of rau_lane, rau_lane_eco and rau_seq (93abe2d), rau (ea33712) and rau_eco (cdbeadd) give SIGNOFF PASS, and the hand-off sets are written; not signed off, because the clock tree targets are missed (`signoff/pending`) |
 
 ## Tools
 
