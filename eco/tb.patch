@@ -16,7 +16,7 @@
  
    // Bench sizes
    localparam integer ENTRIES = 4096;
-@@ -193,6 +195,7 @@
+@@ -204,6 +206,7 @@
    integer int_latency;
    integer fp_latency;
    integer measure_count;
@@ -24,7 +24,7 @@
    integer ladder_latency;
    integer answer_latency;
  
-@@ -241,6 +244,12 @@
+@@ -258,6 +261,12 @@
      return bits;
    endfunction
  
@@ -37,7 +37,7 @@
    function automatic [63:0] execute(input [3:0] opcode, input [63:0] old, input [63:0] a,
                                      input [63:0] b);
      case (opcode)
-@@ -255,6 +264,7 @@
+@@ -272,6 +281,7 @@
        OP_UMIN: return (old <= a) ? old : a;
        OP_UMAX: return (old >= a) ? old : a;
        OP_FADD: return fadd64(old, a);
@@ -45,7 +45,7 @@
        default: return old;
      endcase
    endfunction
-@@ -380,10 +390,10 @@
+@@ -397,10 +407,10 @@
      if (!window_enable) begin
        entry_allowed[k][ST_WINDOW_OFF] = 1'b1;
        // Both statuses describe this request; the specification ranks neither.
@@ -58,7 +58,7 @@
        entry_allowed[k][ST_UNKNOWN] = 1'b1;
      end else begin
        entry_allowed[k][ST_OK] = 1'b1;
-@@ -954,6 +964,22 @@
+@@ -971,6 +981,22 @@
      end
    endtask
  
@@ -81,7 +81,7 @@
    // Random request on one of the given words
    task automatic random_op(input [7:0] source, input integer first, input integer count,
                             input integer stride);
-@@ -964,9 +990,11 @@
+@@ -981,9 +1007,11 @@
      offset = 11'(first + random_below(count) * stride);
      draw = random_below(100);
      if (draw < 2) begin
@@ -94,7 +94,7 @@
      end else begin
        opcode = 4'(random_below(10));
      end
-@@ -974,6 +1002,9 @@
+@@ -991,6 +1019,9 @@
      if (opcode == OP_CAS && word_known[offset] && random_below(2) == 0) begin
        a = word_value[offset];
      end
@@ -104,7 +104,7 @@
      op(source, opcode, offset, a, random_double());
    endtask
  
-@@ -1128,12 +1159,16 @@
+@@ -1175,12 +1206,16 @@
          measure(8'(lane), OP_FETCH_ADD, offset, random64());
          measure(8'(lane), OP_CAS, offset, word_value[offset]);
          measure(8'(lane), OP_SMAX, offset, random64());
@@ -123,7 +123,7 @@
      end
      wait_quiet(4);
  
-@@ -1185,7 +1220,7 @@
+@@ -1232,7 +1267,7 @@
      phase("integer updates every cycle on one word");
      offset = word_of(1, 3);
      for (integer i = 0; i < 400; i = i + 1) begin
@@ -132,7 +132,7 @@
        if (i == 50) begin
          start_cycle = sent_cycle;
        end
-@@ -1193,6 +1228,41 @@
+@@ -1240,6 +1275,41 @@
      require_rate("same_word_int_rate_pct", rate_pct(349, sent_cycle - start_cycle));
      wait_quiet(4);
  
@@ -174,7 +174,7 @@
      phase("back-to-back FADDs on one word leave once every 5 cycles");
      offset = word_of(2, 5);
      for (integer i = 0; i < 40; i = i + 1) begin
-@@ -1262,7 +1332,7 @@
+@@ -1309,7 +1379,7 @@
          wait_quiet(4);
          first_uid = next_uid;
          for (integer i = 0; i < 6; i = i + 1) begin
@@ -183,7 +183,7 @@
            idle(gap - 1);
          end
          wait_quiet(0);
-@@ -1284,7 +1354,7 @@
+@@ -1331,7 +1401,7 @@
          if (gap % 2 == 0) begin
            op(8'd17, OP_FADD, offset, random_double(), 64'd0);
          end else begin
@@ -192,7 +192,7 @@
          end
          op(8'd17, OP_SWAP, offset, random_double(), 64'd0);
          idle(gap % 3);
-@@ -1293,6 +1363,24 @@
+@@ -1354,6 +1424,24 @@
      wait_quiet(4);
    endtask
  
@@ -217,7 +217,7 @@
    // Largest latency of the released requests from first_uid on
    function automatic integer worst_latency(input integer first_uid);
      integer worst;
-@@ -1493,7 +1581,7 @@
+@@ -1625,7 +1713,7 @@
        pattern = 4'(source) ^ 4'(source >> 4);
        for (integer i = 0; i < 4; i = i + 1) begin
          base = next_seq[source];
@@ -226,7 +226,7 @@
             11'(source * 4 + i), random64(), random64());
        end
      end
-@@ -2070,7 +2158,9 @@
+@@ -2440,7 +2528,9 @@
          op(8'(lane), OP_UMIN, offset, 64'hFFFF_FFFF_FFFF_FFFF, 64'd0);
          op(8'(lane), OP_UMAX, offset, 64'hFFFF_FFFF_FFFF_FFF0, 64'd0);
          op(8'(lane), OP_UMAX, offset, 64'd10, 64'd0);
@@ -237,7 +237,7 @@
            op(8'(lane), 4'(code), offset, random64(), random64());
            require_outcome(sent_uid, ONLY_UNKNOWN, "unknown opcode");
          end
-@@ -2081,6 +2171,22 @@
+@@ -2451,6 +2541,22 @@
      end
      wait_quiet(4);
  
@@ -260,7 +260,7 @@
      phase("random operands, every opcode on every lane");
      init_words(64, 32, 1);
      for (integer i = 0; i < 320; i = i + 1) begin
-@@ -2144,7 +2250,115 @@
+@@ -2514,7 +2620,115 @@
      wait_quiet(4);
    endtask
  
@@ -377,7 +377,7 @@
    task automatic operand_patterns();
      reg [10:0] offset;
      reg [63:0] bit_k;
-@@ -2162,8 +2376,17 @@
+@@ -2532,8 +2746,17 @@
          op(8'(lane), OP_FETCH_ADD, offset, 64'd1, 64'd0);
          op(8'(lane), OP_SWAP, offset, 64'hFFFF_FFFF_FFFF_FFFF << k, 64'd0);
          op(8'(lane), OP_FETCH_ADD, offset, bit_k, 64'd0);
@@ -395,7 +395,7 @@
    endtask
  
    // Bursts of eight sums on one word, rotating over the lanes
-@@ -2210,7 +2433,7 @@
+@@ -2580,7 +2803,7 @@
            if (j == 1 && i % 2 == 1) begin
              op(8'(40 + lane), OP_FADD, word, random_double(), 64'd0);
            end else begin
@@ -404,7 +404,7 @@
            end
          end
        end
-@@ -2346,6 +2569,7 @@
+@@ -2716,6 +2939,7 @@
      int_latency = 0;
      fp_latency = 0;
      measure_count = 0;

@@ -87,25 +87,27 @@ for level in rau_lane rau_seq rau; do
     --only lock,design,bench,coverage,mutants --out "build/signoff/$level.ci"
 done
 
-# Bench faults that the partitions' benches must catch
-for level in rau_lane rau_seq; do
+# Bench faults that the partitions' and the top's benches must catch
+for level in rau_lane rau_seq rau; do
   start "faults_$level" signoff_check "$out/faults_$level" "signoff/$level.toml" \
     --only faults --out "build/signoff/$level.faults"
 done
 
-# The ECO's lane and top: reset check, function and the lane's bench fault
+# The ECO's lane and top: reset check, function and their bench faults
 start_eco xcheck_eco bash scripts/xcheck.sh build/eco/rtl build/xcheck_eco
 for level in rau_lane_eco rau_eco; do
   start_eco "function_$level" signoff_check "$out/function_$level" "signoff/$level.toml" \
     --only lock,design,bench,coverage,mutants --out "build/signoff/$level.ci"
 done
-start_eco faults_rau_lane_eco signoff_check "$out/faults_rau_lane_eco" signoff/rau_lane_eco.toml \
-  --only faults --out build/signoff/rau_lane_eco.faults
+for level in rau_lane_eco rau_eco; do
+  start_eco "faults_$level" signoff_check "$out/faults_$level" "signoff/$level.toml" \
+    --only faults --out "build/signoff/$level.faults"
+done
 
 # Flow of the lane through global placement, and synthesis of the others
 start flow make ci-flow synth-rau_seq synth-rau THREADS=4
 finish eco_prepare model xcheck function_rau_lane function_rau_seq function_rau faults_rau_lane faults_rau_seq \
-  xcheck_eco function_rau_lane_eco function_rau_eco faults_rau_lane_eco flow
+  faults_rau xcheck_eco function_rau_lane_eco function_rau_eco faults_rau_lane_eco faults_rau_eco flow
 
 # Constraints and taps of every level, and the lane's floorplan
 if [ -f build/rau_lane/place.odb ]; then

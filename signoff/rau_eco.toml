@@ -74,3 +74,10 @@ reason = "reserved bits of the request beat, ignored by the block"
 what = "constant_output"
 names = ["rsp_data[92]", "rsp_data[93]", "rsp_data[94]", "rsp_data[95]", "rsp_data[96]", "rsp_data[97]", "rsp_data[98]", "rsp_data[99]", "rsp_data[100]", "rsp_data[101]", "rsp_data[102]", "rsp_data[103]", "rsp_data[104]", "rsp_data[105]", "rsp_data[106]", "rsp_data[107]", "rsp_data[108]", "rsp_data[109]", "rsp_data[110]", "rsp_data[111]", "rsp_data[112]", "rsp_data[113]", "rsp_data[114]", "rsp_data[115]", "rsp_data[116]", "rsp_data[117]", "rsp_data[118]", "rsp_data[119]", "rsp_data[120]", "rsp_data[121]", "rsp_data[122]", "rsp_data[123]", "rsp_data[124]", "rsp_data[125]", "rsp_data[126]", "rsp_data[127]"]
 reason = "reserved bits of the response beat, driven 0"
+
+# Bench fault: breaks the sequencer's history queue in a way that only the
+# history run's replay of a slot whose write waits sees
+[[fault]]
+patch = "tests/faults/history_live_reset.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=history"

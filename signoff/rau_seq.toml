@@ -61,7 +61,11 @@ what = "constant_output"
 names = ["op_data[166]", "op_data[171]", "op_data[172]", "op_data[173]", "op_data[174]", "op_data[175]", "op_data[342]", "op_data[347]", "op_data[348]", "op_data[349]", "op_data[350]", "op_data[351]", "op_data[518]", "op_data[523]", "op_data[524]", "op_data[525]", "op_data[526]", "op_data[527]", "op_data[694]", "op_data[699]", "op_data[700]", "op_data[701]", "op_data[702]", "op_data[703]"]
 reason = "reserved bits 166 and 175:171 of each lane's operation beat, driven 0"
 
-# Bench faults: each breaks the sequencer in a way that only a latency check sees
+# Bench faults: each breaks the sequencer in a way that only one run sees
 [[fault]]
 patch = "tests/faults/answers_upper_lanes.patch"
 fails = "bench:run/test=latency"
+
+[[fault]]
+patch = "tests/faults/history_live_reset.patch"
+fails = "bench:run/test=history"

@@ -1778,6 +1778,7 @@ module rau_tb;
     wait_quiet(4);
 
     history_queue();
+    history_held_write();
   endtask
 
   // Release a request, then after a gap one more event of its source: the release of the next
@@ -1817,6 +1818,83 @@ module rau_tb;
       probe(source, seq);
       require_outcome(sent_uid, ONLY_REPLAY, "replay of a write that met an event of its source");
     end
+  endtask
+
+  // A replay of a slot whose history write waits gets RETRY. Replays of a recorded result in bank
+  // 0 are taken on every cycle from the release of a request of another source in bank 0 until
+  // after the replay of that request's slot, so by the interface's Sequencing rules its history
+  // write can't land in between, and the replay of its slot, taken HELD_PROBE_EDGES edges after
+  // its response left, must get RETRY. The slot held an older result with another value, which a
+  // design that reads the bank while the write waits gives back. Once the replays stop, the slot
+  // replays its new result.
+  task automatic history_held_write();
+    localparam [7:0] HELD = 8'd250;
+    localparam [7:0] BLOCKER = 8'd251;
+    localparam [15:0] FIRST = 16'd8192;
+    localparam integer HELD_PROBE_EDGES = 6;
+    integer held_uid;
+    integer probe_uid;
+    integer held_k;
+    integer streamed;
+    integer previous_cycle;
+    integer after;
+    phase("a replay of a slot whose history write waits gets RETRY");
+
+    // Record the four slots of both sources, the held one with results one apart on one word
+    sequence_reset(HELD, FIRST);
+    sequence_reset(BLOCKER, FIRST);
+    init_words(256, 8, 1);
+    for (integer i = 0; i < 4; i = i + 1) begin
+      op(BLOCKER, OP_FETCH_ADD, word_of(1, 64), random64(), 64'd0);
+      op(HELD, OP_FETCH_ADD, word_of(0, 64), 64'd1, 64'd0);
+    end
+    wait_quiet(RACE_CYCLES);
+
+    // Release the held request into slot FIRST mod 4 again, then stream replays of bank 0
+    op(HELD, OP_FETCH_ADD, word_of(0, 64), 64'd1, 64'd0);
+    held_uid = sent_uid;
+    held_k = held_uid % ENTRIES;
+    previous_cycle = sent_cycle;
+    probe_uid = -1;
+    streamed = 0;
+    after = 0;
+    while (after < 8) begin
+      if (probe_uid < 0 && entry_departed[held_k] && entry_uid[held_k] == held_uid &&
+          cycle + 1 >= entry_depart[held_k] + HELD_PROBE_EDGES) begin
+        probe(HELD, FIRST + 16'd4);
+        probe_uid = sent_uid;
+        if (sent_cycle - entry_depart[held_k] < HELD_PROBE_EDGES) begin
+          fail($sformatf("bench scenario: the held slot's replay was taken %0d edges after its result left",
+                         sent_cycle - entry_depart[held_k]));
+        end
+      end else begin
+        probe(BLOCKER, FIRST);
+        streamed = streamed + 1;
+        if (probe_uid >= 0) begin
+          after = after + 1;
+        end
+      end
+      if (sent_cycle != previous_cycle + 1) begin
+        fail($sformatf("bench scenario: a beat of the held write's stream was taken %0d cycles after the last",
+                       sent_cycle - previous_cycle));
+      end
+      previous_cycle = sent_cycle;
+      if (streamed > 200) begin
+        fail("bench scenario: the held request's response never left during the stream");
+      end
+    end
+    wait_quiet(RACE_CYCLES);
+    note($sformatf("held write: %0d replays of bank 0, the held slot's replay taken %0d edges after its result left",
+                   streamed, entry_accept[probe_uid % ENTRIES] - entry_depart[held_k]));
+    if (entry_status_out[probe_uid % ENTRIES] != ST_RETRY) begin
+      fail($sformatf("replay of src=%0d seq=%0d while its history write waited behind %0d replays of its bank got %s, not RETRY",
+                     HELD, FIRST + 16'd4, streamed, status_name(entry_status_out[probe_uid % ENTRIES])));
+    end
+
+    // The write lands once the replays stop
+    probe(HELD, FIRST + 16'd4);
+    require_outcome(sent_uid, ONLY_REPLAY, "replay of the held slot after its write landed");
+    wait_quiet(4);
   endtask
 
   // History writes queue behind replays that read their banks. Each burst streams a beat a cycle,
