@@ -720,6 +720,18 @@ in the sequencer or the lanes, you should check in a simulation that the run
 still raises ``queue_busy``, because the bursts can then pass without loading
 the queue.
 
+The history run last holds one write in the queue. A request is released into
+a slot whose recorded result has another value, and replays of a recorded
+result in the same bank are taken on every cycle from that release until
+eight beats after the replay of its slot, which is taken 6 edges after its
+response left (26 replays in all with the default seed). By the Sequencing
+rules of the interface specification the write can't land while those
+replays arrive, so the replay of its slot must get RETRY, and a design that
+reads the bank instead answers REPLAY with the older value. Once the replays
+stop, the slot must replay its new result. The run fails a stream that misses
+a cycle, because a gap would let the write land and the case would then test
+nothing.
+
 Two faults show only in timing, so the latency run checks for them. Every sum
 on the first 13 fresh words of one lane must leave within the FADD limit,
 because each still finds a free in-flight entry. An answer sent while the three
@@ -729,6 +741,12 @@ and only meet the busy lanes' responses at the east merge. ``tests/faults`` hold
 fault for each (an entry that is never released, answers sent to lanes 2 and 3
 alone), and ``signoff run signoff/rau_lane.toml --only faults`` and its
 sequencer counterpart must see them caught.
+
+A third fault in ``tests/faults`` clears the history queue's entries on every
+edge out of reset, so that no queued write is ever seen pending. Only the
+history run's held write shows it, since no other case replays a slot while
+its write waits in the queue. The faults checks of the sequencer, the top and
+the ECO's top must see it caught, and CI runs them.
 
 CI runs the bench at every level with coverage and mutants, the ECO's lane
 and top included. Every level covers all of its lines and branches, so no

@@ -20,7 +20,10 @@ and `doc/plan.rst` says how it is built.
 **Status: not signed off.** Every level passes its sign-off with `scan_en`
 timed as a data input in `shift`, to the SE pin of every scan flop and clock
 gate: the lane (S25), the ECO's lane (S26), the sequencer (S27), the top
-(S29) and the ECO's top (S30) each give SIGNOFF PASS. The project's own
+(S29) and the ECO's top (S30) each give SIGNOFF PASS. Those runs predate
+the history run's held write (8eda95d), which CI's bench, coverage, mutant
+and fault checks run at every level; no whole sign-off run has been made on
+it. The project's own
 checks pass at every level but one: clock insertion and skew miss at the
 sequencer and so at the top, after more than three tree structures, and
 stand in `signoff/pending`. The design is therefore not signed off, and its
@@ -74,8 +77,10 @@ The bench passes at every level, the ECO's lane and top included, and
 covers every line and branch of the RTL at each, with no exclusion. The
 mutation check catches 29 of 30 mutants in the lane (20 of 20 in control
 logic), 30 of 30 in the sequencer (20 of 20), 29 of 30 at the top (19 of
-20), and the same in the ECO's lane and top (CI dry run on 5575919, record
-CI1). `doc/plan.rst` (Verification) argues for each surviving mutant that it
+20), and the same in the ECO's lane and top (CI dry runs on 5575919, record
+CI1, and on 8eda95d, record CI2). The bench faults in `tests/faults` are
+caught by the runs that they name (`signoff run ... --only faults` for the
+lane, the sequencer, the top and the ECO's lane and top, in CI). `doc/plan.rst` (Verification) argues for each surviving mutant that it
 changes no output.
 The open sign-off items stand in `signoff/pending` with their figures.
 
@@ -84,18 +89,18 @@ The open sign-off items stand in `signoff/pending` with their figures.
 | Item | State |
 |---|---|
 | specification, review table, model checking | done (`doc/`); DR-13 to DR-18, the reviews of the slot rows, the return stations and the ECO in `doc/design_review.rst` |
-| RTL, reference model, testbench | three reviewed changes since the freeze at e2d0012 (slot rows, return stations, history queue); bench, coverage and mutants pass |
+| RTL, reference model, testbench | three reviewed changes since the freeze at e2d0012 (slot rows, return stations, history queue); bench, coverage and mutants pass; the history run replays a slot while its write waits in the queue, and must get RETRY (8eda95d, record CI2) |
 | sequencer floorplan and route (DR-13) | redrawn; global route without overflow at full capacity (P49, P51, P53); detailed route with no violation (R10, R11 at the core fixed at RTL freeze); its rebuild R12 repeats R11 post-route run 4 and passes sign-off S27 with `scan_en` timed |
 | return stations (DR-15) | the top's setup passes (S12) |
 | bump landings (DR-14) | four 1.6 um M9 straps per bump; the top's drc and drop pass in S29 (`runs/S29_S30_top_signoff.rst`) |
-| whole sign-off runs | with `scan_en` timed in `shift`: lane S25, ECO lane S26, sequencer S27, top S29 and ECO top S30 SIGNOFF PASS; the earlier passes S21 to S24 and E6 timed no path from `scan_en` and no longer count |
+| whole sign-off runs | with `scan_en` timed in `shift`: lane S25, ECO lane S26, sequencer S27, top S29 and ECO top S30 SIGNOFF PASS; the earlier passes S21 to S24 and E6 timed no path from `scan_en` and no longer count; S25 to S30 predate the history run's held write (8eda95d), so their gatesim and power checks ran the earlier bench, and no whole run has been made on the new one |
 | flat timing across both levels (DR-18) | passes on T23 with `scan_en` timed: setup +6.4 ps at SS and hold +1.0 ps at FF in func, setup +1,851.9 ps and hold +1.0 ps in shift (`make check-flat-timing`, da1ad61), and on the ECO top E9 (setup +6.4 ps and hold +1.4 ps in func, +1,851.9 ps and +1.4 ps in shift; `make eco-checks`, da1ad61) |
 | clock tree targets | met by the lane; missed by the sequencer after more than three structures (C9, C10a to C10c, C11 T1 to T4; 347.7 ps and 126.6 ps of skew on R12) and so at the top (570.6 ps, 186.8 ps on T23) |
 | history queue throughput (DR-17) | fixed in the RTL and bench at fc1870e; the sequencer (R10 to R12) and the top (T21 to T23) are built on it |
 | ECO (saturating unsigned fetch-add) | specification, review, RTL and bench patches (the bench passes on the patched lane and fails on the frozen one), layout stage and configurations in the repository; the lane's ECO E8 on L9 is metal-only on 18 spare gates and a buffer (+32.0 ps at SS, +6.4 ps at FF in the flow) and its sign-off S26 gives SIGNOFF PASS (12.95 mW); the ECO top E9, T23's route repaired and finished again on E8, reads +3.0 ps and +2.3 ps in the flow, and its sign-off S30 gives SIGNOFF PASS (setup +6.4 ps at SS, hold +2.3 ps at FF, frozen passes); `make eco-checks` on E8 and E9 (da1ad61): scan, scan enable, SLVT and flat timing pass, the lane's clock check passes and the top's misses as T23's does (570.6 ps, 186.8 ps at SS); the ECO top's scan check failed there for want of the chain list, which `make eco-rau_top` now copies from the top (01e21a3, e106b4d), and then passed on its own (8 of 8 chains) |
 | hand-off views and integration notes | `make handoff-rau_lane`, `handoff-rau_lane_eco`, `handoff-rau_seq`, `handoff-rau` and `handoff-rau_eco` write the sets of L9, E8, R12 (at 5099e0a), T23 and E9 (at ea33712; 22 files each); `doc/integration.rst` gives the clock, power, scan and flat timing figures of these layouts |
 | scan enable timing (shift) | timed at every level by the constraints (169211c); `make check-scan-enable-LEVEL` passes on the lane (L9), the ECO lane (E8), the sequencer (R12) and the top (T23, flat), and fails, as it must, with `scan_en` held at 1 |
-| CI | also prepares the ECO's RTL and bench and runs the function levels of the ECO's lane and top, the ECO lane's bench fault and the reset check on the ECO's RTL; a patch that no longer applies fails it (record CI1); 18 of 18 pass in 1,159 s on an idle machine (CI dry run on c0c1ed9), against the 20-minute aim, and in 2,172 s beside three sign-off runs (CI dry run on ea33712) |
+| CI | also prepares the ECO's RTL and bench and runs the function levels of the ECO's lane and top, the bench faults of the top and the ECO's lane and top, and the reset check on the ECO's RTL; a patch that no longer applies fails it (record CI1); 18 of 18 passed in 1,159 s on an idle machine (CI dry run on c0c1ed9), against the 20-minute aim; with the top's and the ECO top's faults checks added, 20 of 20 pass in 1,522 s beside the rebuild of the sequencer and the lane (CI dry run on 8eda95d, record CI2); no idle time has been measured since |
 | release 1.0 | made on L9, E8, R12, T23 and E9: the release runs of rau_lane, rau_lane_eco and rau_seq (93abe2d), rau (ea33712) and rau_eco (cdbeadd) give SIGNOFF PASS, and the hand-off sets are written; not signed off, because the clock tree targets are missed (`signoff/pending`) |
 
 ## Tools
