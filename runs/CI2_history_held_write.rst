@@ -55,6 +55,21 @@ and the ECO's lane and top, 30 of 30 in the sequencer. ``bench_cycles``
 reads 19,899 (19,896 for the ECO's levels), as in ``runs/signoff.csv``,
 since it counts the workload run.
 
-The whole sign-off runs S25 to S30 were made on the bench before this case
-and were not run again on it, so their gatesim and power checks have not
-run the held write.
+The whole sign-off runs S25 to S30 were made on the bench before this case,
+so their gatesim and power checks did not run the held write.
+
+S31, lane, sign-off on the new bench
+------------------------------------
+
+Run: ``make finish-rau_lane THREADS=4`` from synthesis on a new machine at
+8eda95d, then ``signoff run signoff/rau_lane.toml -j 4`` at 6eee16c (the
+same code; the commit between changes only documents). The flow repeats L9:
++32.2 ps at SS and +6.4 ps at FF after finish. The sign-off, bench, gatesim
+and power included, passes::
+
+  SIGNOFF PASS rau_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Setup +32.2 ps at SS, hold +2.0 ps at SS, 12.97 mW, drop 0.30%, 23,891
+timed endpoints, the faults check passes, and the record check passes all
+26 figures against ``runs/signoff.csv``. The sequencer, the top and the
+ECO's levels have not been signed off again on the new bench.

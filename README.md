@@ -22,8 +22,8 @@ timed as a data input in `shift`, to the SE pin of every scan flop and clock
 gate: the lane (S25), the ECO's lane (S26), the sequencer (S27), the top
 (S29) and the ECO's top (S30) each give SIGNOFF PASS. Those runs predate
 the history run's held write (8eda95d), which CI's bench, coverage, mutant
-and fault checks run at every level; no whole sign-off run has been made on
-it. The project's own
+and fault checks run at every level; of the whole sign-off runs, only the
+lane's (S31 at 6eee16c, on L9 rebuilt) has been made on it, and it passes. The project's own
 checks pass at every level but one: clock insertion and skew miss at the
 sequencer and so at the top, after more than three tree structures, and
 stand in `signoff/pending`. The design is therefore not signed off, and its
@@ -93,7 +93,7 @@ The open sign-off items stand in `signoff/pending` with their figures.
 | sequencer floorplan and route (DR-13) | redrawn; global route without overflow at full capacity (P49, P51, P53); detailed route with no violation (R10, R11 at the core fixed at RTL freeze); its rebuild R12 repeats R11 post-route run 4 and passes sign-off S27 with `scan_en` timed |
 | return stations (DR-15) | the top's setup passes (S12) |
 | bump landings (DR-14) | four 1.6 um M9 straps per bump; the top's drc and drop pass in S29 (`runs/S29_S30_top_signoff.rst`) |
-| whole sign-off runs | with `scan_en` timed in `shift`: lane S25, ECO lane S26, sequencer S27, top S29 and ECO top S30 SIGNOFF PASS; the earlier passes S21 to S24 and E6 timed no path from `scan_en` and no longer count; S25 to S30 predate the history run's held write (8eda95d), so their gatesim and power checks ran the earlier bench, and no whole run has been made on the new one |
+| whole sign-off runs | with `scan_en` timed in `shift`: lane S25, ECO lane S26, sequencer S27, top S29 and ECO top S30 SIGNOFF PASS; the earlier passes S21 to S24 and E6 timed no path from `scan_en` and no longer count; S25 to S30 predate the history run's held write (8eda95d), so their gatesim and power checks ran the earlier bench; on the new bench the lane's run S31 (6eee16c, L9 rebuilt) gives SIGNOFF PASS with the same figures, and the other levels have not been run again |
 | flat timing across both levels (DR-18) | passes on T23 with `scan_en` timed: setup +6.4 ps at SS and hold +1.0 ps at FF in func, setup +1,851.9 ps and hold +1.0 ps in shift (`make check-flat-timing`, da1ad61), and on the ECO top E9 (setup +6.4 ps and hold +1.4 ps in func, +1,851.9 ps and +1.4 ps in shift; `make eco-checks`, da1ad61) |
 | clock tree targets | met by the lane; missed by the sequencer after more than three structures (C9, C10a to C10c, C11 T1 to T4; 347.7 ps and 126.6 ps of skew on R12) and so at the top (570.6 ps, 186.8 ps on T23) |
 | history queue throughput (DR-17) | fixed in the RTL and bench at fc1870e; the sequencer (R10 to R12) and the top (T21 to T23) are built on it |
